@@ -220,28 +220,49 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# record fifo clock pins on the nearest leaf of the register tree, never behind a clock gate
+# record fifo clock pins on a buffer of their own beside the nearest leaf of the register
+# tree, never behind a clock gate
+# The buffer hangs on the net that drives that leaf, so the macro is clocked with the
+# registers that it talks to. On the leaf itself, its two clock pins (25 fF each) slowed
+# the leaf's clock edge to 118 ps at TT.
 set register_leaves [tree_leaves $register_net]
-foreach iterm $fifo_clocks {
-  set pin_x [[$iterm getBBox] xMin]
-  set pin_y [[$iterm getBBox] yMin]
-  set best ""
-  set best_distance inf
-  foreach leaf $register_leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+set fifo_inst [[lindex $fifo_clocks 0] getInst]
+set pin_box [[lindex $fifo_clocks 0] getBBox]
+set pin_x [$pin_box xMin]
+set pin_y [$pin_box yMin]
+set best ""
+set best_distance inf
+foreach leaf $register_leaves {
+  lassign $leaf net x y
+  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  if {$distance < $best_distance} {
+    set best $net
+    set best_distance $distance
   }
-  if {$best eq ""} {
-    error "no leaf of the register tree for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+if {$best eq ""} {
+  error "no leaf of the register tree for [$fifo_inst getName]"
+}
+set leaf_driver [[$best getFirstOutput] getInst]
+set parent_net ""
+foreach iterm [$leaf_driver getITerms] {
+  if {[$iterm isInputSignal]} {
+    set parent_net [$iterm getNet]
+  }
+}
+set fifo_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(fifo_buffer)] clkbuf_record_fifo]
+set fifo_net [odb::dbNet_create $block clknet_record_fifo]
+$fifo_net setSigType CLOCK
+[$fifo_buffer findITerm A] connect $parent_net
+[$fifo_buffer findITerm Y] connect $fifo_net
+foreach iterm $fifo_clocks {
+  $iterm connect $fifo_net
+}
+set buffer_x [expr {$pin_x - round($cts(fifo_buffer_offset) * $dbu)}]
+$fifo_buffer setLocation $buffer_x $pin_y
+$fifo_buffer setPlacementStatus PLACED
+puts [format "cts: %s clocked by %s on %s, beside %s %.1f um from its pins" [$fifo_inst getName] \
+  [$fifo_buffer getName] [$parent_net getName] [$leaf_driver getName] [expr {$best_distance / double($dbu)}]]
 detailed_placement
 
 # port budgets count from the tree's mean arrival from here on

@@ -59,6 +59,11 @@ set pdn(partition_m8_pitch) 30.0
 # pdngen spaces V6 and V8 cuts closer than the kit allows, so the stacks to M9 get this
 # cut pitch in x and y.
 set pdn(cut_pitch) {0.34 0.114}
+# M7 is a vertical layer at most 640 nm wide, so the stacks' M7 landings take two columns
+# of cuts (628 nm); four columns under a 1.6 um M9 strap made them 1.3 um wide.
+set pdn(stack_columns) 2
+# um: a stack's V8 via nearer than this to a larger V8 via is left out (see pdn_top.tcl)
+set pdn(stack_gap) 0.2
 set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
 
@@ -83,6 +88,9 @@ set cts(cluster_diameter) 50
 set cts(max_skew) 30
 set cts(hold_margin) 10
 set cts(macro_clock_pins) {wclk rclk}
+set cts(fifo_buffer) BUFx12_ASAP7_75t_L
+# um west of the FIFO's clock pins, which lie on its west edge
+set cts(fifo_buffer_offset) 2.0
 set cts(delay_buffer) BUFx2_ASAP7_75t_L
 set cts(delay_buffers_max) 12
 set cts(delay_tolerance) 8
