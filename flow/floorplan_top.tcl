@@ -84,7 +84,7 @@ foreach lane [lrange $lanes 2 3] {
   set x [expr {[right_edge $lane] + $floorplan(channel) - $floorplan(track_margin)}]
 }
 
-# record fifo, upright at the south end of the channel east of the angle partition
+# record fifo, upright near the south end of the channel east of the angle partition
 # Its pins are all on its west edge, so it stands against the east lane's keep-out and
 # faces the channel.
 set fifo [lindex $fifos 0]

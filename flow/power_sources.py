@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write the top's bump feed points, as the power grid stage found them, into the [power]
-table at the end of the top's sign-off configuration."""
+"""Write the top's bump feed points, as the power grid stage found them, into the generated
+[power] table of the top's sign-off configuration, keeping the tables around it."""
 
 import argparse
 import sys
@@ -31,16 +31,28 @@ def main():
 
     config = Path(args.config)
     text = config.read_text()
-    kept = text.split(MARKER)[0].rstrip("\n")
-    if "\n[power]" in "\n" + kept:
-        print(f"power_sources: {args.config} has a [power] table above the generated one", file=sys.stderr)
-        return 1
+    head, _, generated = text.partition(MARKER)
+    head = head.rstrip("\n")
+    tail = []
+    in_table = True
+    for line in generated.split("\n")[1:]:
+        if in_table and line.startswith("[") and line.strip() != "[power]":
+            in_table = False
+        if not in_table:
+            tail.append(line)
+    tail = "\n".join(tail).strip("\n")
+    for part in (head, tail):
+        if "\n[power]" in "\n" + part:
+            print(f"power_sources: {args.config} has a [power] table besides the generated one", file=sys.stderr)
+            return 1
 
-    lines = [kept, "", MARKER, "[power]"]
+    lines = [head, "", MARKER, "[power]"]
     for net in sorted(sources):
         lines.append(f"sources.{net} = [")
         body = point_lines(sources[net])
         lines += [f"  {line}," for line in body[:-1]] + [f"  {body[-1]}", "]"]
+    if tail:
+        lines += ["", tail]
     config.write_text("\n".join(lines) + "\n")
 
     with open(config, "rb") as stream:

@@ -20,7 +20,9 @@ set floorplan(channel) 12.0
 set floorplan(south_strip_min) 12.0
 set floorplan(block_halo) 1.0
 set floorplan(fifo_halo) 1.0
-set floorplan(fifo_south) 1.0
+# The FIFO stands between the VDD bump at the channel's south end and the VSS bump above
+# it, so that both rails reach it over short M9 straps.
+set floorplan(fifo_south) 15.8
 set floorplan(west_orientation) MY
 set floorplan(east_orientation) R0
 set floorplan(angle_orientation) R0
@@ -48,22 +50,22 @@ set pdn(rail_width) 0.018
 set pdn(m5_width) 0.12
 set pdn(m5_pitch) 2.16
 set pdn(m5_offset) 1.0
+set pdn(fifo_m5_width) 0.312
+set pdn(fifo_m5_pitch) 1.08
 set pdn(fifo_m5_offset) 0.6
 set pdn(m6_width) 0.288
-set pdn(m6_pitch) 4.32
-set pdn(m6_offset) 1.0
-set pdn(top_width) 1.6
-set pdn(top_pitch) 10.0
+set pdn(m6_pitch) 2.16
+set pdn(m6_offset) 1.2
+# M9 straps 1 um apart, the deck's least spacing for wide M9
+set pdn(top_width) 1.5
+set pdn(top_pitch) 5.0
 set pdn(top_offset) 2.0
-set pdn(partition_m8_pitch) 30.0
 # pdngen spaces V6 and V8 cuts closer than the kit allows, so the stacks to M9 get this
 # cut pitch in x and y.
 set pdn(cut_pitch) {0.34 0.114}
 # M7 is a vertical layer at most 640 nm wide, so the stacks' M7 landings take two columns
-# of cuts (628 nm); four columns under a 1.6 um M9 strap made them 1.3 um wide.
+# of cuts (628 nm); four columns made them 1.3 um wide.
 set pdn(stack_columns) 2
-# um: a stack's V8 via nearer than this to a larger V8 via is left out (see pdn_top.tcl)
-set pdn(stack_gap) 0.2
 set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
 
@@ -72,6 +74,7 @@ set pdn(m9_resistance) 8.9e-3
 # every 42 um along the diagonals.
 set pdn(bump_pitch) 30.0
 set pdn(bump_size) 16.0
+set pdn(source_step) 2.0
 
 # placement
 set place(density) 0.60
