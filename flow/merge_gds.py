@@ -43,12 +43,19 @@ def signature(layout, cell):
     return sorted(shapes)
 
 
+def write_gds(layout, path):
+    """GDS without the write time in its header, so that the same layout gives the same file."""
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(path), options)
+
+
 def place_blocks(layout, blocks):
     """Put each block's GDS in place of the cell of its abstract. Cells of the same name
     in both, the drawn standard cells above all, must match, or they are renamed."""
     with tempfile.TemporaryDirectory() as folder:
         top_path = Path(folder) / "top.gds"
-        layout.write(str(top_path))
+        write_gds(layout, top_path)
         merged = db.Layout()
         merged.read(str(top_path))
         for name, gds_path in blocks:
@@ -68,7 +75,7 @@ def place_blocks(layout, blocks):
                     cell.name = f"{cell.name}_{name}"
                     renamed += 1
             block_path = Path(folder) / f"{name}.gds"
-            block.write(str(block_path))
+            write_gds(block, block_path)
             options = db.LoadLayoutOptions()
             options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
             merged.read(str(block_path), options)
@@ -141,7 +148,7 @@ def main():
     if blocks:
         block_names = [macro_names(lef)[0] for lef in block_lefs]
         layout = place_blocks(layout, [(name, gds) for name, (_, gds) in zip(block_names, blocks)])
-    layout.write(args.gds_path)
+    write_gds(layout, args.gds_path)
     print(f"merge_gds: {args.gds_path}: {replaced} drawn cells, empty {', '.join(sorted(emptied)) or 'none'}")
     return 0
 
