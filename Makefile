@@ -42,7 +42,7 @@ endef
 # floorplan: die, macros, taps, power grid, pins, scan flops
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
 	$(call stamp,floorplan,design floorplan,$< flow/platform.tcl flow/pins.tcl flow/pdn_partition.tcl \
-	  flow/scan_swap.tcl flow/floorplan_$(subst cfar_,,$*).tcl)
+	  flow/scan_swap.tcl flow/die_partition.tcl flow/floorplan_$(subst cfar_,,$*).tcl)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call run_stage,floorplan_$(subst cfar_,,$*),floorplan)
@@ -60,14 +60,16 @@ $(BUILD)/%/place.def $(BUILD)/%/place.lef $(BUILD)/%/place.v: $(BUILD)/%/place.o
 
 # clock tree, with setup and hold repair
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
-	$(call stamp,cts,design cts,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/cts.tcl)
+	$(call stamp,cts,design cts,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/cts.tcl \
+	  flow/cts_repair.tcl)
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	$(call run_stage,cts,cts)
 
 # routing and fill
 $(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb FORCE
-	$(call stamp,route,design cts route,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/route.tcl)
+	$(call stamp,route,design cts route,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/route.tcl \
+	  flow/route_detail.tcl)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	$(call run_stage,route,route)

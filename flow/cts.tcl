@@ -116,17 +116,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
-# setup, then hold with the shift paths
-# Hold repair pads only the ends that miss its margin, not those that meet it.
-repair_timing -setup
-with_shift_paths {
-  repair_timing -hold -hold_margin $cts(hold_margin) -hold_missed_only
-}
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_stage cts
+source [file join $flow_dir cts_repair.tcl]
 set line [format "cts: mean insertion %.1f ps at SS, target %.1f ps" [mean_clock_arrival clk SS] $cts(insertion_target)]
 puts $line
 set report [open [file join $results cts.rpt] a]

@@ -275,18 +275,7 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 report_clock_skew -include_internal_latency
 
-# setup, then hold with the shift paths
-# Hold repair pads only the ends that miss its margin. By default it pads ends that
-# meet it too, which took 1,900 buffers more at the top.
-repair_timing -setup
-with_shift_paths {
-  repair_timing -hold -hold_margin $cts(hold_margin) -hold_missed_only
-}
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_stage cts
+source [file join $flow_dir cts_repair.tcl]
 set report [open [file join $results cts.rpt] a]
 puts $report $line
 close $report

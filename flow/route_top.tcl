@@ -22,7 +22,8 @@ set_global_routing_layer_adjustment $route(upper_layers) $route(upper_layer_adju
 # global route, then setup repair on its wires
 # The mean clock arrival that the port budgets count from is taken again on them. The
 # estimates of these wires make the long clock paths to the top's registers 60 ps slower
-# at FF than they are once extracted, so hold waits for the extracted wires below.
+# at FF than they are once extracted, so hold waits for the extracted wires of the
+# detailed route.
 global_route -verbose -congestion_report_file [file join $results congestion.rpt]
 estimate_parasitics -global_routing
 read_constraints $::env(SDC)
@@ -30,36 +31,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_stage global_route
 
-# detailed route
-detailed_route -output_drc [file join $results route_drc.rpt] \
-  -bottom_routing_layer $route(min_layer) -top_routing_layer $route(max_layer)
-
-# repair on extracted wires, hold with the shift paths
-set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -for_timing
-read_constraints $::env(SDC)
-with_shift_paths {
-  repair_routed_timing -hold_margin $cts(hold_margin) -hold_args -hold_missed_only \
-    -route_args [list -bottom_routing_layer $route(min_layer) -top_routing_layer $route(max_layer)]
-}
-report_stage route
-
-# fill, in every Vt of the design's cells
-set fill_masters {}
-foreach vt $design(vts) {
-  foreach cell $route(fill_cells) {
-    lappend fill_masters ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-
-write_db [file join $results route.odb]
-write_def [file join $results route.def]
+# detailed route, repair and fill
+source [file join $flow_dir route_detail.tcl]
 write_verilog [file join $results route.v]

@@ -81,7 +81,7 @@ $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.odb
 # clock tree: FIFO clock pins on the register tree, setup and hold repair
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb FORCE
 	$(call top_stamp,cts,design cts route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/func.sdc flow/platform.tcl \
-	  flow/timing.tcl flow/cts_top.tcl)
+	  flow/timing.tcl flow/cts_top.tcl flow/cts_repair.tcl)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,cts_top,cts)
@@ -89,7 +89,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 # routing: global route with repair, detailed route, fill
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb FORCE
 	$(call top_stamp,route,design cts route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/func.sdc flow/platform.tcl \
-	  flow/timing.tcl flow/route_top.tcl)
+	  flow/timing.tcl flow/route_top.tcl flow/route_detail.tcl)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route_top,route)

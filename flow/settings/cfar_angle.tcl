@@ -1,10 +1,10 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] partition.tcl]
+
 # design
 set design(top) cfar_angle
-set design(vts) {R L SL}
 set design(macros) {}
 set design(scan_chains) 20
-set design(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG* SDFL* *_ASAP7_75t_SL}
-set design(clock_wire_layer) M5
 
 # lane geometry, which the bus pins follow
 set lane_settings [interp create]
@@ -19,10 +19,6 @@ interp delete $lane_settings
 set floorplan(south_strip) 12.288
 set floorplan(width) 96.336
 set floorplan(die) [list $floorplan(width) [expr {[lindex $lane(die) 1] - $floorplan(south_strip)}]]
-set floorplan(core_margin) 1.08
-set floorplan(macro_halo) 1.0
-set floorplan(tap_distance) 25
-set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
 
 # pins
 # sum0_* and sum3_* meet the inner lanes' ft_out_*, sum1_* and sum2_* the channel
@@ -45,36 +41,11 @@ set floorplan(m6_spacing) $lane(m6_spacing)
 set floorplan(m6_pitch) $lane(m6_pitch)
 set floorplan(m6_offset) $lane(m6_offset)
 
-# scan flops
-set floorplan(scan_swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-
 # placement
 set place(density) 0.55
-set place(scan_chain_max) 400
-set place(synchronizer_pattern) {*sync*}
-
-# clock tree
-# Times in ps. The insertion target is what the top balances its own registers against.
-set cts(buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts(root_buffer) BUFx12_ASAP7_75t_L
-set cts(cluster_size) 32
-set cts(cluster_diameter) 50
-set cts(max_skew) 30
-set cts(insertion_target) 240
-set cts(hold_margin) 10
-set cts(macro_clock_pins) {clk wclk rclk}
 
 # routing
-set route(min_layer) M2
 set route(max_layer) M6
-set route(min_clock_layer) M4
-set route(layer_adjustment) 0.25
 # M6 takes the long buses along x and few pins, so it keeps more of its tracks for the
 # global route.
 set route(upper_layers) M6
-set route(upper_layer_adjustment) 0.1
-set route(fill_cells) {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
-
-# finish
-# The kit has no drawn view of its fake macros, so they stay empty cells in the GDS.
-set finish(empty_cells) {fakeram_* fakeregfile_*}

@@ -1,14 +1,13 @@
+source [file join [file dirname [info script]] common.tcl]
+
 # design
 set design(top) cfar_top
 set design(cells_per_cycle) 4
-set design(vts) {R L SL}
 set design(macros) {fakeregfile_32x46}
 set design(lane) cfar_lane
 set design(angle) cfar_angle
 set design(fifo) fakeregfile_32x46
 set design(scan_chains) 12
-set design(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG* SDFL* *_ASAP7_75t_SL}
-set design(clock_wire_layer) M5
 
 # floorplan
 # The die follows from the abstracts: along x the end strips, four lanes, four channels
@@ -28,9 +27,6 @@ set floorplan(east_orientation) R0
 set floorplan(angle_orientation) R0
 set floorplan(fifo_orientation) R0
 set floorplan(track_margin) 0.048
-set floorplan(tap_distance) 25
-set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
-set floorplan(scan_swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # end strips
 set floorplan(tie_separation) 1.0
@@ -80,16 +76,9 @@ set pdn(source_step) 2.0
 set place(density) 0.60
 set place(scan_chain_max) 400
 set place(scan_port_first) 100
-set place(synchronizer_pattern) {*sync*}
 
 # clock tree
 # Times in ps. The record FIFO's clock pins hang on the register tree.
-set cts(buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts(root_buffer) BUFx12_ASAP7_75t_L
-set cts(cluster_size) 32
-set cts(cluster_diameter) 50
-set cts(max_skew) 30
-set cts(hold_margin) 10
 set cts(macro_clock_pins) {wclk rclk}
 set cts(fifo_buffer) BUFx12_ASAP7_75t_L
 # um west of the FIFO's clock pins, which lie on its west edge
@@ -101,16 +90,7 @@ set cts(register_ndr) none
 
 # routing
 # Partitions own M1 to M6, so top nets cross them on M7 only.
-set route(min_layer) M2
 set route(max_layer) M7
-set route(min_clock_layer) M4
-set route(layer_adjustment) 0.25
 # Above M3 the strip's wires are long and its cells' pins few, so these layers keep more
 # of their tracks for the global route.
 set route(upper_layers) M4-M7
-set route(upper_layer_adjustment) 0.1
-set route(fill_cells) {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
-
-# finish
-# The kit has no drawn view of its fake macros, so they stay empty cells in the GDS.
-set finish(empty_cells) {fakeram_* fakeregfile_*}

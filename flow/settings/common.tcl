@@ -1,0 +1,34 @@
+# design
+set design(vts) {R L SL}
+set design(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG* SDFL* *_ASAP7_75t_SL}
+set design(clock_wire_layer) M5
+
+# taps
+set floorplan(tap_distance) 25
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
+
+# scan flops
+set floorplan(scan_swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set place(synchronizer_pattern) {*sync*}
+
+# clock tree
+# Times in ps, the cluster diameter in um.
+set cts(buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(cluster_size) 32
+set cts(cluster_diameter) 50
+set cts(max_skew) 30
+set cts(hold_margin) 10
+
+# routing
+set route(min_layer) M2
+set route(min_clock_layer) M4
+set route(layer_adjustment) 0.25
+set route(upper_layer_adjustment) 0.1
+set route(fill_cells) {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# finish
+# The kit has no drawn view of its fake macros, so they stay empty cells in the GDS.
+set finish(empty_cells) {fakeram_* fakeregfile_*}
