@@ -390,10 +390,11 @@ def check_top(report, layout, settings, sizes, classes):
                  f"top: record FIFO {fifos[0]} is {orientation}, wanted upright {ORIENTATION[settings['floorplan(fifo_orientation)']]}")
     fifo_box = boxes[fifos[0]]
     east_neighbour = min((boxes[n][0] for n in lanes if boxes[n][0] >= angle_box[2]), default=None)
+    fifo_south = float(settings["floorplan(fifo_south)"])
     report.check(east_neighbour is not None and angle_box[2] <= fifo_box[0] and fifo_box[2] <= east_neighbour
-                 and fifo_box[1] < angle_box[1],
+                 and abs(fifo_box[1] - fifo_south) < 0.05,
                  f"top: record FIFO at x {fifo_box[0]:.2f}-{fifo_box[2]:.2f}, y {fifo_box[1]:.2f}-{fifo_box[3]:.2f} "
-                 f"stands in the channel east of {angles[0]} at its south end")
+                 f"stands in the channel east of {angles[0]}, {fifo_south} um from the south edge")
 
     # keep-outs
     halo = float(settings["floorplan(block_halo)"])
