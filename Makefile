@@ -84,8 +84,11 @@ $(BUILD)/%/final.def: $(BUILD)/%/final.stamp
 $(BUILD)/%/final.v $(BUILD)/%/final.lef $(BUILD)/%/final.spef: $(BUILD)/%/final.def
 	@test -f $@
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/merge_gds.py
-	$(LAYOUT_PYTHON) flow/merge_gds.py $* $< $@
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.def FORCE
+	$(call stamp,gds,design finish,$< flow/merge_gds.py)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
+	$(LAYOUT_PYTHON) flow/merge_gds.py $* $(BUILD)/$*/final.def $@
 
 # Timing views come from an SDC without its driving cells, which would count into every
 # arc, and from a session with one corner, so that each view has its own clock-to-output.

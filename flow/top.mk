@@ -110,8 +110,11 @@ $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def
 
 # The partitions' drawn layouts take the place of their abstracts.
 TOP_BLOCK_GDS = $(foreach partition,$(TOP_PARTITIONS),$(BUILD)/$(partition)/final.gds)
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BLOCK_LEFS) $(TOP_BLOCK_GDS) flow/merge_gds.py
-	$(LAYOUT_PYTHON) flow/merge_gds.py $(TOP) $< $@ \
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.def $(TOP_BLOCK_LEFS) $(TOP_BLOCK_GDS) FORCE
+	$(call top_stamp,gds,design finish,$(TOP_BUILD)/final.def $(TOP_BLOCK_LEFS) $(TOP_BLOCK_GDS) flow/merge_gds.py)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
+	$(LAYOUT_PYTHON) flow/merge_gds.py $(TOP) $(TOP_BUILD)/final.def $@ \
 	  $(foreach partition,$(TOP_PARTITIONS),--block $(TOP_BUILD)/abstracts/$(partition).lef=$(BUILD)/$(partition)/final.gds)
 
 # pictures, without the supply mesh
