@@ -109,8 +109,8 @@ testbench run or the layout run that covers each finding.
      - The record FIFO (6.08 x 16.8 um) overruns a 12 um band, and turned on
        its side its pins face 4 um of rows.
      - medium
-     - The FIFO stands upright at the south end of the channel east of
-       ``u_angle``.
+     - The FIFO stands upright in the channel east of ``u_angle``, 15.8 um
+       from the south edge, between a VDD and a VSS bump.
      - Top floorplan with the macro legal and its pins reached at global
        route.
    * - R11
@@ -174,7 +174,7 @@ testbench run or the layout run that covers each finding.
      - Confirmed on the repaired layout rather than widened.
      - Angle placement at 47.5% and routing at 51%, and the floorplan check.
    * - C4
-     - A 16 um bump pad over M9 straps of the other net on a 10 um pitch
+     - A 16 um bump pad over M9 straps of the other net on a 5 um pitch
        would short the supplies.
      - low
      - The bumps are feed points on the M9 straps of their own net, and no pad

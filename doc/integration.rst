@@ -183,20 +183,25 @@ Power
 
 Each partition has M1 and M2 rails and M5 and M6 straps at a 4.32 um pitch, and
 the lane has extra M5 straps over its macros. A partition's M6 straps are its
-supply pins, and it uses nothing above M6. The top has its own rails and M5 and
-M6 straps in the strips and channels. M8 and M9 carry the supply over the whole
-die in straps 1.6 um wide at a 10 um pitch, except that M8 thins to a 30 um
-pitch over the partitions. Every crossing of a partition's M6 strap with an M9
-strap of the same net gets a via stack through M7 and M8, which leaves M7 free
-for the signals that cross the partition.
+supply pins, and it uses nothing above M6. The top has its own rails, M5 straps
+at a 2.16 um pitch and M6 straps at a 2.16 um pitch in the strips and channels,
+and 0.312 um M5 straps at a 1.08 um pitch over the record FIFO. M9 carries the
+supply over the whole die in straps 1.5 um wide at a 5 um pitch for each net,
+1 um apart. Every crossing of an M6 strap, the top's or a partition's, with an
+M9 strap of the same net gets a via stack through M7 and M8 of two columns of
+cuts, so that its M7 landing stays within the 640 nm that M7 allows across
+its direction. M7 is left free for the signals that cross the partitions. The
+top has no M8 straps, because a stack is left out wherever an M8 strap lies
+over or beside its M6 strap.
 
 The die is fed from bumps on M9. They are 16 um pads on a 30 um grid centred on
 the die, 25 columns by 5 rows, VDD and VSS alternating in both directions (63
 VDD and 62 VSS). The first layout places the first bump, a VDD pad, at
 (10.2, 9.18) um. Every bump lies over an M9 strap of its own net, and the top's
 power grid stage stops if one does not. That stage writes the bump centres to
-``build/cfar_top/bumps.txt`` and the source points of the IR analysis, one on
-each M9 strap under a pad, to ``build/cfar_top/power_sources.toml``. The IR
+``build/cfar_top/bumps.txt`` and the source points of the IR analysis, every
+2 um over the pad's height on each M9 strap under a pad, to
+``build/cfar_top/power_sources.toml``. The IR
 budget of each level and the macro power are given in the specification's
 section Static IR.
 
