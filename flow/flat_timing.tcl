@@ -199,6 +199,7 @@ set summary [format "flat %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1
 set clock [get_clocks clk]
 set arrival_sums {}
 set register_count {}
+set late_range {}
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_macro]} continue
@@ -207,7 +208,13 @@ foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set owner $design(top)
   }
   set early [get_property $pin arrival_min_rise]
-  set middle [expr {([get_property $pin arrival_max_rise] + $early) / 2.0}]
+  set late [get_property $pin arrival_max_rise]
+  set middle [expr {($late + $early) / 2.0}]
+  if {![dict exists $late_range $owner]} {
+    dict set late_range $owner [list $late $late 0.0]
+  }
+  lassign [dict get $late_range $owner] lowest highest sum
+  dict set late_range $owner [list [expr {min($lowest, $late)}] [expr {max($highest, $late)}] [expr {$sum + $late}]]
   if {![dict exists $arrival_sums $owner]} {
     dict set arrival_sums $owner {0.0 0.0}
   }
@@ -434,12 +441,32 @@ foreach level $partitions {
 }
 set budgets [lsearch -all -inline -not -exact $budgets ""]
 
+# insertion delay of each level and skew across them, from the late arrivals
+set clock_lines {}
+set lowest inf
+set highest -inf
+set means {}
+dict for {owner range} $late_range {
+  lassign $range level_lowest level_highest sum
+  set mean [expr {$sum / [dict get $register_count $owner]}]
+  lappend means $mean
+  lappend clock_lines [format "%s %.1f to %.1f ps (mean %.1f)" $owner $level_lowest $level_highest $mean]
+  set lowest [expr {min($lowest, $level_lowest)}]
+  set highest [expr {max($highest, $level_highest)}]
+}
+set clock_summary [format "flat clock %s %s: insertion %s; skew %.1f ps over all registers, %.1f ps between the levels' means" \
+  $stage $session [join $clock_lines {, }] [expr {$highest - $lowest}] \
+  [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+
 set report [open $report_path a]
 foreach channel [list stdout $report] {
   puts $channel $summary
   dict for {owner value} $latency {
     puts $channel [format "mean clock arrival at the registers of %s: %.1f ps, early %.1f ps" \
       $owner $value [dict get $early_latency $owner]]
+  }
+  if {$::clock_tree_built} {
+    puts $channel $clock_summary
   }
   foreach key [lsort [dict keys $register_slack]] {
     lassign $key owner side
