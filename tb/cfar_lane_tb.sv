@@ -160,7 +160,9 @@ module cfar_lane_tb #(
   int  done_delay;
   int  latency_seen = -1;
   bit  ft_armed = 1'b0;
-  bit  in_reset = 1'b0;
+  // nothing is judged before the first reset has acted
+  bit  in_reset = 1'b1;
+  bit  reset_seen = 1'b0;
   logic             ft_last_valid;
   logic [60*P-1:0]  ft_last_data;
 
@@ -191,7 +193,7 @@ module cfar_lane_tb #(
       done_pulses = 0;
     end
 
-    if (ctl_done === 1'b1) begin
+    if (ctl_done === 1'b1 && reset_seen) begin
       if (!pass_open) begin
         report("ctl_done outside a pass");
       end
@@ -334,6 +336,7 @@ module cfar_lane_tb #(
     rst_n = 1'b1;
     @(negedge clk);
     in_reset = 1'b0;
+    reset_seen = 1'b1;
     @(negedge clk);
     ft_armed = 1'b1;
   endtask

@@ -397,6 +397,26 @@ def ordinary_tile(prog, cfg, seed, level=1000, count=24):
     interior_pairs(prog, cfg, seed + 1)
 
 
+def log_ladder(prog, powers):
+    # Pairs 2^k and 2^(k+1) - 1 side by side in range, in an empty tile. In the smallest window each
+    # cell of a pair is the other's only training cell, so its record carries L of both values.
+    prog.background(0, 0, CONST)
+    slot = 0
+    for a in range(16):
+        for k in powers:
+            d = 1 + 2 * (slot // 10)
+            r = 1 + 6 * (slot % 10)
+            low, high = 1 << k, (2 << k) - 1
+            if a % 2:
+                low, high = high, low
+            prog.point(a, d, r, low)
+            prog.point(a, d, r + 1, high)
+            slot += 1
+
+
+LADDER = Config(gr=0, tr=1, gd=0, td=1, ga=0, ta=0, thr=0, offset=0)
+
+
 def dense_band(prog, seed, rows=(12, 15), level=1000):
     prog.background(level, seed, CONST)
     prog.fill((0, 15), rows, (0, 63), UNIFORM, level, seed + 1)
@@ -455,6 +475,15 @@ def case_targets():
     prog.background(0, 110, CONST)
     prog.targets(111, 40, low=1, high=3)
     prog.targets(112, 6, low=4, high=300, region=(0, 15, 0, 31, 20, 40))
+    prog.send()
+
+    # plane means of 0 for the low powers, and below the estimates from bit 9 up for the high ones
+    prog.note("log ladder low")
+    prog.config(LADDER)
+    log_ladder(prog, range(0, 9))
+    prog.send()
+    prog.note("log ladder high")
+    log_ladder(prog, range(7, 16))
     prog.send()
     return prog
 

@@ -224,6 +224,34 @@ def test_compare_is_strict():
         assert [(h["angle"], h["doppler"], h["range"]) for h in found if h["range"] == 32] == expected
 
 
+def test_pair_cells_show_each_others_log():
+    # in the smallest window each cell of an isolated pair is the other's only training cell
+    cfg = dataclasses.replace(MINIMUM, threshold=0, offset=0)
+    shown = set()
+    for powers in (range(0, 9), range(7, 16)):
+        cells = [0] * model.TILE_CELLS
+        pairs = []
+        for a in range(16):
+            for index, k in enumerate(powers):
+                d = 1 + 2 * index
+                cells[a * 2048 + d * 64 + 30] = 1 << k
+                cells[a * 2048 + d * 64 + 31] = (2 << k) - 1
+                pairs += [(a, d, 30, 1 << k, (2 << k) - 1), (a, d, 31, (2 << k) - 1, 1 << k)]
+        found = {(h["angle"], h["doppler"], h["range"]): h
+                 for h in map(model.decode_hit, model.tile_hits(cells, cfg))}
+        assert len(found) == len(pairs)
+        for a, d, r, own, other in pairs:
+            mean = max(slow_log2(sum(cells[a * 2048:(a + 1) * 2048])) - 1408, 0)
+            noise_log = slow_log2(other) - slow_log2(8)
+            hit = found[(a, d, r)]
+            assert hit["cell_log"] == slow_log2(own)
+            assert hit["noise_log"] == max(noise_log, mean)
+            assert hit["floor"] == int(noise_log < mean)
+            if noise_log >= mean:
+                shown.add(other.bit_length() - 1)
+    assert shown == set(range(3, 16))
+
+
 # framing
 
 def test_good_tile_and_sequence():
