@@ -194,16 +194,18 @@ its direction. M7 is left free for the signals that cross the partitions. The
 top has no M8 straps, because a stack is left out wherever an M8 strap lies
 over or beside its M6 strap.
 
-The die is fed from bumps on M9. They are 16 um pads on a 30 um grid centred on
-the die, 25 columns by 5 rows, VDD and VSS alternating in both directions (63
-VDD and 62 VSS). The first layout places the first bump, a VDD pad, at
-(10.2, 9.18) um. Every bump lies over an M9 strap of its own net, and the top's
-power grid stage stops if one does not. That stage writes the bump centres to
-``build/cfar_top/bumps.txt`` and the source points of the IR analysis, every
-2 um over the pad's height on each M9 strap under a pad, to
-``build/cfar_top/power_sources.toml``. The IR
-budget of each level and the macro power are given in the specification's
-section Static IR.
+The die is fed from bumps on M9. They are 16 um pads, VDD and VSS alternating in
+both directions, in 27 columns at a 26.33 um pitch and 6 rows at a 24.4 um pitch
+(81 VDD and 81 VSS), the first a VDD pad at (26.37, 8.18) um. The column pitch is
+a sixth of the distance between the middles of neighbouring lanes, so that a
+column stands within 3 um of the middle of every lane, because the top's drop
+analysis loads a partition at the middle of each of its supply straps. The top's
+power grid stage stops if a lane's middle is more than 3.5 um from a column, or
+if a pad has fewer than two M9 straps of its own net under it. That stage writes
+the bump centres to ``build/cfar_top/bumps.txt`` and the source points of the IR
+analysis, every 2 um over the pad's height on each M9 strap under a pad, to
+``build/cfar_top/power_sources.toml``. The IR budget of each level and the macro
+power are given in the specification's section Static IR.
 
 Clock
 =====

@@ -39,17 +39,41 @@ add_pdn_connect -grid fifo -layers {M5 M6}
 pdngen
 
 # bumps
-# Bumps sit on a square grid centred on the die, VDD and VSS alternating in both
-# directions. Each M9 strap under a pad becomes a row of source points for the drop
-# analysis, spread over the pad's whole height, because the pad joins the strap there.
+# Bumps sit on a grid, VDD and VSS alternating in both directions. Its columns are
+# spaced so that one stands over the middle of every lane, because the drop analysis
+# loads a partition at the middle of each of its supply straps. Each M9 strap under a
+# pad becomes a row of source points for the drop analysis, spread over the pad's whole
+# height, because the pad joins the strap there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set columns [expr {int(floor(($die_width - $pdn(bump_size)) / $pdn(bump_pitch))) + 1}]
-set rows [expr {int(floor(($die_height - $pdn(bump_size)) / $pdn(bump_pitch))) + 1}]
-set first_y [expr {($die_height - ($rows - 1) * $pdn(bump_pitch)) / 2}]
+set half [expr {$pdn(bump_size) / 2}]
+
+set lane_middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $design(lane)} {
+    set box [$inst getBBox]
+    lappend lane_middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set lane_middles [lsort -real $lane_middles]
+set first_x [lindex $lane_middles 0]
+while {$first_x - $pdn(bump_pitch_x) >= $half} {
+  set first_x [expr {$first_x - $pdn(bump_pitch_x)}]
+}
+set columns [expr {int(floor(($die_width - $half - $first_x) / $pdn(bump_pitch_x))) + 1}]
+set rows [expr {int(floor(($die_height - $pdn(bump_size)) / $pdn(bump_pitch_y))) + 1}]
+set first_y [expr {($die_height - ($rows - 1) * $pdn(bump_pitch_y)) / 2}]
+foreach middle $lane_middles {
+  set offset [expr {fmod($middle - $first_x, $pdn(bump_pitch_x))}]
+  set offset [expr {min($offset, $pdn(bump_pitch_x) - $offset)}]
+  puts [format "bumps: a column %.2f um from the lane middle at %.2f um" $offset $middle]
+  if {$offset > $pdn(bump_lane_offset)} {
+    error [format "no bump column within %.2f um of the lane middle at %.2f um" $pdn(bump_lane_offset) $middle]
+  }
+}
 
 set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
@@ -81,42 +105,25 @@ proc straps_under {net_name x} {
   return $found
 }
 
-# The pad grid is centred on the die, then moved by the least step that puts at least
-# two straps of its own net under every pad, so that VDD and VSS are fed alike.
-set centred_x [expr {($die_width - ($columns - 1) * $pdn(bump_pitch)) / 2}]
-set first_x ""
-for {set step 0} {$step <= round($pdn(bump_pitch) * 5)} {incr step} {
-  foreach shift [list [expr {$step / 10.0}] [expr {-$step / 10.0}]] {
-    set fewest inf
-    for {set column 0} {$column < $columns} {incr column} {
-      foreach row {0 1} {
-        set x [expr {$centred_x + $shift + $column * $pdn(bump_pitch)}]
-        set fewest [expr {min($fewest, [llength [straps_under [bump_net $row $column] $x]])}]
-      }
-    }
-    if {$fewest >= 2} {
-      set first_x [expr {$centred_x + $shift}]
-      break
+# at least two straps of its own net under every pad, so that VDD and VSS are fed alike
+for {set column 0} {$column < $columns} {incr column} {
+  foreach row {0 1} {
+    set x [expr {$first_x + $column * $pdn(bump_pitch_x)}]
+    if {[llength [straps_under [bump_net $row $column] $x]] < 2} {
+      error [format "the %s pad at x %.3f um has fewer than two M9 straps of its net under it" [bump_net $row $column] $x]
     }
   }
-  if {$first_x ne ""} {
-    break
-  }
-}
-if {$first_x eq ""} {
-  error "no place of the pad grid puts two straps of its net under every pad"
 }
 
 set bump_file [open $::env(RESULTS)/bumps.txt w]
 set source_file [open $::env(RESULTS)/power_sources.toml w]
-puts $bump_file "# net x_um y_um (pad centre, $pdn(bump_size) um square, pitch $pdn(bump_pitch) um)"
+puts $bump_file "# net x_um y_um (pad centre, $pdn(bump_size) um square, pitch $pdn(bump_pitch_x) by $pdn(bump_pitch_y) um)"
 set sources [dict create VDD {} VSS {}]
-set half [expr {$pdn(bump_size) / 2}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set net_name [bump_net $row $column]
-    set x [expr {$first_x + $column * $pdn(bump_pitch)}]
-    set y [expr {$first_y + $row * $pdn(bump_pitch)}]
+    set x [expr {$first_x + $column * $pdn(bump_pitch_x)}]
+    set y [expr {$first_y + $row * $pdn(bump_pitch_y)}]
     puts $bump_file [format "%s %.3f %.3f" $net_name $x $y]
     set found 0
     foreach strap [straps_under $net_name $x] {
@@ -140,7 +147,7 @@ foreach net_name {VDD VSS} {
   puts $source_file "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
 }
 close $source_file
-puts "bumps: $columns x $rows at $pdn(bump_pitch) um pitch"
+puts "bumps: $columns x $rows at $pdn(bump_pitch_x) by $pdn(bump_pitch_y) um"
 
 write_db $::env(RESULTS)/pdn.odb
 write_def $::env(RESULTS)/pdn.def

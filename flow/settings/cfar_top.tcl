@@ -66,9 +66,12 @@ set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
 
 # bumps
-# 16 um pads on a 30 um grid, VDD and VSS alternating, so that each rail has a bump
-# every 42 um along the diagonals.
-set pdn(bump_pitch) 30.0
+# 16 um pads, VDD and VSS alternating. Across, a sixth of the distance between the middles
+# of neighbouring lanes (157.97 um), so that a column stands within 3 um of each lane's
+# middle; along, the least pitch that gives the die's height six rows.
+set pdn(bump_pitch_x) 26.33
+set pdn(bump_pitch_y) 24.4
+set pdn(bump_lane_offset) 3.5
 set pdn(bump_size) 16.0
 set pdn(source_step) 2.0
 
