@@ -107,6 +107,13 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
 
+# the partition's own bench, with the windows, timing and resets that the top cannot apply
+[[extra_bench]]
+top = "cfar_angle_tb"
+files = ["tb/cfar_angle_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=basic", "+test=dense", "+test=stalls +seed=1", "+test=gaps +seed=1", "+test=limits", "+test=reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

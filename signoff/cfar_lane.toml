@@ -121,6 +121,13 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
 
+# the partition's own bench, with the windows, timing and resets that the top cannot apply
+[[extra_bench]]
+top = "cfar_lane_tb"
+files = ["tb/cfar_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,12 +1,12 @@
 `timescale 1ns / 1ps
 
-module cfar_angle_tb #(
-  parameter int CELLS_PER_CYCLE = 4
-);
+module cfar_angle_tb;
 
-  localparam int P = CELLS_PER_CYCLE;
+  localparam int P = cfar_sizing::CELLS_PER_CYCLE;
   localparam int POSITIONS = 2048;
   localparam int QUEUE_DEPTH = 4;
+  // outer sum of a lane at the widest window, 15 x 15 cells of 65535
+  localparam int LANE_OUTER_MAX = 225 * 65535;
   // stages between the input register and the queue write
   localparam int WRITE_DELAY = 6;
 
@@ -27,8 +27,8 @@ module cfar_angle_tb #(
   logic                  scan_en = 1'b0;
   logic [19:0]           scan_in = '0;
   logic [19:0]           scan_out;
-  logic [3:0]            sum_valid;
-  logic [3:0][60*P-1:0]  sum_data;
+  logic [3:0]            sum_valid = '0;
+  logic [3:0][60*P-1:0]  sum_data = '0;
   logic [1:0]            cfg_gr;
   logic [2:0]            cfg_hr;
   logic                  cfg_gd;
@@ -39,18 +39,16 @@ module cfar_angle_tb #(
   logic [11:0]           cfg_off;
   logic [11:0]           cfg_ntrain_log;
   logic [4:0]            cfg_seq;
-  logic                  stat_valid;
-  logic [4:0]            stat_index;
-  logic [15:0]           stat_flags;
-  logic [11:0]           stat_mean;
+  logic                  stat_valid = 1'b0;
+  logic [4:0]            stat_index = '0;
+  logic [15:0]           stat_flags = '0;
+  logic [11:0]           stat_mean = '0;
   logic                  rec_valid;
   logic [45:0]           rec_data;
   logic                  rec_last;
-  logic                  rec_ready;
+  logic                  rec_ready = 1'b0;
 
-  cfar_angle #(
-    .CELLS_PER_CYCLE (P)
-  ) dut (
+  cfar_angle dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -164,7 +162,7 @@ module cfar_angle_tb #(
   int cut_value[POSITIONS][16];
   bit [15:0] expected_mask[POSITIONS];
   bit [45:0] expected_record[POSITIONS][16];
-  int expected_hits;
+  int expected_hits = 0;
 
   string test_name = "basic";
   int    seed = 1;
@@ -172,11 +170,12 @@ module cfar_angle_tb #(
   int    errors = 0;
 
   // scene levels, chosen per tile
-  int noise_bits;
-  int ready_mode;
-  int gap_percent;
-  int least_hits;
-  int most_hits;
+  int noise_bits = 6;
+  bit wide_scene = 1'b0;
+  int ready_mode = 0;
+  int gap_percent = 0;
+  int least_hits = 100;
+  int most_hits = 3000;
 
   task automatic choose_settings(int tile);
     gr = random_below(3);
@@ -251,21 +250,41 @@ module cfar_angle_tb #(
         plane_mean[a] = random_below(600);
       end
     end
+    // At the widest window every angle of a position shares one scale, up to the largest outer
+    // sum of a lane, so that the noise sum reaches all 27 bits, and a low threshold lets such
+    // cells hit.
+    wide_scene = test_name == "limits" && tile % 4 == 2;
+    if (wide_scene) begin
+      threshold = random_below(8);
+      offset = random_below(8);
+      for (int a = 0; a < 16; a++) begin
+        plane_mean[a] = 600 + random_below(600);
+      end
+    end
   endtask
 
   task automatic make_scene();
     for (int p = 0; p < POSITIONS; p++) begin
+      int unsigned scale;
+      scale = 1 + random_below(24);
       for (int a = 0; a < 16; a++) begin
         int extra;
         guard_value[p][a] = int'(random_log(20));
         extra = int'(random_log(noise_bits));
-        if (guard_value[p][a] + extra > 24'hffffff) begin
-          extra = 24'hffffff - guard_value[p][a];
+        if (wide_scene) begin
+          extra = int'((next_random() & ((32'd1 << scale) - 1)) | (32'd1 << (scale - 1)));
+        end
+        if (guard_value[p][a] + extra > LANE_OUTER_MAX) begin
+          extra = LANE_OUTER_MAX - guard_value[p][a];
         end
         outer_value[p][a] = guard_value[p][a] + extra;
         cut_value[p][a] = int'(random_log(16));
         if (random_below(50) == 0) begin
           cut_value[p][a] = 16'hffff;
+        end
+        // only the largest sums carry strong cells, so that the queue takes their hits
+        if (wide_scene) begin
+          cut_value[p][a] = scale >= 21 ? int'(16'h8000 | 16'(next_random())) : int'(random_log(4));
         end
         if (random_below(100) == 0) begin
           outer_value[p][a] = guard_value[p][a];
@@ -393,7 +412,6 @@ module cfar_angle_tb #(
     scramble_at = -1;
     last_wait = gap_percent > 0 ? 1 + random_below(3) : 0;
     for (int cycle = 0; words < POSITIONS * 4 / P; cycle++) begin
-      @(posedge clk);
       idle_inputs();
       if (cycle < 32) begin
         stat_valid <= 1'b1;
@@ -413,11 +431,44 @@ module cfar_angle_tb #(
       end else if (cycle >= 8 && random_below(100) >= gap_percent) begin
         drive_word(words * P / 4, P == 4 ? 0 : words % 2);
         words++;
-        if (words == stop_after) begin
-          break;
-        end
+      end
+      @(posedge clk);
+      if (words == stop_after) begin
+        break;
       end
     end
+    idle_inputs();
+  endtask
+
+  task automatic noise_inputs();
+    sum_valid <= {4{1'(next_random())}};
+    for (int k = 0; k < 4; k++) begin
+      for (int w = 0; w < 2 * P; w++) begin
+        sum_data[k][30*w +: 30] <= 30'(next_random());
+      end
+    end
+    stat_valid <= 1'(next_random());
+    stat_index <= 5'(next_random());
+    stat_flags <= 16'(next_random());
+    stat_mean <= 12'(next_random());
+    scramble_settings();
+  endtask
+
+  // rst_n is low for four rising edges, the specification's minimum. The partition registers
+  // rst_n at its pin, so its logic is in reset from the second low edge to the first high one,
+  // and the inputs carry noise over exactly those edges. Called just after a rising edge, it
+  // returns just after the first high edge, so the next input is taken in the first cycle
+  // out of reset.
+  task automatic apply_reset();
+    rst_n <= 1'b0;
+    idle_inputs();
+    @(posedge clk);
+    repeat (3) begin
+      noise_inputs();
+      @(posedge clk);
+    end
+    noise_inputs();
+    rst_n <= 1'b1;
     @(posedge clk);
     idle_inputs();
   endtask
@@ -426,26 +477,27 @@ module cfar_angle_tb #(
   // records come from the reference above. Only admission and timing follow the queue rule: a
   // position with hits is taken if fewer than QUEUE_DEPTH positions are held at the start of the
   // cycle, else all of its hits are dropped; records leave lowest angle first, one a cycle.
-  bit        model_reset_q;
-  bit        model_input_valid;
-  int        model_input_half;
-  int        model_position;
-  bit        model_line_valid[WRITE_DELAY];
-  int        model_line_position[WRITE_DELAY];
+  // Nothing is compared before the first reset has acted, whatever state the run starts in.
+  bit        model_reset_q = 1'b0;
+  bit        model_input_valid = 1'b0;
+  int        model_input_half = 0;
+  int        model_position = 0;
+  bit        model_line_valid[WRITE_DELAY] = '{default: 1'b0};
+  int        model_line_position[WRITE_DELAY] = '{default: 0};
   bit [15:0] model_queue_mask[$];
   int        model_queue_position[$];
-  bit        model_valid;
-  bit [45:0] model_data;
-  bit        model_last;
-  bit        model_last_seen;
-  bit        model_done;
-  int        model_sent;
-  int        model_dropped;
-  int        tiles_closed;
-  int        records_seen;
-  longint    cycle_count;
-  bit        drop_seen;
-  bit        stall_seen;
+  bit        model_valid = 1'b0;
+  bit [45:0] model_data = '0;
+  bit        model_last = 1'b0;
+  bit        model_last_seen = 1'b0;
+  bit        model_done = 1'b0;
+  int        model_sent = 0;
+  int        model_dropped = 0;
+  int        tiles_closed = 0;
+  int        records_seen = 0;
+  longint    cycle_count = 0;
+  bit        drop_seen = 1'b0;
+  bit        stall_seen = 1'b0;
 
   always @(posedge clk) begin
     bit        arrive;
@@ -566,9 +618,9 @@ module cfar_angle_tb #(
   end
 
   // output stays put while it waits
-  logic        held_valid;
-  logic [45:0] held_data;
-  logic        held_last;
+  logic        held_valid = 1'b0;
+  logic [45:0] held_data = '0;
+  logic        held_last = 1'b0;
 
   always @(posedge clk) begin
     if (held_valid && rst_n && model_reset_q && (rec_data !== held_data || rec_last !== held_last)) begin
@@ -604,7 +656,7 @@ module cfar_angle_tb #(
     while (tiles_closed == closed_before) begin
       @(negedge clk);
       waited++;
-      if (waited > 200000) begin
+      if (waited > 30000) begin
         $error("no summary after %0d cycles", waited);
         errors++;
         break;
@@ -615,7 +667,7 @@ module cfar_angle_tb #(
 
   // watchdog
   initial begin
-    #(period_ns * 2000000.0);
+    repeat (300000) @(posedge clk);
     $error("watchdog: bench did not finish");
     $display("BENCH FAIL");
     $finish;
@@ -640,7 +692,7 @@ module cfar_angle_tb #(
       least_hits = 8000;
       most_hits = 32768;
     end
-    if (test_name == "stalls" || test_name == "dense") begin
+    if (test_name == "stalls" || test_name == "dense" || test_name == "reset") begin
       ready_mode = 1;
     end
     if (test_name == "gaps") begin
@@ -651,29 +703,24 @@ module cfar_angle_tb #(
       gap_percent = 30;
     end
     $display("test %s seed %0d cells per cycle %0d", test_name, seed, P);
-    rst_n = 1'b0;
-    rec_ready = 1'b0;
     scramble_settings();
-    idle_inputs();
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (3) @(posedge clk);
+    apply_reset();
     if (rec_valid !== 1'b0 || rec_last !== 1'b0) begin
       $error("outputs not idle after reset");
       errors++;
     end
 
     if (test_name == "reset") begin
-      // reset in the middle of a tile, then a whole tile
+      // reset at any point of a tile, its positions, records or summary, then a whole tile
+      // from the first cycle after the reset
       for (int tile = 0; tile < tile_count; tile++) begin
+        int closed_before;
         run_tile(tile, 300 + random_below(3000));
         repeat (random_below(40)) @(posedge clk);
-        rst_n <= 1'b0;
-        repeat (2 + random_below(3)) @(posedge clk);
-        rst_n <= 1'b1;
-        @(posedge clk);
+        apply_reset();
+        closed_before = tiles_closed;
         run_tile(tile, -1);
-        wait_for_close(tiles_closed);
+        wait_for_close(closed_before);
       end
     end else begin
       for (int tile = 0; tile < tile_count; tile++) begin

@@ -1,17 +1,17 @@
-module cfar_lane_tb #(
-  parameter int CELLS_PER_CYCLE = 4
-);
+module cfar_lane_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int P = CELLS_PER_CYCLE;
+  localparam int P = cfar_sizing::CELLS_PER_CYCLE;
   localparam int PHASES = 4 / P;
   localparam int POSITIONS = 2048;
   localparam int WORDS = POSITIONS * PHASES;
   localparam int LATENCY = 7 + 9 * PHASES;
+  localparam int DONE_DELAY = (P == 4) ? 2054 : 4105;
   localparam int MAX_REPORTS = 20;
   localparam int PASS_TIMEOUT = 3 * WORDS + 200;
+  localparam int WATCHDOG_CYCLES = 400000 * PHASES;
 
   // tile kinds
   localparam int KEEP = -1;
@@ -22,32 +22,40 @@ module cfar_lane_tb #(
   localparam int FULL = 4;
   localparam int SPARSE = 5;
 
-  logic             clk = 1'b0;
-  logic             rst_n;
-  logic             wr_valid;
-  logic [1:0]       wr_plane;
-  logic [4:0]       wr_row;
-  logic [2:0]       wr_octet;
-  logic [127:0]     wr_data;
-  logic [1:0]       cfg_gr;
-  logic [2:0]       cfg_hr;
-  logic             cfg_gd;
-  logic [2:0]       cfg_hd;
-  logic             ctl_start;
+  // clock
+  logic clk = 1'b0;
+  real  period_ns = 0.937;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
+
+  // device under test
+  logic             rst_n = 1'b1;
+  logic             wr_valid = 1'b0;
+  logic [1:0]       wr_plane = '0;
+  logic [4:0]       wr_row = '0;
+  logic [2:0]       wr_octet = '0;
+  logic [127:0]     wr_data = '0;
+  logic [1:0]       cfg_gr = '0;
+  logic [2:0]       cfg_hr = '0;
+  logic             cfg_gd = 1'b0;
+  logic [2:0]       cfg_hd = '0;
+  logic             ctl_start = 1'b0;
   logic             ctl_done;
   logic             sum_valid;
   logic [60*P-1:0]  sum_data;
-  logic             ft_in_valid;
-  logic [60*P-1:0]  ft_in_data;
+  logic             ft_in_valid = 1'b0;
+  logic [60*P-1:0]  ft_in_data = '0;
   logic             ft_out_valid;
   logic [60*P-1:0]  ft_out_data;
   logic [19:0]      scan_out;
 
-  always #0.5 clk = ~clk;
-
-  cfar_lane #(
-    .CELLS_PER_CYCLE (P)
-  ) dut (
+  cfar_lane dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
@@ -72,6 +80,20 @@ module cfar_lane_tb #(
     .ft_out_data  (ft_out_data)
   );
 
+  // random numbers, seeded from +seed so that a run repeats whatever the simulator's seed
+  int unsigned random_state = 32'h2545f491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return next_random() % limit;
+  endfunction
+
   // tile and expected sums
   logic [15:0] tile [4][32][64];
   int          prefix [4][33][65];
@@ -82,7 +104,7 @@ module cfar_lane_tb #(
 
   function automatic logic [15:0] cell_value(input int kind, input int row);
     logic [15:0] value;
-    value = 16'($urandom);
+    value = 16'(next_random());
     if (kind == FULL) begin
       value = 16'hFFFF;
     end
@@ -93,18 +115,15 @@ module cfar_lane_tb #(
       value = 16'hFFFF;
     end
     if (kind == SPARSE) begin
-      value = ($urandom % 16 == 0) ? 16'($urandom) : 16'($urandom % 8);
+      value = (random_below(16) == 0) ? 16'(next_random()) : 16'(random_below(8));
     end
     return value;
   endfunction
 
+  // loops run over flat indices, which keeps the simulator from unrolling them
   task automatic fill_tile(input int kind);
-    for (int p = 0; p < 4; p++) begin
-      for (int d = 0; d < 32; d++) begin
-        for (int r = 0; r < 64; r++) begin
-          tile[p][d][r] = cell_value(kind, d);
-        end
-      end
+    for (int k = 0; k < 4 * 32 * 64; k++) begin
+      tile[k / 2048][(k / 64) % 32][k % 64] = cell_value(kind, (k / 64) % 32);
     end
   endtask
 
@@ -120,51 +139,58 @@ module cfar_lane_tb #(
   endfunction
 
   task automatic compute_expected(input int gr, input int hr, input int gd, input int hd);
-    for (int p = 0; p < 4; p++) begin
-      for (int d = 0; d <= 32; d++) begin
-        for (int r = 0; r <= 64; r++) begin
-          if (d == 0 || r == 0) begin
-            prefix[p][d][r] = 0;
-          end else begin
-            prefix[p][d][r] = int'(tile[p][d - 1][r - 1]) + prefix[p][d - 1][r] + prefix[p][d][r - 1] - prefix[p][d - 1][r - 1];
-          end
-        end
+    for (int k = 0; k < 4 * 33 * 65; k++) begin
+      int p;
+      int d;
+      int r;
+      p = k / (33 * 65);
+      d = (k / 65) % 33;
+      r = k % 65;
+      if (d == 0 || r == 0) begin
+        prefix[p][d][r] = 0;
+      end else begin
+        prefix[p][d][r] = int'(tile[p][d - 1][r - 1]) + prefix[p][d - 1][r] + prefix[p][d][r - 1] - prefix[p][d - 1][r - 1];
       end
     end
-    for (int e = 0; e < 32; e++) begin
-      for (int r = 0; r < 64; r++) begin
-        int k;
-        int d;
-        k = 64 * e + r;
-        d = e - hd;
-        interior[k] = (r >= hr) && (r <= 63 - hr);
-        for (int p = 0; p < 4; p++) begin
-          expect_cut[p][k] = (d >= 0) ? int'(tile[p][d][r]) : 0;
-          if (interior[k]) begin
-            expect_guard[p][k] = box(p, d - gd, d + gd, r - gr, r + gr);
-            expect_outer[p][k] = box(p, d - hd, d + hd, r - hr, r + hr);
-          end
-        end
+    for (int n = 0; n < 4 * POSITIONS; n++) begin
+      int p;
+      int k;
+      int d;
+      int r;
+      p = n / POSITIONS;
+      k = n % POSITIONS;
+      r = k % 64;
+      d = k / 64 - hd;
+      interior[k] = (r >= hr) && (r <= 63 - hr);
+      expect_cut[p][k] = (d >= 0) ? int'(tile[p][d][r]) : 0;
+      expect_guard[p][k] = 0;
+      expect_outer[p][k] = 0;
+      if (interior[k]) begin
+        expect_guard[p][k] = box(p, d - gd, d + gd, r - gr, r + gr);
+        expect_outer[p][k] = box(p, d - hd, d + hd, r - hr, r + hr);
       end
     end
   endtask
 
   // monitor
+  // The lane registers rst_n at its pin, so an input counts at an edge only when rst_n was high at
+  // the edge before, and the outputs show reset values after an edge at which rst_n was low two
+  // edges before. Nothing is judged before the first reset has acted.
   int  cycle = 0;
   int  errors = 0;
   int  checked = 0;
+  bit  rst_n_last = 1'b1;
+  bit  rst_n_earlier = 1'b1;
+  bit  judging = 1'b0;
   bit  pass_open = 1'b0;
-  int  start_cycle;
-  int  words_seen;
-  int  done_pulses;
-  int  done_delay;
+  int  start_cycle = 0;
+  int  words_seen = 0;
+  int  done_pulses = 0;
+  int  done_delay = 0;
   int  latency_seen = -1;
-  bit  ft_armed = 1'b0;
-  // nothing is judged before the first reset has acted
-  bit  in_reset = 1'b1;
-  bit  reset_seen = 1'b0;
-  logic             ft_last_valid;
-  logic [60*P-1:0]  ft_last_data;
+  int  passes = 0;
+  logic             ft_last_valid = 1'b0;
+  logic [60*P-1:0]  ft_last_data = '0;
 
   task automatic report(input string text);
     errors++;
@@ -174,88 +200,145 @@ module cfar_lane_tb #(
   endtask
 
   always @(posedge clk) begin
-    cycle++;
+    bit accepting;
+    bit outputs_reset;
 
-    if (ft_armed && (ft_out_valid !== ft_last_valid || ft_out_data !== ft_last_data)) begin
-      report("feedthrough is not its input one cycle later");
+    cycle++;
+    accepting = rst_n_last;
+    outputs_reset = !rst_n_earlier;
+    if (outputs_reset) begin
+      judging = 1'b1;
+    end
+
+    if (judging) begin
+      if (scan_out !== 20'b0) begin
+        report("scan_out is not zero");
+      end
+      if (ft_out_valid !== (outputs_reset ? 1'b0 : ft_last_valid)) begin
+        report("ft_out_valid is not ft_in_valid one cycle later");
+      end
+      if (ft_out_data !== ft_last_data) begin
+        report("ft_out_data is not ft_in_data one cycle later");
+      end
+      if (outputs_reset && (sum_valid !== 1'b0 || ctl_done !== 1'b0)) begin
+        report("sum_valid or ctl_done high in reset");
+      end
     end
     ft_last_valid = ft_in_valid;
     ft_last_data = ft_in_data;
 
-    if (scan_out !== 20'b0) begin
-      report("scan_out is not zero");
+    if (judging && !outputs_reset) begin
+      if (ctl_done !== 1'b0) begin
+        if (ctl_done !== 1'b1 || !pass_open) begin
+          report("ctl_done outside a pass");
+        end else begin
+          done_pulses++;
+          done_delay = cycle - start_cycle;
+          if (done_delay != DONE_DELAY) begin
+            report($sformatf("ctl_done %0d cycles after ctl_start, expected %0d", done_delay, DONE_DELAY));
+          end
+        end
+      end
+
+      if (sum_valid === 1'b1) begin
+        if (!pass_open || words_seen >= WORDS) begin
+          report("sum_valid outside the position stream");
+        end else begin
+          int position;
+          int half;
+          position = words_seen / PHASES;
+          half = words_seen % PHASES;
+          if (words_seen == 0) begin
+            if (latency_seen < 0) begin
+              latency_seen = cycle - start_cycle;
+            end
+            if (cycle - start_cycle != LATENCY) begin
+              report($sformatf("first sum_valid %0d cycles after ctl_start, expected %0d", cycle - start_cycle, LATENCY));
+            end
+          end
+          for (int j = 0; j < P; j++) begin
+            int plane;
+            logic [15:0] cut;
+            logic [19:0] guard;
+            logic [23:0] outer;
+            plane = j + P * half;
+            {outer, guard, cut} = sum_data[60 * j +: 60];
+            if (cut !== 16'(expect_cut[plane][position])) begin
+              report($sformatf("plane %0d position %0d: cut %0d, expected %0d", plane, position, cut, expect_cut[plane][position]));
+            end
+            if (interior[position]) begin
+              if (guard !== 20'(expect_guard[plane][position])) begin
+                report($sformatf("plane %0d position %0d: guard %0d, expected %0d", plane, position, guard, expect_guard[plane][position]));
+              end
+              if (outer !== 24'(expect_outer[plane][position])) begin
+                report($sformatf("plane %0d position %0d: outer %0d, expected %0d", plane, position, outer, expect_outer[plane][position]));
+              end
+              checked++;
+            end
+          end
+        end
+        words_seen++;
+      end else if (sum_valid !== 1'b0) begin
+        report("sum_valid unknown");
+      end else if (pass_open && words_seen > 0 && words_seen < WORDS) begin
+        report("gap in the position stream");
+      end
     end
 
-    if (ctl_start === 1'b1) begin
+    // a reset discards the pass; a start taken out of reset opens the next one
+    if (!accepting) begin
+      pass_open = 1'b0;
+    end else if (ctl_start === 1'b1) begin
       pass_open = 1'b1;
       start_cycle = cycle;
       words_seen = 0;
       done_pulses = 0;
     end
 
-    if (ctl_done === 1'b1 && reset_seen) begin
-      if (!pass_open) begin
-        report("ctl_done outside a pass");
-      end
-      done_pulses++;
-      done_delay = cycle - start_cycle;
-    end
-
-    if (in_reset) begin
-      pass_open = 1'b0;
-    end else if (sum_valid === 1'b1) begin
-      if (!pass_open || words_seen >= WORDS) begin
-        report("sum_valid outside the position stream");
-      end else begin
-        int position;
-        int half;
-        position = words_seen / PHASES;
-        half = words_seen % PHASES;
-        if (words_seen == 0) begin
-          if (latency_seen < 0) begin
-            latency_seen = cycle - start_cycle;
-          end
-          if (cycle - start_cycle != LATENCY) begin
-            report($sformatf("first sum_valid %0d cycles after ctl_start, expected %0d", cycle - start_cycle, LATENCY));
-          end
-        end
-        for (int j = 0; j < P; j++) begin
-          int plane;
-          logic [15:0] cut;
-          logic [19:0] guard;
-          logic [23:0] outer;
-          plane = j + P * half;
-          {outer, guard, cut} = sum_data[60 * j +: 60];
-          if (cut !== 16'(expect_cut[plane][position])) begin
-            report($sformatf("plane %0d position %0d: cut %0d, expected %0d", plane, position, cut, expect_cut[plane][position]));
-          end
-          if (interior[position]) begin
-            if (guard !== 20'(expect_guard[plane][position])) begin
-              report($sformatf("plane %0d position %0d: guard %0d, expected %0d", plane, position, guard, expect_guard[plane][position]));
-            end
-            if (outer !== 24'(expect_outer[plane][position])) begin
-              report($sformatf("plane %0d position %0d: outer %0d, expected %0d", plane, position, outer, expect_outer[plane][position]));
-            end
-            checked++;
-          end
-        end
-      end
-      words_seen++;
-    end else if (pass_open && words_seen > 0 && words_seen < WORDS) begin
-      report("gap in the position stream");
-    end
+    rst_n_earlier = rst_n_last;
+    rst_n_last = rst_n;
   end
 
-  // stimulus
+  // feedthrough traffic, from a generator of its own so that the order in which processes wake
+  // never changes the stimulus
+  int unsigned feed_state = 32'h6b43a9b5;
+
   always @(negedge clk) begin
-    ft_in_valid <= 1'($urandom);
-    for (int i = 0; i < 60 * P; i += 30) begin
-      ft_in_data[i +: 30] <= 30'($urandom);
+    for (int i = 0; i <= 60 * P; i += 30) begin
+      feed_state ^= feed_state << 13;
+      feed_state ^= feed_state >> 17;
+      feed_state ^= feed_state << 5;
+      if (i == 60 * P) begin
+        ft_in_valid <= feed_state[0];
+      end else begin
+        ft_in_data[i +: 30] <= feed_state[29:0];
+      end
     end
   end
 
-  task automatic write_tile(input bit reverse);
-    for (int index = 0; index < 1024; index++) begin
+  // stimulus, always driven just after a falling edge
+  task automatic drive_noise();
+    wr_valid = 1'(next_random());
+    wr_plane = 2'(next_random());
+    wr_row = 5'(next_random());
+    wr_octet = 3'(next_random());
+    wr_data = {4{32'(next_random())}};
+    ctl_start = 1'(next_random());
+    cfg_gr = 2'(next_random());
+    cfg_hr = 3'(next_random());
+    cfg_gd = 1'(next_random());
+    cfg_hd = 3'(next_random());
+  endtask
+
+  task automatic drive_idle();
+    wr_valid = 1'b0;
+    ctl_start = 1'b0;
+  endtask
+
+  // The first beat goes out in the current cycle and later ones after random bubbles. With
+  // stop_after >= 0 the load ends early, for a reset in the middle of it.
+  task automatic write_tile(input bit reverse, input int stop_after);
+    for (int index = 0; index < 1024 && index != stop_after; index++) begin
       int beat;
       int p;
       int d;
@@ -264,12 +347,11 @@ module cfar_lane_tb #(
       p = beat / 256;
       d = (beat / 8) % 32;
       o = beat % 8;
-      if ($urandom % 8 == 0) begin
-        @(negedge clk);
+      if (index != 0 && random_below(8) == 0) begin
         wr_valid = 1'b0;
-        wr_data = {4{32'($urandom)}};
+        wr_data = {4{32'(next_random())}};
+        @(negedge clk);
       end
-      @(negedge clk);
       wr_valid = 1'b1;
       wr_plane = 2'(p);
       wr_row = 5'(d);
@@ -277,14 +359,13 @@ module cfar_lane_tb #(
       for (int i = 0; i < 8; i++) begin
         wr_data[16 * i +: 16] = tile[p][d][8 * o + i];
       end
+      @(negedge clk);
     end
-    @(negedge clk);
     wr_valid = 1'b0;
   endtask
 
   task automatic start_pass(input int gr, input int hr, input int gd, input int hd);
     compute_expected(gr, hr, gd, hd);
-    @(negedge clk);
     cfg_gr = 2'(gr);
     cfg_hr = 3'(hr);
     cfg_gd = 1'(gd);
@@ -292,53 +373,65 @@ module cfar_lane_tb #(
     ctl_start = 1'b1;
     @(negedge clk);
     ctl_start = 1'b0;
-    // the lane must keep what it took at ctl_start
-    cfg_gr = 2'($urandom);
-    cfg_hr = 3'($urandom);
-    cfg_gd = 1'($urandom);
-    cfg_hd = 3'($urandom);
+    // the lane keeps what it took at ctl_start
+    cfg_gr = 2'(next_random());
+    cfg_hr = 3'(next_random());
+    cfg_gd = 1'(next_random());
+    cfg_hd = 3'(next_random());
   endtask
 
+  // The next tile is written from the cycle in which ctl_done is seen, the earliest that the
+  // lane allows, and last rows first.
   task automatic finish_pass(input int next_kind);
     int waited;
     waited = 0;
-    while (done_pulses == 0 && waited < PASS_TIMEOUT) begin
+    while (ctl_done !== 1'b1 && waited < PASS_TIMEOUT) begin
       @(negedge clk);
       waited++;
     end
-    if (done_pulses == 0) begin
+    if (ctl_done !== 1'b1) begin
       report("no ctl_done");
     end
-    // the next tile is written as soon as the last read is issued, last rows first
     if (next_kind != KEEP) begin
       fill_tile(next_kind);
-      write_tile(1'b1);
+      write_tile(1'b1, -1);
     end
     while (words_seen < WORDS && waited < PASS_TIMEOUT) begin
       @(negedge clk);
       waited++;
     end
+    repeat (4) @(negedge clk);
     if (words_seen != WORDS) begin
       report($sformatf("%0d of %0d words in the pass", words_seen, WORDS));
     end
     if (done_pulses != 1) begin
       report($sformatf("%0d ctl_done pulses in the pass", done_pulses));
     end
+    passes++;
   endtask
 
-  // the stream is ignored until the pin register has passed the reset on
+  // rst_n is low for exactly the given number of rising edges. The inputs carry noise while the
+  // lane's logic is in reset, from the second low edge to the first high one, and the caller's
+  // next input is taken at the first edge after that.
   task automatic reset_lane(input int cycles);
-    ft_armed = 1'b0;
-    @(negedge clk);
-    in_reset = 1'b1;
     rst_n = 1'b0;
-    repeat (cycles) @(negedge clk);
+    drive_idle();
+    @(negedge clk);
+    repeat (cycles - 1) begin
+      drive_noise();
+      @(negedge clk);
+    end
     rst_n = 1'b1;
+    drive_noise();
     @(negedge clk);
-    in_reset = 1'b0;
-    reset_seen = 1'b1;
-    @(negedge clk);
-    ft_armed = 1'b1;
+    drive_idle();
+  endtask
+
+  task automatic random_window(output int gr, output int hr, output int gd, output int hd);
+    gr = random_below(3);
+    hr = gr + 1 + random_below(7 - gr);
+    gd = random_below(2);
+    hd = gd + 1 + random_below(7 - gd);
   endtask
 
   // windows: tile kind before the pass, Gr, Hr, Gd, Hd
@@ -359,71 +452,78 @@ module cfar_lane_tb #(
     '{KEEP, 2, 3, 1, 2}
   };
 
+  // watchdog
   initial begin
-    int passes;
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    $display("ERROR: watchdog, the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int seed;
     int next_kind;
     int gr;
     int hr;
     int gd;
     int hd;
 
-    rst_n = 1'b0;
-    wr_valid = 1'b0;
-    wr_plane = '0;
-    wr_row = '0;
-    wr_octet = '0;
-    wr_data = '0;
-    cfg_gr = '0;
-    cfg_hr = '0;
-    cfg_gd = '0;
-    cfg_hd = '0;
-    ctl_start = 1'b0;
-    passes = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+    feed_state = 32'h6b43a9b5 ^ (32'(seed) * 32'h85ebca6b);
+    void'(next_random());
+    $display("lane bench, seed %0d, %0d cells a cycle", seed, P);
+
+    // first reset from whatever state the lane starts in
+    @(negedge clk);
     reset_lane(4);
 
+    // fixed windows, each limit among them
     fill_tile(plan[0][0]);
-    write_tile(1'b0);
+    write_tile(1'b0, -1);
     for (int i = 0; i < plan.size(); i++) begin
       next_kind = (i + 1 < plan.size()) ? plan[i + 1][0] : KEEP;
       start_pass(plan[i][1], plan[i][2], plan[i][3], plan[i][4]);
       finish_pass(next_kind);
-      passes++;
     end
 
     // random legal windows on random tiles
-    for (int i = 0; i < 8; i++) begin
-      gr = $urandom % 3;
-      hr = gr + 1 + $urandom % (7 - gr);
-      gd = $urandom % 2;
-      hd = gd + 1 + $urandom % (7 - gd);
-      next_kind = (i % 2 == 0) ? int'($urandom % 6) : KEEP;
+    for (int i = 0; i < 6; i++) begin
+      random_window(gr, hr, gd, hd);
+      next_kind = (i % 2 == 0) ? int'(random_below(6)) : KEEP;
       start_pass(gr, hr, gd, hd);
       finish_pass(next_kind);
-      passes++;
     end
 
-    // reset in the middle of a pass, then at once a whole pass on the same tile
-    // The range delay lines still hold the interrupted pass when the new one starts.
-    start_pass(1, 4, 1, 5);
-    repeat (300 * PHASES) @(negedge clk);
+    // reset in the middle of a pass, with noise on every input, then at once a whole pass on the
+    // same tile. The banks keep their words, and the range delay lines still hold the interrupted pass.
+    random_window(gr, hr, gd, hd);
+    start_pass(gr, hr, gd, hd);
+    repeat ((200 + random_below(1500)) * PHASES) @(negedge clk);
     reset_lane(4);
-    start_pass(2, 5, 0, 3);
+    random_window(gr, hr, gd, hd);
+    start_pass(gr, hr, gd, hd);
     finish_pass(KEEP);
-    passes++;
+
+    // reset in the middle of a load, then the whole load again from the first cycle after it
+    fill_tile(int'(random_below(6)));
+    write_tile(1'b0, 100 + int'(random_below(800)));
+    reset_lane(4);
+    write_tile(1'b0, -1);
+    random_window(gr, hr, gd, hd);
+    start_pass(gr, hr, gd, hd);
+    finish_pass(KEEP);
 
     repeat (20) @(negedge clk);
-    $display("lane bench, %0d cells a cycle: %0d passes, %0d interior cells checked, latency %0d, ctl_done %0d cycles after ctl_start",
-             P, passes, checked, latency_seen, done_delay);
-    if (errors != 0) begin
-      $fatal(1, "FAIL: %0d errors", errors);
+    $display("%0d passes, %0d interior cells checked, latency %0d, ctl_done %0d cycles after ctl_start, %0d errors",
+             passes, checked, latency_seen, done_delay, errors);
+    if (errors == 0 && passes == plan.size() + 8) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
     end
-    $display("PASS");
     $finish;
-  end
-
-  initial begin
-    #(2000000);
-    $fatal(1, "FAIL: time limit");
   end
 
 endmodule

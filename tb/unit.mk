@@ -5,10 +5,13 @@ UNIT_THREADS ?= 4
 UNIT_MODELS = rtl/models/fakeram_256x64.v rtl/models/fakeregfile_64x64.v \
   rtl/models/fakeregfile_32x46.v rtl/models/ICGx1_ASAP7_75t_R.v
 
-ANGLE_UNIT_RUNS = +test=basic +test=dense "+test=stalls +seed=1" "+test=gaps +seed=1" +test=limits +test=reset
+# the unit benches run as the sign-off configurations list them
+extra_bench_runs = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(chr(34) + p + chr(34) for p in tomllib.load(open("signoff/$(1).toml", "rb"))["extra_bench"][0]["plusargs"]))')
+LANE_UNIT_RUNS = $(call extra_bench_runs,cfar_lane)
+ANGLE_UNIT_RUNS = $(call extra_bench_runs,cfar_angle)
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(chr(34) + p + chr(34) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# bench top, folder, sources, parameter, runs
+# bench top, folder, sources, options, runs
 define unit_bench
 @mkdir -p $(2)
 $(VERILATOR) --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(1) $(4) \
@@ -16,7 +19,7 @@ $(VERILATOR) --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-styl
 @failed=0; for run in $(5); do \
   log=$(2)/run_$$(echo "$$run" | tr ' =+' '___').log; \
   $(2)/obj/sim $$run +period_ns=0.937 > $$log 2>&1; \
-  if grep -q -E '^(BENCH )?PASS$$' $$log && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+  if grep -q -E '^BENCH PASS$$' $$log && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
     echo "$(1) $(notdir $(2)) $$run: pass"; else echo "$(1) $(notdir $(2)) $$run: FAIL, see $$log"; failed=1; fi; \
 done; test $$failed -eq 0
 endef
@@ -24,13 +27,20 @@ endef
 .PHONY: unit unit-lane unit-angle bench-p2
 unit: unit-lane unit-angle
 
-unit-lane:
-	$(call unit_bench,cfar_lane_tb,$(UNIT_DIR)/lane_p4,$(cfar_lane_RTL) $(UNIT_MODELS) tb/cfar_lane_tb.sv,-GCELLS_PER_CYCLE=4,"")
-	$(call unit_bench,cfar_lane_tb,$(UNIT_DIR)/lane_p2,$(cfar_lane_RTL) $(UNIT_MODELS) tb/cfar_lane_tb.sv,-GCELLS_PER_CYCLE=2,"")
+# each partition at the package's size and at the other one, from a copy of the sizing package
+OTHER_CELLS_PER_CYCLE = $(if $(filter 4,$(CELLS_PER_CYCLE)),2,4)
 
-unit-angle:
-	$(call unit_bench,cfar_angle_tb,$(UNIT_DIR)/angle_p4,$(cfar_angle_RTL) $(UNIT_MODELS) tb/cfar_angle_tb.sv,-GCELLS_PER_CYCLE=4,$(ANGLE_UNIT_RUNS))
-	$(call unit_bench,cfar_angle_tb,$(UNIT_DIR)/angle_p2,$(cfar_angle_RTL) $(UNIT_MODELS) tb/cfar_angle_tb.sv,-GCELLS_PER_CYCLE=2,$(ANGLE_UNIT_RUNS))
+$(UNIT_DIR)/other/cfar_sizing.sv: rtl/cfar_sizing.sv
+	@mkdir -p $(@D)
+	$(call sizing_copy,$(OTHER_CELLS_PER_CYCLE),$@)
+
+unit-lane: $(UNIT_DIR)/other/cfar_sizing.sv
+	$(call unit_bench,cfar_lane_tb,$(UNIT_DIR)/lane_p$(CELLS_PER_CYCLE),$(cfar_lane_RTL) $(UNIT_MODELS) tb/cfar_lane_tb.sv,--timescale 1ns/1ps,$(LANE_UNIT_RUNS))
+	$(call unit_bench,cfar_lane_tb,$(UNIT_DIR)/lane_p$(OTHER_CELLS_PER_CYCLE),$< $(filter-out rtl/cfar_sizing.sv,$(cfar_lane_RTL)) $(UNIT_MODELS) tb/cfar_lane_tb.sv,--timescale 1ns/1ps,$(LANE_UNIT_RUNS))
+
+unit-angle: $(UNIT_DIR)/other/cfar_sizing.sv
+	$(call unit_bench,cfar_angle_tb,$(UNIT_DIR)/angle_p$(CELLS_PER_CYCLE),$(cfar_angle_RTL) $(UNIT_MODELS) tb/cfar_angle_tb.sv,--timescale 1ns/1ps,$(ANGLE_UNIT_RUNS))
+	$(call unit_bench,cfar_angle_tb,$(UNIT_DIR)/angle_p$(OTHER_CELLS_PER_CYCLE),$< $(filter-out rtl/cfar_sizing.sv,$(cfar_angle_RTL)) $(UNIT_MODELS) tb/cfar_angle_tb.sv,--timescale 1ns/1ps,$(ANGLE_UNIT_RUNS))
 
 # the top-level bench with every level at two cells per cycle, from a copy of the sizing package
 $(UNIT_DIR)/bench_p2/cfar_sizing.sv: rtl/cfar_sizing.sv
