@@ -697,6 +697,20 @@ inputs are registered in the first stage and its outputs come straight from
 flops. In the RTL every ``scan_out`` is tied low, and the chains are stitched
 after placement.
 
+At a partition's own pins the reset acts one edge later than at its logic,
+because of the pin register. Let edge 1 be the first rising edge at which the
+partition's ``rst_n`` is low. The partition ignores its inputs from edge 2
+through the first edge at which ``rst_n`` is high again, and its outputs are low
+from edge 2. Reset does not clear the lanes' banks, so a pass started after a
+reset without a new load runs on the tile that the banks already hold.
+
+A lane takes the next tile's writes from the edge after the one at which
+``ctl_done`` is high. ``ctl_start`` must not come while a pass runs, and the lane
+needs Hr of at least 1, which the configuration rules give (Tr >= 1). ``u_angle``
+reads ``stat_*`` only while ``stat_valid`` is high, and latches ``cfg_*`` one edge
+after the tile's first position reaches its input register. The top holds
+``cfg_*`` from test start until the next test start.
+
 cfar_lane
 ---------
 
