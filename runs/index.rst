@@ -117,3 +117,53 @@ report, a review or a failing test.
      - 606 (M7.W.2)
      - 102,442 die
      - 1d1451a
+   * - `Top power grid, FIFO clock and M7 <top_power_grid.rst>`_
+     - ``cfar_top``
+     - third sign-off run
+     - +17.3
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 102,442 die
+     - 0dec1a3
+   * - `Top power grid, FIFO clock and M7 <top_power_grid.rst>`_
+     - ``cfar_top``
+     - ``make signoff``, SIGNOFF FAIL (ir)
+     - +37.9
+     - 0
+     - +7.5
+     - 3 tracks at global route
+     - 0
+     - 102,442 die
+     - fad31be
+   * - `Sign-off <signoff.rst>`_
+     - ``cfar_lane``
+     - ``make signoff``, SIGNOFF PASS
+     - +43.0
+     - 0
+     - +8.3
+     - 1 track at global route
+     - 0
+     - 18,451 die
+     - 33f7343
+   * - `Sign-off <signoff.rst>`_
+     - ``cfar_angle``
+     - ``make signoff``, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 10,989 die
+     - 33f7343
+   * - `Sign-off <signoff.rst>`_
+     - ``cfar_top``
+     - ``make signoff``, SIGNOFF PASS
+     - +37.9
+     - 0
+     - +7.5
+     - 3 tracks at global route
+     - 0
+     - 102,442 die
+     - 33f7343

@@ -2,10 +2,12 @@
 Sign-off
 ========
 
-The sign-off command ran in full, both modes, on each level, one run at a time:
-the lane and the angle partition on their final layouts (partition flow at
-commit 1d1451a, constraints after the rebudget of commit 2b212b7, RTL of commit
-ab61063), then the top on those partitions.
+``make signoff`` ran from a clean checkout of commit 33f7343 with an empty build
+folder: synthesis and layout of every level to GDS, the sign-off command in
+full, both modes, on each level, one run at a time on 8 cores with the
+partitions first, then the project's own checks. It took 2,310 s and ended
+without an error. The figures below are from its reports; runs/signoff.csv holds
+the recorded ones.
 
 .. list-table::
    :header-rows: 1
@@ -18,19 +20,23 @@ ab61063), then the top on those partitions.
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - SIGNOFF OPEN (second run)
+     - SIGNOFF PASS
    * - setup slack, worst mode and corner
      - +43.0 ps
      - +25.9 ps
-     - +11.8 ps
+     - +37.9 ps
    * - hold slack, worst mode and corner
      - +8.3 ps
      - +9.3 ps
-     - +4.5 ps
-   * - static IR drop (limit 0.5%, 0.5%, 2.5%)
-     - 0.35%
-     - 0.12%
-     - 34.8% (VDD), 6.07% (VSS)
+     - +7.5 ps
+   * - static IR drop, VDD / VSS (limit 0.5%, 0.5%, 2.5%)
+     - 0.35% / 0.31%
+     - 0.11% / 0.12%
+     - 1.76% / 1.86%
+   * - clock slew at TT (limit 60 ps), port skew at SS
+     - 40.7 ps, 19.9 ps
+     - 32.3 ps, 5.6 ps
+     - 31.7 ps, 17.3 ps
    * - power, workload run
      - 70.4 mW (62.9 mW macros)
      - 11.6 mW
@@ -38,7 +44,7 @@ ab61063), then the top on those partitions.
    * - synthesized / placed cells
      - 12,163 / 15,258
      - 28,437 / 32,343
-     - 7,732 / 14,444
+     - 7,732 / 14,431
    * - utilization
      - 48.9%
      - 50.7%
@@ -46,17 +52,69 @@ ab61063), then the top on those partitions.
    * - lines / branches covered
      - 100% / 100%
      - 100% / 100%
-     - passed
+     - 99.8% / 99.6%
    * - mutants caught, all / control
-     - 96.7% / 85%
-     - 90% / 90%
-     - passed
+     - 96.7% / 95%
+     - 100% / 100%
+     - 96.7% / 90%
    * - DRC, LVS
      - pass, pass
      - pass, pass
-     - 606 M7.W.2 markers, pass
+     - pass, pass
 
-The lane's and the angle partition's last lines::
+The last lines of the three runs::
+
+   SIGNOFF PASS cfar_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS cfar_angle: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS cfar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks in the same run::
+
+   flat final func SS: setup WNS 20.8 ps, TNS 0.0 ps, hold WNS 27.7 ps, TNS 0.0 ps
+   flat final func FF: setup WNS 215.1 ps, TNS 0.0 ps, hold WNS 6.7 ps, TNS 0.0 ps
+   flat final shift SS: setup WNS 393.1 ps, TNS 0.0 ps, hold WNS 27.7 ps, TNS 0.0 ps
+   flat final shift FF: setup WNS 616.1 ps, TNS 0.0 ps, hold WNS 6.7 ps, TNS 0.0 ps
+   SCAN PASS: 112 chains shift at 10 ns, 919 edges
+   XCHECK PASS: control outputs known from reset for 400 cycles (reset 4 cycles, P = 2)
+   XCHECK PASS: control outputs known from reset for 400 cycles (reset 4 cycles, P = 4)
+   check_floorplan: all passed
+   slvt_share: all passed
+
+Flat timing also gives the late clock arrival at each level's registers. At SS
+the top's registers see 481.3 to 518.7 ps, ``u_angle``'s 497.6 to 516.1 ps and
+the lanes' 463.6 to 513.7 ps, a skew of 55.2 ps over all registers and 30.5 ps
+between the levels' means.
+
+Mutants that survive
+====================
+
+The lane and the angle partition count their own unit benches as extra benches,
+which catch what the top cannot apply at the partitions' pins. Extra benches do
+not count at a release, where the figures are those of the top-level bench
+alone: lane 96.7% and 85%, angle 100% and 90%. These survive:
+
+- ``rtl/lane_slot.sv:49``, ``outer_range == 1`` stuck true (lane). It changes the
+  sums only for Hr = 0, which the configuration rules reject (Tr >= 1).
+- ``rtl/lane_control.sv:94``, the load of ``held_centre_q`` every cycle (lane).
+  Slot 0 reloads the register before its next use, in a pass and after a
+  restart, so no input shows it; the command's proof did not finish in its time.
+- At the top: ``rtl/cfar_lane.sv:75`` (``ctl_start`` stuck at 1 for the window
+  registers), ``rtl/lane_control.sv:94`` stuck at 0 (``held_ok_q`` never loads)
+  and ``rtl/top_stats.sv:306`` (``stat_valid`` stuck at 1). The top changes
+  ``cfg_*`` only in the cycle before ``ctl_start``, writes a new tile at least
+  three cycles after a lane's last read, and holds ``stat_*`` at the stored
+  values whenever they could be taken, so none of them reaches a port of the
+  top. The first two are caught by the lane bench as extra bench; the third
+  has no bench that sees it.
+
+Earlier runs
+============
+
+The first full pass ran the sign-off command on each level by hand (partition
+flow at commit 1d1451a, constraints after the rebudget of commit 2b212b7, RTL of
+commit ab61063). The runs of the top that followed it are in `Top power grid,
+FIFO clock and M7 <top_power_grid.rst>`_, which also gives the fixes of the
+items below. The lane's and the angle partition's last lines then::
 
    SIGNOFF PASS cfar_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS cfar_angle: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
@@ -86,13 +144,12 @@ Causes, as far as they are known:
   passed on the same GDS (the same checksum).
 - ``clocks``: one leaf buffer of the top's tree drives the record FIFO's two
   clock pins and two flops beside it; the slew at those flops is 117.9 ps at
-  TT. The fix is a buffer of its own for the FIFO's clock pins, as a scripted
-  ECO stage on the routed top. Not done yet.
-- ``ir``: the drop gathers at the record FIFO. Its path from the bumps has not
-  been traced. The partitions' drops are within their shares.
+  TT.
+- ``ir``: the drop gathers at the record FIFO. Its path from the bumps had not
+  been traced then. The partitions' drops are within their shares.
 - ``drc``: 606 M7 shapes wider than 640 nm in the horizontal direction, all in
-  the north strip. The likely source is the M7 landing shapes of the top's M6
-  to M9 via stacks there, which was not confirmed. Not fixed yet.
+  the north strip: the M7 landing shapes of the top's M6
+  to M9 via stacks there.
 
 The top was run a second time with the constant record bits listed and the
 angle partition's run complete, at commit 0255a9f, with the same layout::
