@@ -512,6 +512,9 @@ partition's own sign-off run, macros included, which the sign-off command does
 by default for a hardened block. The top therefore needs a passed sign-off run
 of each partition on the same GDS and RTL, and fails its levels check where one
 is missing. The top is fed at its bumps on M9 rather than along every strap.
+The top's analysis applies a partition's power at the middle of each of its
+supply straps, so the bump columns stand over the lanes' middles (Naseberry-CFAR
+integration, section Power).
 
 Area and cells
 --------------

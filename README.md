@@ -12,60 +12,66 @@ AXI4-Stream. The top level `cfar_top` holds four copies of the lane partition
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at the commits that
-[runs/index.rst](runs/index.rst) gives: the sign-off runs of the partitions and
-the second sign-off run of the top (flow at commit 1d1451a, RTL of commit
-ab61063, constraints of commit 2b212b7), the flat timing of commit 2b212b7, and
-the project's own checks on the same final layouts. SRAM timing and power rest
-on the kit's typical-only views, so figures that include them are estimates.
+Figures come from one run of `make signoff` from a clean checkout of commit
+33f7343 (RTL of commit ab61063), which rebuilt every level to GDS, ran the
+sign-off command in full on each level and then the project's own checks, in
+2,310 s ([runs/signoff.rst](runs/signoff.rst)). The tile period at two cells a
+cycle comes from `make bench-p2` at commit 1dc6de4. SRAM timing and power rest on the kit's
+typical-only views, so figures that include them are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS, 5% OCV, 28 ps | slack >= 0 at 937 ps | lane +43.0 ps, angle +25.9 ps, top +11.8 ps; flat +15.3 ps | sign-off; `make flat-timing` |
-| hold at SS and FF, 8 ps | slack >= 0 | lane +8.3 ps, angle +9.3 ps, top +4.5 ps; flat +10.0 ps | sign-off; `make flat-timing` |
+| clock, setup at SS, 5% OCV, 28 ps | slack >= 0 at 937 ps | lane +43.0 ps, angle +25.9 ps, top +37.9 ps; flat +20.8 ps | sign-off; `make flat-timing` |
+| hold at SS and FF, 8 ps | slack >= 0 | lane +8.3 ps, angle +9.3 ps, top +7.5 ps; flat +6.7 ps | sign-off; `make flat-timing` |
 | tile period, P = 4 | <= 6,400 cycles | 6,171 | bench run `workload` (sign-off bench) |
 | tile period, P = 2 | <= 8,400 cycles | 8,222 | `make bench-p2` |
 | cells tested per lane per cycle | 2 to 4, planned 4 | 4 | trial synthesis |
-| placed cells | about 113,000 | 107,819 (lane 15,258 x 4, angle 32,343, top 14,444) | sign-off, final netlists |
+| placed cells | about 113,000 | 107,806 (lane 15,258 x 4, angle 32,343, top 14,431) | sign-off, final layouts |
 | utilization, lanes and `u_angle` | 52% | 48.9% and 50.7% | sign-off |
 | top channels | at most 12 um | 11.95 to 11.98 um | `make check-floorplan` |
-| SLVT share | at most 35% | top 0.0%, lane 0.9%, angle 0.8% | `make slvt-share` on the final netlists |
+| SLVT share | at most 35% | top 0.3%, lane 1.9%, angle 0.9% | `make slvt-share` on the placed netlists |
 | scan chains | at most 400 flops | 112 chains of 206 to 383, all shift | `make scan` on the final netlists |
-| static IR drop | 0.5% a partition, 2.5% top | lane 0.35%, angle 0.12%; top 34.8% (open) | sign-off |
-| DRC, LVS | no error beyond a stock block's | partitions clean; top 606 M7.W.2 markers (open), LVS clean | sign-off |
-| coverage | 90% lines and branches | 100% and 100% (lane, angle), top passed | sign-off |
-| mutants | 85% of 30, 70% of 20 | lane 96.7% / 85%, angle 90% / 90%, top passed | sign-off |
+| clock slew at TT | at most 60 ps | lane 40.7 ps, angle 32.3 ps, top 31.7 ps | sign-off |
+| static IR drop | 0.5% a partition, 2.5% top | lane 0.35%, angle 0.12%, top 1.86% | sign-off |
+| DRC, LVS | no error beyond a stock block's | clean at every level | sign-off |
+| coverage | 90% lines and branches | lane and angle 100% and 100%, top 99.8% and 99.6% | sign-off |
+| mutants | 85% of 30, 70% of 20 | lane 96.7% / 95%, angle 100% / 100%, top 96.7% / 90% | sign-off |
+
+The constraints set no slew limit on clock paths (`set_max_transition
+-clock_path`), so the project has no clock-pin slew check of its own; the
+sign-off command reads the slew at every clock pin at TT.
 
 ## What is closed and what is open
 
 Closed:
 
-- The RTL of all three levels, with its testbench (eleven runs), the reference
-  model and the specification. The RTL is frozen at commit ab61063; a later
-  change needs a reason from a report, a review or a failing test.
-- `cfar_lane` and `cfar_angle`: **SIGNOFF PASS**, both modes, on their final
-  layouts.
-- Flat timing of the three levels at SS and FF in both modes, and the one
-  rebudget of the partition ports from it, with the port table.
-- CI (`make ci`): 19 passed, 0 failed, in 7.1 minutes from a fresh clone at
-  commit 0255a9f with an empty HOME.
+- The RTL of all three levels, with its testbench (eleven runs), the partition
+  benches, the reference model and the specification. The RTL is frozen at
+  commit ab61063; a later change needs a reason from a report, a review or a
+  failing test.
+- **SIGNOFF PASS** at every level, both modes: `cfar_lane`, `cfar_angle` and
+  `cfar_top`, in one `make signoff` run from a clean checkout of commit
+  33f7343 (2,310 s, 8 cores for each sign-off run). `signoff/pending` is empty.
+- Flat timing of the three levels at SS and FF in both modes, with each level's
+  clock insertion and the skew across levels, and the one rebudget of the
+  partition ports from it, with the port table.
+- The project's own checks, each seen to fail on a bad input: scan shift
+  through every chain, the four-state reset check, floorplan and scan targets,
+  SLVT share, flat timing.
+- CI (`make ci`): 19 passed, 0 failed, in 337 s from a fresh clone of commit
+  1dc6de4 with an empty HOME.
 - The die area that the utilization targets give, 740.4 x 138.36 um
   (102,442 um2), is derived in the specification.
 
-Open (the design is **not signed off**: the top's sign-off run ends SIGNOFF
-OPEN, and each item is a row of `signoff/pending` with its figure):
+Open, or known and not fixed:
 
-- `cfar_top`: static IR drop 34.8% on VDD and 6.07% on VSS at the record FIFO
-  (limit 2.5%).
-- `cfar_top`: clock slew 117.9 ps at TT (limit 60 ps) on the two flops that
-  share the record FIFO's clock leaf, and their port skew 48.3 ps (limit
-  46.85 ps). The fix is a scripted ECO on the routed top, not written yet.
-- `cfar_top`: 606 DRC markers of rule M7.W.2 in the north strip.
-- Mutants that survive the sign-off draw (in `lane_slot`, `lane_control`,
-  `cfar_log2` and the angle partition's statistics input) still need better
-  tests.
-- `make signoff` has not been run from a clean checkout in one go; its parts
-  were run one by one as listed in [runs/index.rst](runs/index.rst).
+- Mutants that survive, listed in [runs/signoff.rst](runs/signoff.rst) with the
+  reason that no input reaches them. The lane and angle figures above count the
+  partition benches as extra benches, which the sign-off command leaves out at a
+  release; by the top-level bench alone they are lane 96.7% / 85% and angle
+  100% / 90%, still above the bars.
+- `make signoff` stops at the first level that fails, so the project's own
+  checks run only after all three levels pass.
 
 ## Building
 
