@@ -190,9 +190,11 @@ supply over the whole die in straps 1.5 um wide at a 5 um pitch for each net,
 1 um apart. Every crossing of an M6 strap, the top's or a partition's, with an
 M9 strap of the same net gets a via stack through M7 and M8 of two columns of
 cuts, so that its M7 landing stays within the 640 nm that M7 allows across
-its direction. M7 is left free for the signals that cross the partitions. The
-top has no M8 straps, because a stack is left out wherever an M8 strap lies
-over or beside its M6 strap.
+its direction. M7 is left free for the signals that cross the partitions. M8
+carries 1.6 um straps over the partitions only, at a 60 um pitch for each net,
+because a stack is left out wherever an M8 strap lies over or beside its M6
+strap. Where an M9 strap straddles a partition's edge, the few stacks in the
+channel that would stand against the end of an M8 strap are left out.
 
 The die is fed from bumps on M9. They are 16 um pads, VDD and VSS alternating in
 both directions, in 27 columns at a 26.33 um pitch and 6 rows at a 24.4 um pitch

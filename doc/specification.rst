@@ -457,7 +457,7 @@ The cube stream pins sit in the centre third of the north edge (x = 246.8 to
 493.6) and the detection pins on the south edge under ``u_angle``. ``clk`` and
 ``rst_n`` enter at the centre of the north edge, and the scan ports on the short
 edges. Partitions use M1 to M6, and the top uses M1 to M7, with top signals over
-partitions on M7 only. Power is on M9 at the top and reaches the
+partitions on M7 only. Power is on M8 and M9 at the top and reaches the
 partitions' M6 straps by via stacks. The top is fed from bumps on M9, whose
 positions are given in Naseberry-CFAR integration.
 

@@ -8,9 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
 # Rails and the M5/M6 straps serve the strips and channels only, because the partitions
-# obstruct M1 to M6. M9 runs over everything and is fed at the bumps. There is no M8: the
-# stack from an M6 strap to M9 is left out wherever an M8 strap lies over the M6 strap or
-# next to it, and the lost stacks cost the partitions more than M8 gave back.
+# obstruct M1 to M6. M9 runs over everything and is fed at the bumps. The strips and
+# channels have no M8, because the stack from an M6 strap to M9 is left out wherever an
+# M8 strap lies over the M6 strap or next to it.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width $pdn(rail_width) -followpins
 add_pdn_stripe -grid top -layer M2 -width $pdn(rail_width) -followpins
@@ -25,9 +25,13 @@ add_pdn_connect -grid top -layers {M6 M9} -cut_pitch $pdn(cut_pitch) -max_column
 # partitions
 # Their M6 straps are pins. Each crossing with an M9 strap of the same net gets a via
 # stack through M7 and M8, which leaves M7 to the signals that cross the partition.
+# M8 is sparse over the partitions, because each M8 strap there blocks the stacks under
+# it and beside it.
 define_pdn_grid -name partitions -macro -cells [list $design(lane) $design(angle)] \
   -halo "$floorplan(block_halo) $floorplan(block_halo) $floorplan(block_halo) $floorplan(block_halo)" -voltage_domains CORE
+add_pdn_stripe -grid partitions -layer M8 -width $pdn(m8_width) -pitch $pdn(partition_m8_pitch) -offset $pdn(top_offset)
 add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $pdn(cut_pitch) -max_columns $pdn(stack_columns)
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch $pdn(cut_pitch)
 
 # record fifo
 define_pdn_grid -name fifo -macro -cells $design(fifo) \
@@ -37,6 +41,93 @@ add_pdn_connect -grid fifo -layers {M4 M5}
 add_pdn_connect -grid fifo -layers {M5 M6}
 
 pdngen
+
+# Where an M9 strap straddles a partition's edge, the partitions' M8 strap under it reaches
+# into the channel, and the channel's M6 strap below gets a stack of partial width whose V8
+# cuts stand next to those of the M8 strap's own via (cut spacing), or whose M8 landing
+# ends on the strap's edge (min step). Such a stack is left out: its M6 strap keeps the
+# stacks at its other crossings and the M5 straps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc box_bounds {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc box_area {bounds} {
+  lassign $bounds x0 y0 x1 y1
+  return [expr {double($x1 - $x0) * ($y1 - $y0)}]
+}
+# boxes closer than gap
+proc near {a b gap} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 + $gap && $bx0 < $ax1 + $gap && $ay0 < $by1 + $gap && $by0 < $ay1 + $gap}]
+}
+set stacks_removed 0
+set cut_gap [expr {round($pdn(stack_gap) * $dbu)}]
+set patch_size [expr {round(1.0 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set stack_vias {}
+  set v7_vias {}
+  set v8_vias {}
+  set m8_straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [regexp {^via([678])_} [[$box getBlockVia] getName] -> cut]} {
+        lappend stack_vias $box
+        if {$cut == 7} {
+          lappend v7_vias [box_bounds $box]
+        } elseif {$cut == 8} {
+          lappend v8_vias [box_bounds $box]
+        }
+      } elseif {![$box isVia] && [[$box getTechLayer] getName] in {M7 M8}} {
+        # the stacks' own landing patches are smaller than a cut pitch square
+        if {[$box getDX] < $patch_size && [$box getDY] < $patch_size} {
+          lappend stack_vias $box
+        } elseif {[[$box getTechLayer] getName] eq "M8"} {
+          lappend m8_straps [box_bounds $box]
+        }
+      }
+    }
+  }
+  set doomed {}
+  foreach a $v8_vias {
+    foreach b $v8_vias {
+      if {$a ne $b && [near $a $b $cut_gap] && [box_area $a] < [box_area $b]} {
+        lappend doomed $a
+        break
+      }
+    }
+  }
+  # a stack's M8 landing that ends beside or on the edge of an M8 strap leaves a step
+  foreach a $v7_vias {
+    foreach strap $m8_straps {
+      lassign $a ax0 ay0 ax1 ay1
+      lassign $strap sx0 sy0 sx1 sy1
+      set inside [expr {$ax0 >= $sx0 && $ax1 <= $sx1 && $ay0 >= $sy0 && $ay1 <= $sy1}]
+      if {!$inside && [near $a $strap $cut_gap]} {
+        lappend doomed $a
+        break
+      }
+    }
+  }
+  set removed {}
+  foreach bounds $doomed {
+    lassign $bounds x0 y0 x1 y1
+    foreach box $stack_vias {
+      lassign [box_bounds $box] bx0 by0 bx1 by1
+      set centre_x [expr {($bx0 + $bx1) / 2}]
+      set centre_y [expr {($by0 + $by1) / 2}]
+      if {$centre_x >= $x0 && $centre_x <= $x1 && $centre_y >= $y0 - $cut_gap && $centre_y <= $y1 + $cut_gap} {
+        dict set removed $box 1
+      }
+    }
+    incr stacks_removed
+  }
+  foreach box [dict keys $removed] {
+    odb::dbSBox_destroy $box
+  }
+}
+puts "pdn: $stacks_removed stacks left out at the partitions' M8 straps in the channels"
 
 # bumps
 # Bumps sit on a grid, VDD and VSS alternating in both directions. Its columns are

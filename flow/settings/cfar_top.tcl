@@ -56,12 +56,16 @@ set pdn(m6_offset) 1.2
 set pdn(top_width) 1.5
 set pdn(top_pitch) 5.0
 set pdn(top_offset) 2.0
+set pdn(m8_width) 1.6
+set pdn(partition_m8_pitch) 60.0
 # pdngen spaces V6 and V8 cuts closer than the kit allows, so the stacks to M9 get this
 # cut pitch in x and y.
 set pdn(cut_pitch) {0.34 0.114}
 # M7 is a vertical layer at most 640 nm wide, so the stacks' M7 landings take two columns
 # of cuts (628 nm); four columns made them 1.3 um wide.
 set pdn(stack_columns) 2
+# um: a stack's V8 via nearer than this to a larger V8 via is left out (see pdn_top.tcl)
+set pdn(stack_gap) 0.2
 set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
 
