@@ -71,19 +71,25 @@ module cfar_angle #(
     stat_mean_q <= stat_mean;
   end
 
-  // The checks start once reset has acted: before that the state is arbitrary. The flag
-  // feeds nothing but the assertion, so synthesis removes it.
-  logic checks_on = 1'b0;
+  // The checks start eight cycles after a reset ends: before the first reset the state is
+  // arbitrary, and a random start can pulse this partition's reset alone while the links
+  // in front of it still hold random valid bits, until the real reset arrives. The
+  // counter feeds nothing but the assertion, so synthesis removes it.
+  logic       checks_armed = 1'b0;
+  logic [3:0] checks_wait = 4'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      checks_on <= 1'b1;
+      checks_armed <= 1'b1;
+      checks_wait <= 4'd8;
+    end else if (checks_wait != 4'd0) begin
+      checks_wait <= checks_wait - 4'd1;
     end
   end
 
   // the four lanes start together and their links have equal latency, so one valid bit stands for all.
   always_ff @(posedge clk) begin
-    if (checks_on && reset_n_q) begin
+    if (checks_armed && reset_n_q && checks_wait == 4'd0) begin
       assert (sum_valid_q == '0 || sum_valid_q == '1);
     end
   end
