@@ -11,7 +11,11 @@ records beside this table give the cause and the fix.
 
 The RTL is frozen at commit ab61063, the RTL of every layout and sign-off run
 below from the top's first layout on. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One change followed, at commit 67df10f: an
+assertion in ``cfar_angle`` waits eight cycles after a reset, for a gate-level
+run from a random start that failed on it (`Top power grid, FIFO clock and M7
+<top_power_grid.rst>`_). Synthesis removes its counter, and the netlists are
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +141,7 @@ report, a review or a failing test.
      - 0
      - 102,442 die
      - fad31be
-   * - `Sign-off <signoff.rst>`_
+   * - `Top power grid, FIFO clock and M7 <top_power_grid.rst>`_
      - ``cfar_lane``
      - ``make signoff``, SIGNOFF PASS
      - +43.0
@@ -147,7 +151,7 @@ report, a review or a failing test.
      - 0
      - 18,451 die
      - 33f7343
-   * - `Sign-off <signoff.rst>`_
+   * - `Top power grid, FIFO clock and M7 <top_power_grid.rst>`_
      - ``cfar_angle``
      - ``make signoff``, SIGNOFF PASS
      - +25.9
@@ -157,7 +161,7 @@ report, a review or a failing test.
      - 0
      - 10,989 die
      - 33f7343
-   * - `Sign-off <signoff.rst>`_
+   * - `Top power grid, FIFO clock and M7 <top_power_grid.rst>`_
      - ``cfar_top``
      - ``make signoff``, SIGNOFF PASS
      - +37.9
@@ -167,3 +171,43 @@ report, a review or a failing test.
      - 0
      - 102,442 die
      - 33f7343
+   * - `Top power grid, FIFO clock and M7 <top_power_grid.rst>`_
+     - ``cfar_top``
+     - ``make signoff``, stopped at a gate-level failure
+     - n/a
+     - n/a
+     - n/a
+     - 3 tracks at global route
+     - not run
+     - 102,442 die
+     - 3a74e3f
+   * - `Sign-off <signoff.rst>`_
+     - ``cfar_lane``
+     - ``make signoff``, SIGNOFF PASS
+     - +43.0
+     - 0
+     - +8.3
+     - 1 track at global route
+     - 0
+     - 18,451 die
+     - 67df10f
+   * - `Sign-off <signoff.rst>`_
+     - ``cfar_angle``
+     - ``make signoff``, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 10,989 die
+     - 67df10f
+   * - `Sign-off <signoff.rst>`_
+     - ``cfar_top``
+     - ``make signoff``, SIGNOFF PASS
+     - +14.2
+     - 0
+     - +7.8
+     - 3 tracks at global route
+     - 0
+     - 102,442 die
+     - 67df10f

@@ -26,16 +26,16 @@ cfar_lane,synth_cells,12163
 cfar_lane,timed_endpoints,23030
 cfar_lane,wire_length_um,194817
 cfar_top,bench_tile_cycles,6171
-cfar_top,cell_area_um2,2144.03
+cfar_top,cell_area_um2,2135.27
 cfar_top,core_area_um2,102152
 cfar_top,die_area_um2,102442
 cfar_top,excepted_endpoints,128
 cfar_top,exceptions,7
-cfar_top,hold_slack_ns,0.007477
+cfar_top,hold_slack_ns,0.007829
 cfar_top,max_delays_ns,0.937
 cfar_top,period_ns,0.937
-cfar_top,power_mw,305.285
-cfar_top,setup_slack_ns,0.037852
+cfar_top,power_mw,305.326
+cfar_top,setup_slack_ns,0.014174
 cfar_top,synth_cells,7732
 cfar_top,timed_endpoints,21128
-cfar_top,wire_length_um,220459
+cfar_top,wire_length_um,220650

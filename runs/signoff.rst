@@ -2,10 +2,10 @@
 Sign-off
 ========
 
-``make signoff`` ran from a clean checkout of commit 33f7343 with an empty build
+``make signoff`` ran from a clean checkout of commit 67df10f with an empty build
 folder: synthesis and layout of every level to GDS, the sign-off command in
 full, both modes, on each level, one run at a time on 8 cores with the
-partitions first, then the project's own checks. It took 2,310 s and ended
+partitions first, then the project's own checks. It took 2,547 s and ended
 without an error. The figures below are from its reports; runs/signoff.csv holds
 the recorded ones.
 
@@ -24,19 +24,19 @@ the recorded ones.
    * - setup slack, worst mode and corner
      - +43.0 ps
      - +25.9 ps
-     - +37.9 ps
+     - +14.2 ps
    * - hold slack, worst mode and corner
      - +8.3 ps
      - +9.3 ps
-     - +7.5 ps
+     - +7.8 ps
    * - static IR drop, VDD / VSS (limit 0.5%, 0.5%, 2.5%)
      - 0.35% / 0.31%
      - 0.11% / 0.12%
-     - 1.76% / 1.86%
+     - 1.93% / 1.99%
    * - clock slew at TT (limit 60 ps), port skew at SS
      - 40.7 ps, 19.9 ps
      - 32.3 ps, 5.6 ps
-     - 31.7 ps, 17.3 ps
+     - 28.1 ps, 15.2 ps
    * - power, workload run
      - 70.4 mW (62.9 mW macros)
      - 11.6 mW
@@ -44,7 +44,7 @@ the recorded ones.
    * - synthesized / placed cells
      - 12,163 / 15,258
      - 28,437 / 32,343
-     - 7,732 / 14,431
+     - 7,732 / 14,312
    * - utilization
      - 48.9%
      - 50.7%
@@ -70,10 +70,10 @@ The last lines of the three runs::
 
 The project's own checks in the same run::
 
-   flat final func SS: setup WNS 20.8 ps, TNS 0.0 ps, hold WNS 27.7 ps, TNS 0.0 ps
-   flat final func FF: setup WNS 215.1 ps, TNS 0.0 ps, hold WNS 6.7 ps, TNS 0.0 ps
-   flat final shift SS: setup WNS 393.1 ps, TNS 0.0 ps, hold WNS 27.7 ps, TNS 0.0 ps
-   flat final shift FF: setup WNS 616.1 ps, TNS 0.0 ps, hold WNS 6.7 ps, TNS 0.0 ps
+   flat final func SS: setup WNS 12.7 ps, TNS 0.0 ps, hold WNS 27.7 ps, TNS 0.0 ps
+   flat final func FF: setup WNS 195.4 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps
+   flat final shift SS: setup WNS 399.9 ps, TNS 0.0 ps, hold WNS 27.7 ps, TNS 0.0 ps
+   flat final shift FF: setup WNS 622.9 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps
    SCAN PASS: 112 chains shift at 10 ns, 919 edges
    XCHECK PASS: control outputs known from reset for 400 cycles (reset 4 cycles, P = 2)
    XCHECK PASS: control outputs known from reset for 400 cycles (reset 4 cycles, P = 4)
@@ -81,8 +81,8 @@ The project's own checks in the same run::
    slvt_share: all passed
 
 Flat timing also gives the late clock arrival at each level's registers. At SS
-the top's registers see 481.3 to 518.7 ps, ``u_angle``'s 497.6 to 516.1 ps and
-the lanes' 463.6 to 513.7 ps, a skew of 55.2 ps over all registers and 30.5 ps
+the top's registers see 455.1 to 497.0 ps, ``u_angle``'s 487.9 to 506.4 ps and
+the lanes' 458.4 to 506.8 ps, a skew of 51.7 ps over all registers and 26.0 ps
 between the levels' means.
 
 Mutants that survive

@@ -6,7 +6,8 @@ The top's second sign-off run (commit 0255a9f, `Sign-off <signoff.rst>`_) left
 three items open: static IR drop at the record FIFO, the clock slew at the
 FIFO's clock leaf, and 606 markers of rule M7.W.2. This record follows the top
 through the runs that closed them. Only the top's layout changed; the
-partitions and the RTL are those of the earlier runs.
+partitions are those of the earlier runs, and the RTL too but for one
+assertion (below).
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +37,23 @@ partitions and the RTL are those of the earlier runs.
      - 4.28% at ``u_lane1``
      - passed
      - 0
-   * - last ``make signoff``
+   * - second ``make signoff``
      - 33f7343
      - 1.755% at ``u_lane3``
      - 1.856% at ``u_lane0``
      - 31.7 ps
+     - 0
+   * - third ``make signoff``, stopped
+     - 3a74e3f
+     - 1.93%
+     - 1.99%
+     - passed
+     - not run
+   * - last ``make signoff``
+     - 67df10f
+     - 1.93% at ``u_lane3``
+     - 1.99% at ``u_lane0``
+     - 28.1 ps
      - 0
 
 The limits are 2.5% of 0.7 V for the drop and 60 ps for the slew.
@@ -85,6 +98,27 @@ first lane's middle, so that a column stands within 3 um of every lane's middle,
 and six rows at 24.4 um replace five at 30 um. The power grid stage stops if a
 lane's middle is more than 3.5 um from a column.
 
+M8 over the partitions. The specification puts the top's power on M8 and M9,
+and the second ``make signoff`` had passed with M9 alone. M8 returned as 1.6 um
+straps over the partitions only, 60 um apart for each net. A development run of
+the drop analysis on the power grid stage gave 2.35% with them 30 um apart and
+1.99% at 60 um. Where an M9 strap straddles a partition's edge, the M8 strap
+under it reaches into the channel, and the channel's stacks of partial width
+there broke V8 cut spacing and left an M8 step at the strap's end; those four
+stacks, with their landing patches, are left out, and the router then reported
+no violation. The third ``make signoff`` measured 1.93% and 1.99%.
+
+Gate-level runs from a random start. The same run failed the top's gate-level
+runs from random start 3, on the assertion in ``cfar_angle`` that the four
+lanes' valid bits agree. The top's reset stages, starting at random values,
+pulsed ``u_angle``'s reset alone before the real reset arrived, which armed the
+assertion while the links in front of ``u_angle`` still held random valid
+bits. The assertion now waits eight cycles after each reset. Its counter feeds
+nothing but the assertion, so synthesis removes it, and the synthesized
+netlists of ``cfar_angle`` and ``cfar_top`` came out unchanged. This is the one
+change of the RTL after its freeze at ab61063. The run was stopped there, and
+``make signoff`` was run again from a clean checkout.
+
 Other faults found on the way
 =============================
 
@@ -115,7 +149,7 @@ them. First ``make signoff`` (commit fad31be)::
            fail drop/VSS: 4.2767 % (at most 2.5), 29.9 mV at u_lane1 (237, 63.72)
    SIGNOFF FAIL cfar_top (not signed off): 28 passed; failed: ir
 
-Last ``make signoff`` (commit 33f7343)::
+Second ``make signoff`` (commit 33f7343)::
 
    PASS  clocks       10 of 10 items passed, 133 s
    PASS  power        3 of 3 items passed, 240 s
@@ -126,7 +160,24 @@ Last ``make signoff`` (commit 33f7343)::
    SIGNOFF PASS cfar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The drop there is 12.3 mV on VDD at ``u_lane3`` and 13.0 mV on VSS at
-``u_lane0``, the clock slew 31.7 ps at TT and the port skew 17.3 ps at SS. The
-whole ``make signoff`` of that commit is recorded in `Sign-off <signoff.rst>`_.
+``u_lane0``, the clock slew 31.7 ps at TT and the port skew 17.3 ps at SS.
+
+Third ``make signoff`` (commit 3a74e3f), the top's run up to its stop::
+
+   FAIL  gatesim      11 of 22 items passed, 291 s
+           fail final/test=targets: fails from seed3: %Error: cfar_angle.sv:87: Assertion failed in cfar_tb.dut.u_u_angle: 'assert' failed.
+   PASS  ir           2 of 2 items passed, 418 s
+
+Last ``make signoff`` (commit 67df10f)::
+
+   PASS  gatesim      22 of 22 items passed, 261 s
+   PASS  ir           2 of 2 items passed, 425 s
+   PASS  lvs          7 of 7 items passed, 460 s
+   SIGNOFF PASS cfar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drop there is 13.5 mV on VDD at ``u_lane3`` and 13.9 mV on VSS at
+``u_lane0``.
+
+The whole last run is recorded in `Sign-off <signoff.rst>`_.
 
 .. image:: pictures/cfar_top_final.png

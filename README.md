@@ -13,26 +13,27 @@ AXI4-Stream. The top level `cfar_top` holds four copies of the lane partition
 ## Targets and results
 
 Figures come from one run of `make signoff` from a clean checkout of commit
-33f7343 (RTL of commit ab61063), which rebuilt every level to GDS, ran the
-sign-off command in full on each level and then the project's own checks, in
-2,310 s ([runs/signoff.rst](runs/signoff.rst)). The tile period at two cells a
-cycle comes from `make bench-p2` at commit 1dc6de4. SRAM timing and power rest on the kit's
-typical-only views, so figures that include them are estimates.
+67df10f, which rebuilt every level to GDS, ran the sign-off command in full on
+each level and then the project's own checks, in 2,547 s
+([runs/signoff.rst](runs/signoff.rst)). The tile period at two cells a cycle
+comes from `make bench-p2` at commit 1dc6de4, whose RTL differs from 67df10f
+only in one assertion. SRAM timing and power rest on the kit's typical-only
+views, so figures that include them are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS, 5% OCV, 28 ps | slack >= 0 at 937 ps | lane +43.0 ps, angle +25.9 ps, top +37.9 ps; flat +20.8 ps | sign-off; `make flat-timing` |
-| hold at SS and FF, 8 ps | slack >= 0 | lane +8.3 ps, angle +9.3 ps, top +7.5 ps; flat +6.7 ps | sign-off; `make flat-timing` |
+| clock, setup at SS, 5% OCV, 28 ps | slack >= 0 at 937 ps | lane +43.0 ps, angle +25.9 ps, top +14.2 ps; flat +12.7 ps | sign-off; `make flat-timing` |
+| hold at SS and FF, 8 ps | slack >= 0 | lane +8.3 ps, angle +9.3 ps, top +7.8 ps; flat +10.0 ps | sign-off; `make flat-timing` |
 | tile period, P = 4 | <= 6,400 cycles | 6,171 | bench run `workload` (sign-off bench) |
 | tile period, P = 2 | <= 8,400 cycles | 8,222 | `make bench-p2` |
 | cells tested per lane per cycle | 2 to 4, planned 4 | 4 | trial synthesis |
-| placed cells | about 113,000 | 107,806 (lane 15,258 x 4, angle 32,343, top 14,431) | sign-off, final layouts |
+| placed cells | about 113,000 | 107,687 (lane 15,258 x 4, angle 32,343, top 14,312) | sign-off, final layouts |
 | utilization, lanes and `u_angle` | 52% | 48.9% and 50.7% | sign-off |
 | top channels | at most 12 um | 11.95 to 11.98 um | `make check-floorplan` |
 | SLVT share | at most 35% | top 0.3%, lane 1.9%, angle 0.9% | `make slvt-share` on the placed netlists |
 | scan chains | at most 400 flops | 112 chains of 206 to 383, all shift | `make scan` on the final netlists |
-| clock slew at TT | at most 60 ps | lane 40.7 ps, angle 32.3 ps, top 31.7 ps | sign-off |
-| static IR drop | 0.5% a partition, 2.5% top | lane 0.35%, angle 0.12%, top 1.86% | sign-off |
+| clock slew at TT | at most 60 ps | lane 40.7 ps, angle 32.3 ps, top 28.1 ps | sign-off |
+| static IR drop | 0.5% a partition, 2.5% top | lane 0.35%, angle 0.12%, top 1.99% | sign-off |
 | DRC, LVS | no error beyond a stock block's | clean at every level | sign-off |
 | coverage | 90% lines and branches | lane and angle 100% and 100%, top 99.8% and 99.6% | sign-off |
 | mutants | 85% of 30, 70% of 20 | lane 96.7% / 95%, angle 100% / 100%, top 96.7% / 90% | sign-off |
@@ -48,18 +49,21 @@ Closed:
 - The RTL of all three levels, with its testbench (eleven runs), the partition
   benches, the reference model and the specification. The RTL is frozen at
   commit ab61063; a later change needs a reason from a report, a review or a
-  failing test.
+  failing test. One followed, at commit 67df10f: an assertion in `cfar_angle`
+  waits eight cycles after a reset, for a gate-level run from a random start
+  that failed on it; synthesis removes its counter, and the netlists are
+  unchanged.
 - **SIGNOFF PASS** at every level, both modes: `cfar_lane`, `cfar_angle` and
   `cfar_top`, in one `make signoff` run from a clean checkout of commit
-  33f7343 (2,310 s, 8 cores for each sign-off run). `signoff/pending` is empty.
+  67df10f (2,547 s, 8 cores for each sign-off run). `signoff/pending` is empty.
 - Flat timing of the three levels at SS and FF in both modes, with each level's
   clock insertion and the skew across levels, and the one rebudget of the
   partition ports from it, with the port table.
 - The project's own checks, each seen to fail on a bad input: scan shift
   through every chain, the four-state reset check, floorplan and scan targets,
   SLVT share, flat timing.
-- CI (`make ci`): 19 passed, 0 failed, in 337 s from a fresh clone of commit
-  1dc6de4 with an empty HOME.
+- CI (`make ci`): 19 passed, 0 failed, in 718 s from a fresh clone of commit
+  67df10f with an empty HOME (two jobs, beside the `make signoff` run).
 - The die area that the utilization targets give, 740.4 x 138.36 um
   (102,442 um2), is derived in the specification.
 
