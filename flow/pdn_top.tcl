@@ -121,9 +121,11 @@ foreach net_name {VDD VSS} {
         dict set removed $box 1
       }
     }
-    incr stacks_removed
   }
   foreach box [dict keys $removed] {
+    if {[$box isVia] && [string match via6_* [[$box getBlockVia] getName]]} {
+      incr stacks_removed
+    }
     odb::dbSBox_destroy $box
   }
 }
@@ -135,8 +137,6 @@ puts "pdn: $stacks_removed stacks left out at the partitions' M8 straps in the c
 # loads a partition at the middle of each of its supply straps. Each M9 strap under a
 # pad becomes a row of source points for the drop analysis, spread over the pad's whole
 # height, because the pad joins the strap there.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]

@@ -104,7 +104,7 @@ straps over the partitions only, 60 um apart for each net. A development run of
 the drop analysis on the power grid stage gave 2.35% with them 30 um apart and
 1.99% at 60 um. Where an M9 strap straddles a partition's edge, the M8 strap
 under it reaches into the channel, and the channel's stacks of partial width
-there broke V8 cut spacing and left an M8 step at the strap's end; those four
+there broke V8 cut spacing and left an M8 step at the strap's end; those three
 stacks, with their landing patches, are left out, and the router then reported
 no violation. The third ``make signoff`` measured 1.93% and 1.99%.
 
