@@ -80,19 +80,7 @@ module cfar_angle_tb;
     .rec_ready      (rec_ready)
   );
 
-  // random numbers
-  int unsigned random_state = 32'h2545f491;
-
-  function automatic int unsigned next_random();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
-
-  function automatic int unsigned random_below(int unsigned limit);
-    return next_random() % limit;
-  endfunction
+  `include "tb/bench_random.svh"
 
   // ready has a generator of its own, so that the order in which processes wake never changes it
   int unsigned ready_state = 32'h6b43a9b5;
