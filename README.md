@@ -63,7 +63,9 @@ Closed:
   through every chain, the four-state reset check, floorplan and scan targets,
   SLVT share, flat timing.
 - CI (`make ci`): 19 passed, 0 failed, in 718 s from a fresh clone of commit
-  67df10f with an empty HOME (two jobs, beside the `make signoff` run).
+  67df10f with an empty HOME (two jobs, beside the `make signoff` run), and
+  again in 419 s at commit 16755f1, after a change of the flow's log line and
+  of the partition benches' shared code.
 - The die area that the utilization targets give, 740.4 x 138.36 um
   (102,442 um2), is derived in the specification.
 
