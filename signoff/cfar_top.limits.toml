@@ -47,3 +47,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_tile_cycles"
 max = 6400
+
+# outline from the 52% partition utilization, one point of tolerance: with the cell and
+# macro areas of the first signed-off layouts (lane 8,737 um2, angle 5,344 um2), every
+# partition at 51% or more, 12 um channels, 6 um end strips and the 12 um north strip
+[[goal]]
+figure = "die_area_um2"
+max = 99100
