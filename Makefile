@@ -74,6 +74,9 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb FORCE
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	$(call run_stage,route,route)
 
+$(BUILD)/%/route.def: $(BUILD)/%/route.odb
+	@test -f $@
+
 # hand-off: DEF, netlist, abstract, parasitics
 $(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
 	$(call stamp,finish,design floorplan route finish,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/finish.tcl)

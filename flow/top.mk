@@ -127,9 +127,10 @@ endef
 $(foreach stage,place route final,$(eval $(call top_picture,$(stage))))
 
 # own checks
-# The floorplan check reads the placed top and partitions with their settings, the SLVT
-# check every level's netlist.
-TOP_PARTITION_DEFS = $(foreach partition,$(TOP_PARTITIONS),$(partition)=$(BUILD)/$(partition)/place.def,flow/settings/$(partition).tcl)
+# The floorplan check reads the placed top and the routed partitions with their settings,
+# since a partition's utilization counts its clock tree and hold buffers. The SLVT check
+# reads every level's netlist.
+TOP_PARTITION_DEFS = $(foreach partition,$(TOP_PARTITIONS),$(partition)=$(BUILD)/$(partition)/route.def,flow/settings/$(partition).tcl)
 TOP_LEVEL_NETLISTS = $(foreach level,$(TOP) $(TOP_PARTITIONS),$(level)=$(BUILD)/$(level)/place.v)
 
 .PHONY: floorplan-top pdn-top place-top cts-top route-top final-top check-floorplan slvt-share check-floorplan-bad slvt-share-bad
@@ -140,7 +141,7 @@ cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.png
 final-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 
-check-floorplan: $(TOP_BUILD)/place.def $(foreach partition,$(TOP_PARTITIONS),$(BUILD)/$(partition)/place.def)
+check-floorplan: $(TOP_BUILD)/place.def $(foreach partition,$(TOP_PARTITIONS),$(BUILD)/$(partition)/route.def)
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings/$(TOP).tcl \
 	  $(addprefix --lef ,$(TOP_LEFS) $(TOP_BLOCK_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef) \
 	  --def $(TOP_BUILD)/place.def $(addprefix --partition ,$(TOP_PARTITION_DEFS))

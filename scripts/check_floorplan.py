@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed top level, its partitions and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed top level, its routed partitions and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import re
@@ -8,7 +8,8 @@ from pathlib import Path
 
 # the specification's targets
 UTILIZATION_TARGET = 52.0
-UTILIZATION_TOLERANCE = 2.0
+# one point either side, which the die-area goal assumes
+UTILIZATION_TOLERANCE = 1.0
 CHANNEL_MAX_UM = 12.0
 SCAN_CHAIN_MAX = 400
 TOP_SCAN_CHAINS = 12
@@ -472,8 +473,10 @@ def check_partition(report, name, layout, settings, sizes, classes, layers, cove
     if value is None:
         report.check(False, f"{name}: {layout.path} has no rows")
         return
-    limit = UTILIZATION_TARGET + UTILIZATION_TOLERANCE
-    report.check(value <= limit, f"{name}: utilization {value:.1f}% (target {UTILIZATION_TARGET}% +- {UTILIZATION_TOLERANCE})")
+    low = UTILIZATION_TARGET - UTILIZATION_TOLERANCE
+    high = UTILIZATION_TARGET + UTILIZATION_TOLERANCE
+    report.check(low <= value <= high,
+                 f"{name}: utilization {value:.2f}% (target {UTILIZATION_TARGET:.0f}% +- {UTILIZATION_TOLERANCE:.0f})")
     if settings is not None:
         top_layer = settings.get("route(max_layer)")
         report.check(top_layer is not None and layer_number(top_layer) <= layer_number(PARTITION_TOP_LAYER),
@@ -495,7 +498,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF for cell, macro and abstract sizes")
     parser.add_argument("--def", dest="top", required=True, help="placed or routed top DEF")
     parser.add_argument("--partition", action="append", default=[], metavar="NAME=DEF[,SETTINGS]",
-                        help="a placed partition and, optionally, its settings")
+                        help="a routed partition and, optionally, its settings")
     args = parser.parse_args()
 
     missing = [path for path in [args.settings, args.top] + args.lef if not Path(path).is_file()]
@@ -505,7 +508,7 @@ def main():
         print(f"FAIL  can't check: missing {', '.join(missing)}")
         return 1
     if not args.partition:
-        print("FAIL  can't check partition utilization: no placed partition given")
+        print("FAIL  can't check partition utilization: no routed partition given")
         return 1
 
     sizes, classes, layers, covered = read_lef_sizes(args.lef)
