@@ -4,21 +4,90 @@ SIGNOFF ?= signoff
 SIGNOFF_RUN_CORES ?= 8
 # Each whole run writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
+# SIGNOFF_BUILD=true judges the layouts that the build folder holds, without a rebuild
+SIGNOFF_BUILD ?= $(MAKE)
+SIGNOFF_DIR = $(BUILD)/signoff/steps
 SIGNOFF_LEVELS = cfar_lane cfar_angle cfar_top
+SIGNOFF_OWN = flat-timing scan xcheck check-floorplan slvt-share
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
-.PHONY: signoff signoff-levels signoff-own $(addprefix signoff-,$(SIGNOFF_LEVELS))
-signoff: signoff-levels signoff-own
+# steps, in the order in which free job slots take them
+SIGNOFF_STEPS = final-cfar_lane final-cfar_angle final-top $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
 
-signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+# layouts
+signoff_command_final-cfar_lane = $(SIGNOFF_BUILD) final-cfar_lane
+signoff_command_final-cfar_angle = $(SIGNOFF_BUILD) final-cfar_angle
+signoff_command_final-top = $(SIGNOFF_BUILD) final-top
 
-signoff-cfar_lane: final-cfar_lane
-	$(call signoff_run,cfar_lane)
+# sign-off runs
+signoff_command_cfar_lane = $(call signoff_run,cfar_lane)
+signoff_command_cfar_angle = $(call signoff_run,cfar_angle)
+signoff_command_cfar_top = $(call signoff_run,cfar_top)
 
-signoff-cfar_angle: final-cfar_angle | signoff-cfar_lane
-	$(call signoff_run,cfar_angle)
+# The own checks take the layouts as the steps above left them, so that no two of them
+# running side by side re-stamp the same stage.
+signoff_built = $(foreach level,$(SIGNOFF_LEVELS),-o $(BUILD)/$(level)/place.odb -o $(BUILD)/$(level)/final.def)
+signoff_command_flat-timing = $(MAKE) $(signoff_built) flat-timing
+signoff_command_scan = $(MAKE) $(signoff_built) scan
+signoff_command_xcheck = $(MAKE) xcheck
+signoff_command_check-floorplan = $(MAKE) $(signoff_built) check-floorplan
+signoff_command_slvt-share = $(MAKE) $(signoff_built) slvt-share
 
-signoff-cfar_top: final-top | signoff-cfar_angle
-	$(call signoff_run,cfar_top)
+# A prerequisite before the bar must have passed, one after it only sets the order. The
+# sign-off runs go one at a time, and the top's run reads the partitions' runs.
+signoff-final-top: signoff-final-cfar_lane signoff-final-cfar_angle
+signoff-cfar_lane: signoff-final-cfar_lane
+signoff-cfar_angle: signoff-final-cfar_angle | signoff-cfar_lane
+signoff-cfar_top: signoff-final-top | signoff-cfar_angle
+$(addprefix signoff-,$(filter-out xcheck,$(SIGNOFF_OWN))): signoff-final-top | signoff-cfar_top
+signoff-xcheck: | signoff-cfar_top
 
-signoff-own: flat-timing scan xcheck check-floorplan slvt-share
+# Each step keeps its log and result in SIGNOFF_DIR and never stops the others. A step
+# whose prerequisite failed is not run and counts as failed. With make -n, each step
+# prints its command instead.
+SIGNOFF_TARGETS = $(addprefix signoff-,$(SIGNOFF_STEPS))
+signoff_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+.PHONY: signoff signoff-steps signoff-own $(SIGNOFF_TARGETS)
+
+define signoff_step
++@mkdir -p $(SIGNOFF_DIR); start=$$(date +%s); missing=""; \
+for step in $(patsubst signoff-%,%,$^); do \
+  grep -qs '^passed' $(SIGNOFF_DIR)/$$step.result || missing="$$missing $$step"; \
+done; \
+if [ -n "$$missing" ]; then \
+  echo "not run, because of:$$missing" > $(SIGNOFF_DIR)/$*.log; status=1; \
+else \
+  ( $(signoff_command_$*) ) < /dev/null > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
+fi; \
+seconds=$$(( $$(date +%s) - start )); \
+if [ $$status -eq 0 ]; then result=passed; else result=failed; fi; \
+echo "$$result $$seconds" > $(SIGNOFF_DIR)/$*.result; \
+printf 'signoff: %-18s %s in %d s\n' $* $$result $$seconds
+endef
+
+$(SIGNOFF_TARGETS): signoff-%:
+	$(if $(signoff_dry_run),$(signoff_command_$*),$(signoff_step))
+
+signoff-steps: $(SIGNOFF_TARGETS)
+
+signoff:
+	@rm -rf $(SIGNOFF_DIR)
+	@mkdir -p $(SIGNOFF_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k signoff-steps; \
+	echo "signoff: all steps took $$(( $$(date +%s) - start )) s"
+	@for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_DIR)/$$level.log 2>/dev/null | tail -n 1); \
+	  printf 'signoff: %-18s %s\n' $$level "$${verdict:-no verdict}"; \
+	done
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  grep -qs '^passed' $(SIGNOFF_DIR)/$$step.result && continue; \
+	  failed="$$failed $$step"; \
+	  echo "--- $$step failed, the end of $(SIGNOFF_DIR)/$$step.log:"; \
+	  tail -n 20 $(SIGNOFF_DIR)/$$step.log 2>/dev/null || echo "no log"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-own: $(SIGNOFF_OWN)
