@@ -17,11 +17,11 @@ CI_STEPS = place-cfar_lane signoff-cfar_top place-cfar_angle synth-cfar_top plac
 
 # function
 ci_command_model = $(PYTHON) -m pytest -q tests/test_model.py
-ci_command_signoff-cfar_top = $(SIGNOFF) run signoff/cfar_top.toml --only lock,design,bench,mutants \
+ci_command_signoff-cfar_top = $(SIGNOFF) run signoff/cfar_top.toml --only lock,design,bench,coverage,mutants \
   -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_top
-ci_command_signoff-cfar_lane = $(SIGNOFF) run signoff/cfar_lane.toml --only lock,design,bench \
+ci_command_signoff-cfar_lane = $(SIGNOFF) run signoff/cfar_lane.toml --only lock,design,bench,coverage \
   -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_lane
-ci_command_signoff-cfar_angle = $(SIGNOFF) run signoff/cfar_angle.toml --only lock,design,bench \
+ci_command_signoff-cfar_angle = $(SIGNOFF) run signoff/cfar_angle.toml --only lock,design,bench,coverage \
   -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_angle
 ci_command_xcheck = $(MAKE) xcheck
 ci_command_xcheck-bad = $(MAKE) xcheck-bad
