@@ -65,7 +65,10 @@ Closed:
 - CI (`make ci`): 19 passed, 0 failed, in 718 s from a fresh clone of commit
   67df10f with an empty HOME (two jobs, beside the `make signoff` run), and
   again in 419 s at commit 16755f1, after a change of the flow's log line and
-  of the partition benches' shared code.
+  of the partition benches' shared code. CI now also checks coverage in
+  its bench steps. Each of these steps was timed alone at four cores (lane
+  39 s, angle 49 s, top with mutants 407 s, against 19 s, 18 s and 406 s
+  without), and the whole CI has not been run since.
 - The die area that the utilization targets give, 740.4 x 138.36 um
   (102,442 um2), is derived in the specification.
 
@@ -76,8 +79,6 @@ Open, or known and not fixed:
   partition benches as extra benches, which the sign-off command leaves out at a
   release; by the top-level bench alone they are lane 96.7% / 85% and angle
   100% / 90%, still above the bars.
-- `make signoff` stops at the first level that fails, so the project's own
-  checks run only after all three levels pass.
 
 ## Building
 
@@ -89,12 +90,12 @@ project's sign-off and is not part of this repository.
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command: model tests, bench and mutants, placement of every level, equivalence of the placed lane, early sign-off of every level and the project's own checks; ends with `N passed, N failed` |
+| `make ci` | the test command: model tests, bench, coverage and mutants, placement of every level, equivalence of the placed lane, early sign-off of every level and the project's own checks; ends with `N passed, N failed` |
 | `make synth` | synthesized netlists of the three levels |
 | `make final` | both partitions to GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF |
 | `make final-top` | the top to GDS on the finished partitions |
 | `make flat-timing` | the three levels timed flat at SS and FF in both modes |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks |
+| `make signoff` | every level rebuilt and signed off, one sign-off run at a time, then the project's own checks. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
 | `make unit`, `make bench-p2` | partition unit benches, and the top-level bench at two cells per cycle |
 | `make xcheck`, `make scan` | four-state reset check, scan shift through every chain |
 | `make check-floorplan`, `make slvt-share` | floorplan, scan and Vt targets |
