@@ -21,4 +21,4 @@ signoff-cfar_angle: final-cfar_angle | signoff-cfar_lane
 signoff-cfar_top: final-top | signoff-cfar_angle
 	$(call signoff_run,cfar_top)
 
-signoff-own: flat-timing scan xcheck check-floorplan slvt-share
+signoff-own: flat-timing scan xcheck check-floorplan slvt-share proof-lane-control

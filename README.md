@@ -83,9 +83,9 @@ Open, or known and not fixed:
 
 The tools that the project needs are the synthesis, place-and-route,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-Verilator, OpenROAD, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME/platforms/asap7`), and the sign-off command `signoff`, which is the
-project's sign-off and is not part of this repository.
+Verilator, SBY with Yosys and ABC, OpenROAD, KLayout, the ASAP7 platform of
+OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
+`signoff`, which is the project's sign-off and is not part of this repository.
 
 | command | result |
 | --- | --- |
@@ -97,6 +97,7 @@ project's sign-off and is not part of this repository.
 | `make signoff` | every level rebuilt and signed off, with the project's own checks |
 | `make unit`, `make bench-p2` | partition unit benches, and the top-level bench at two cells per cycle |
 | `make xcheck`, `make scan` | four-state reset check, scan shift through every chain |
+| `make proof-lane-control` | proof that the surviving mutant of the lane's `held_centre_q` changes no control output |
 | `make check-floorplan`, `make slvt-share` | floorplan, scan and Vt targets |
 
 Build products go to `build/`, which may be a link to a cache folder. A stage
