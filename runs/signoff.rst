@@ -91,21 +91,41 @@ Mutants that survive
 The lane and the angle partition count their own unit benches as extra benches,
 which catch what the top cannot apply at the partitions' pins. Extra benches do
 not count at a release, where the figures are those of the top-level bench
-alone: lane 96.7% and 85%, angle 100% and 90%. These survive:
+alone: lane 96.7% and 85%, angle 100% and 90%. The mutant check simulates the
+flattened design and reads only its ports, and the bench may not reach inside
+the design, so a mutant that reaches no port of its level can only be proved
+equivalent. These survive:
 
 - ``rtl/lane_slot.sv:49``, ``outer_range == 1`` stuck true (lane). It changes the
   sums only for Hr = 0, which the configuration rules reject (Tr >= 1).
-- ``rtl/lane_control.sv:94``, the load of ``held_centre_q`` every cycle (lane).
-  Slot 0 reloads the register before its next use, in a pass and after a
-  restart, so no input shows it; the command's proof did not finish in its time.
-- At the top: ``rtl/cfar_lane.sv:75`` (``ctl_start`` stuck at 1 for the window
-  registers), ``rtl/lane_control.sv:94`` stuck at 0 (``held_ok_q`` never loads)
-  and ``rtl/top_stats.sv:306`` (``stat_valid`` stuck at 1). The top changes
-  ``cfg_*`` only in the cycle before ``ctl_start``, writes a new tile at least
-  three cycles after a lane's last read, and holds ``stat_*`` at the stored
-  values whenever they could be taken, so none of them reaches a port of the
-  top. The first two are caught by the lane bench as extra bench; the third
-  has no bench that sees it.
+- ``rtl/lane_control.sv:94``, the load of ``held_centre_q`` in every cycle
+  (lane). It is equivalent to the design. Slots 1 to 3 read the register only in
+  the quad whose slot 0 loaded it, every pass starts at slot 0, and Hd changes
+  only together with a start, so the register always holds the row that it
+  would load. ``make proof-lane-control`` proves that a copy of
+  ``lane_control`` with this change, on the inputs of the lane's own, gives the
+  same outputs in every cycle after a reset, from any start state (SBY, abc
+  pdr: PASS in 174 s at P = 4 and in 236 s at P = 2). The copy that never loads
+  the register fails the same proof with a counterexample at step 6. The
+  command's own proof stops undecided after 0.02 s at its frame limit (``dprove
+  -F 2``, 20 s of processor time). Its command line at the top, with patience 4,
+  is the same, so patience would not decide it.
+- ``rtl/cfar_lane.sv:75``, ``ctl_start`` stuck at 1 for the window registers, and
+  ``rtl/lane_control.sv:94`` stuck at 0, ``held_ok_q`` never loaded (top). The
+  top changes ``cfg_*`` only in the cycle before ``ctl_start`` and writes a new
+  tile at least three cycles after a lane's last read, so neither reaches a port
+  of the top. The lane bench catches both as extra bench.
+- ``rtl/top_stats.sv:306``, ``stat_valid`` stuck at 1 (top). ``u_angle`` then
+  rewrites statistics word 0 in every idle cycle with the word that the top
+  holds, which changes only at the end of a plane of the next tile. That tile's
+  first beat is taken 3 cycles after ``ctl_done`` at the earliest, so the word
+  changes at least 256 cycles after ``ctl_done``, while ``u_angle`` has tested
+  the pass's last position within 30 cycles of it (Naseberry-CFAR interface,
+  Cycle figures). No port of the top shows the mutant. A checker of the
+  statistics stream at the ``u_angle`` pins in the top-level bench passed on
+  the design but failed the design check (``bench/inside``), and the flattened
+  model of the mutant check has no ``stat_valid`` net. The command's proof at
+  the top does not finish, and no proof of the project's own covers it yet.
 
 Earlier runs
 ============
