@@ -61,7 +61,8 @@ Closed:
   partition ports from it, with the port table.
 - The project's own checks, each seen to fail on a bad input: scan shift
   through every chain, the four-state reset check, floorplan and scan targets,
-  SLVT share, flat timing.
+  SLVT share, flat timing, and the proof that the surviving `held_centre_q`
+  mutant of the lane is equivalent.
 - CI (`make ci`): 19 passed, 0 failed, in 718 s from a fresh clone of commit
   67df10f with an empty HOME (two jobs, beside the `make signoff` run), and
   again in 419 s at commit 16755f1, after a change of the flow's log line and
@@ -72,7 +73,8 @@ Closed:
 Open, or known and not fixed:
 
 - Mutants that survive, listed in [runs/signoff.rst](runs/signoff.rst) with the
-  reason that no input reaches them. The lane and angle figures above count the
+  reason that no port of their level shows them, and for one of the lane's a
+  proof that it is equivalent. The lane and angle figures above count the
   partition benches as extra benches, which the sign-off command leaves out at a
   release; by the top-level bench alone they are lane 96.7% / 85% and angle
   100% / 90%, still above the bars.
