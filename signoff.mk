@@ -8,7 +8,7 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_BUILD ?= $(MAKE)
 SIGNOFF_DIR = $(BUILD)/signoff/steps
 SIGNOFF_LEVELS = cfar_lane cfar_angle cfar_top
-SIGNOFF_OWN = flat-timing scan xcheck check-floorplan slvt-share
+SIGNOFF_OWN = flat-timing scan xcheck check-floorplan slvt-share proof-lane-control
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 # steps, in the order in which free job slots take them
@@ -32,6 +32,7 @@ signoff_command_scan = $(MAKE) $(signoff_built) scan
 signoff_command_xcheck = $(MAKE) xcheck
 signoff_command_check-floorplan = $(MAKE) $(signoff_built) check-floorplan
 signoff_command_slvt-share = $(MAKE) $(signoff_built) slvt-share
+signoff_command_proof-lane-control = $(MAKE) proof-lane-control
 
 # A prerequisite before the bar must have passed, one after it only sets the order. The
 # sign-off runs go one at a time, and the top's run reads the partitions' runs.
@@ -39,8 +40,8 @@ signoff-final-top: signoff-final-cfar_lane signoff-final-cfar_angle
 signoff-cfar_lane: signoff-final-cfar_lane
 signoff-cfar_angle: signoff-final-cfar_angle | signoff-cfar_lane
 signoff-cfar_top: signoff-final-top | signoff-cfar_angle
-$(addprefix signoff-,$(filter-out xcheck,$(SIGNOFF_OWN))): signoff-final-top | signoff-cfar_top
-signoff-xcheck: | signoff-cfar_top
+$(addprefix signoff-,$(filter-out xcheck proof-lane-control,$(SIGNOFF_OWN))): signoff-final-top | signoff-cfar_top
+signoff-xcheck signoff-proof-lane-control: | signoff-cfar_top
 
 # Each step keeps its log and result in SIGNOFF_DIR and never stops the others. A step
 # whose prerequisite failed is not run and counts as failed. With make -n, each step

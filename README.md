@@ -61,7 +61,8 @@ Closed:
   partition ports from it, with the port table.
 - The project's own checks, each seen to fail on a bad input: scan shift
   through every chain, the four-state reset check, floorplan and scan targets,
-  SLVT share, flat timing.
+  SLVT share, flat timing, and the proof that the surviving `held_centre_q`
+  mutant of the lane is equivalent.
 - CI (`make ci`): 19 passed, 0 failed, in 718 s from a fresh clone of commit
   67df10f with an empty HOME (two jobs, beside the `make signoff` run), and
   again in 419 s at commit 16755f1, after a change of the flow's log line and
@@ -75,7 +76,8 @@ Closed:
 Open, or known and not fixed:
 
 - Mutants that survive, listed in [runs/signoff.rst](runs/signoff.rst) with the
-  reason that no input reaches them. The lane and angle figures above count the
+  reason that no port of their level shows them, and for one of the lane's a
+  proof that it is equivalent. The lane and angle figures above count the
   partition benches as extra benches, which the sign-off command leaves out at a
   release; by the top-level bench alone they are lane 96.7% / 85% and angle
   100% / 90%, still above the bars.
@@ -84,9 +86,9 @@ Open, or known and not fixed:
 
 The tools that the project needs are the synthesis, place-and-route,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-Verilator, OpenROAD, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME/platforms/asap7`), and the sign-off command `signoff`, which is the
-project's sign-off and is not part of this repository.
+Verilator, SBY with Yosys and ABC, OpenROAD, KLayout, the ASAP7 platform of
+OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
+`signoff`, which is the project's sign-off and is not part of this repository.
 
 | command | result |
 | --- | --- |
@@ -98,6 +100,7 @@ project's sign-off and is not part of this repository.
 | `make signoff` | every level rebuilt and signed off, one sign-off run at a time, then the project's own checks. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
 | `make unit`, `make bench-p2` | partition unit benches, and the top-level bench at two cells per cycle |
 | `make xcheck`, `make scan` | four-state reset check, scan shift through every chain |
+| `make proof-lane-control` | proof that the surviving mutant of the lane's `held_centre_q` changes no control output |
 | `make check-floorplan`, `make slvt-share` | floorplan, scan and Vt targets |
 
 Build products go to `build/`, which may be a link to a cache folder. A stage
