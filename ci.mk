@@ -11,7 +11,7 @@ CI_TOP = TOP_ABSTRACT_STAGE=place
 
 # steps, in the order in which free job slots take them
 CI_STEPS = place-cfar_lane signoff-cfar_top place-cfar_angle synth-cfar_top place-top \
-  early-cfar_top check-floorplan slvt-share equivalence-place-cfar_lane early-cfar_lane early-cfar_angle \
+  route-cfar_lane route-cfar_angle early-cfar_top check-floorplan slvt-share equivalence-place-cfar_lane early-cfar_lane early-cfar_angle \
   signoff-cfar_lane signoff-cfar_angle xcheck xcheck-bad model flow-checks-bad \
   check-floorplan-bad slvt-share-bad
 
@@ -32,6 +32,12 @@ ci_command_place-cfar_angle = $(MAKE) place-cfar_angle
 ci_command_synth-cfar_top = $(MAKE) synth-cfar_top
 ci_command_place-top = $(MAKE) $(CI_TOP) $(call ci_placed,cfar_lane cfar_angle) place-top
 ci_command_equivalence-place-cfar_lane = $(MAKE) $(call ci_placed,cfar_lane) equivalence-place-cfar_lane
+
+# The partitions' utilization counts their clock trees and hold buffers, so the floorplan
+# check reads them routed.
+ci_routed = $(foreach level,$(1),-o $(BUILD)/$(level)/route.odb)
+ci_command_route-cfar_lane = $(MAKE) $(call ci_placed,cfar_lane) route-cfar_lane
+ci_command_route-cfar_angle = $(MAKE) $(call ci_placed,cfar_angle) route-cfar_angle
 ci_command_flow-checks-bad = $(MAKE) flow-checks-bad
 
 # constraints and taps of every placed level
@@ -42,7 +48,8 @@ ci_command_early-cfar_angle = $(call ci_early,cfar_angle)
 ci_command_early-cfar_top = $(call ci_early,cfar_top)
 
 # floorplan and scan targets, SLVT share
-ci_command_check-floorplan = $(MAKE) $(CI_TOP) $(call ci_placed,cfar_lane cfar_angle cfar_top) check-floorplan
+ci_command_check-floorplan = $(MAKE) $(CI_TOP) $(call ci_placed,cfar_lane cfar_angle cfar_top) \
+  $(call ci_routed,cfar_lane cfar_angle) check-floorplan
 ci_command_slvt-share = $(MAKE) $(CI_TOP) $(call ci_placed,cfar_lane cfar_angle cfar_top) slvt-share
 ci_command_check-floorplan-bad = $(MAKE) check-floorplan-bad
 ci_command_slvt-share-bad = $(MAKE) slvt-share-bad
@@ -51,7 +58,10 @@ ci_command_slvt-share-bad = $(MAKE) slvt-share-bad
 ci-place-top: ci-place-cfar_lane ci-place-cfar_angle ci-synth-cfar_top
 ci-equivalence-place-cfar_lane ci-early-cfar_lane: ci-place-cfar_lane
 ci-early-cfar_angle: ci-place-cfar_angle
+ci-route-cfar_lane: ci-place-cfar_lane
+ci-route-cfar_angle: ci-place-cfar_angle
 ci-early-cfar_top ci-check-floorplan ci-slvt-share: ci-place-top
+ci-check-floorplan: ci-route-cfar_lane ci-route-cfar_angle
 
 # Each step keeps its log and result in CI_DIR and never stops the others. A step
 # whose prerequisite failed is not run and counts as failed.

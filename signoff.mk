@@ -26,7 +26,8 @@ signoff_command_cfar_top = $(call signoff_run,cfar_top)
 
 # The own checks take the layouts as the steps above left them, so that no two of them
 # running side by side re-stamp the same stage.
-signoff_built = $(foreach level,$(SIGNOFF_LEVELS),-o $(BUILD)/$(level)/place.odb -o $(BUILD)/$(level)/final.def)
+signoff_built = $(foreach level,$(SIGNOFF_LEVELS),-o $(BUILD)/$(level)/place.odb -o $(BUILD)/$(level)/route.odb \
+  -o $(BUILD)/$(level)/final.def)
 signoff_command_flat-timing = $(MAKE) $(signoff_built) flat-timing
 signoff_command_scan = $(MAKE) $(signoff_built) scan
 signoff_command_xcheck = $(MAKE) xcheck

@@ -8,7 +8,8 @@ review, and R12 to R14 from a second review of the revised plan. C1 to C5 came
 from a review of the changes that implementation made to the plan: the wider
 angle partition and die, the strip under it, the link pin heights, the reduced
 configuration of ``u_angle``, the sizing package, the minimum port budgets, the
-staging queue and the bump grid. Every fix is in the specification, and none
+staging queue and the bump grid. C6 to C9 came from a review of the partition
+outline at 52%, which narrowed the lanes and ``u_angle``. Every fix is in the specification, and none
 relaxes a requirement. The last column names the
 testbench run or the layout run that covers each finding.
 
@@ -187,3 +188,42 @@ testbench run or the layout run that covers each finding.
      - The top has one write-bus register stage for each lane, which the
        placer puts near that lane.
      - The top's timing at SS and flat timing of the ``wr_*`` paths.
+   * - C6
+     - The lane narrowed to 137.376 um leaves 31 um beside the column-sum
+       RAMs for the read and sum logic and the ``sum_*`` and feedthrough
+       registers, where the 48 um column of the first layout was full in its
+       north half.
+     - medium
+     - The bank block and the band keep their sizes, and the placer spreads
+       the column's logic into the band over the inner bank column, which the
+       first layout left nearly empty. Pin heights are unchanged.
+     - The lane's global route (two gcell edges over by two tracks, with free
+       tracks), detailed route without violation, and the lane's sign-off run
+       (Partition outline at 52%).
+   * - C7
+     - With the narrower lanes, the bump pitch of 26.33 um puts the middles of
+       ``u_lane2`` and ``u_lane3`` 6.6 um from a bump column, and the top's
+       drop analysis loads each partition at the middles of its straps.
+     - medium
+     - A pitch of 25.2 um, which brings every lane's middle within 1.9 um of a
+       column. The power grid stage stops where a lane's middle is more than
+       3.5 um from a column.
+     - The top's power grid stage and its static IR sign-off.
+   * - C8
+     - The die is 36.7 um narrower, so the centre third of the north edge,
+       the south strip under ``u_angle`` and the record FIFO's channel move.
+       A pin placed from fixed coordinates would leave its span.
+     - low
+     - None needed: the top's floorplan places the cube pins at a third and
+       two thirds of the die width, and the detection pins and the FIFO by
+       query of ``u_angle``.
+     - The floorplan check (cube pins in the centre third, record pins under
+       ``u_angle``, channel widths), and flat timing of every port group.
+   * - C9
+     - ``u_angle`` places at 49.8% and routes at 51.6%, because clock tree
+       and hold repair add 3.5% of its area. A later repair that adds more
+       than about 140 um2 takes it over 53%.
+     - low
+     - None: the floorplan check reads the routed partitions and fails
+       outside 51% to 53%.
+     - The floorplan check in CI and in ``make signoff``.

@@ -363,7 +363,10 @@ budget, taken over all four.
 The tables give each budget before and after the rebudget, and the flat arrival
 and required time in each instance as arrival / required, in ps after the
 instance's mean clock arrival. A dash marks a port group that the instance ties
-off or leaves open.
+off or leaves open. The flat figures are those of the layout with the
+partitions at 52% (``make flat-timing`` in the run record Partition outline at
+52%). Every arrival lies within its budget after the rebudget, in every
+instance, with the one constraint set.
 
 .. list-table::
    :header-rows: 1
@@ -381,41 +384,41 @@ off or leaves open.
      - in
      - 560
      - 635
-     - 516 / 744
-     - 204 / 744
-     - 195 / 755
-     - 517 / 755
+     - 559 / 693
+     - 221 / 698
+     - 208 / 707
+     - 557 / 701
    * - ``ctl_done``
      - out
      - 495
      - 510
-     - 240 / 567
-     - 213 / 608
-     - 213 / 847
-     - 213 / 619
+     - 183 / 580
+     - 180 / 653
+     - 180 / 852
+     - 187 / 600
    * - ``sum_valid``, ``sum_data``
      - out
      - 725
      - 390
-     - 303 / 749
-     - 300 / 823
-     - 303 / 830
-     - 303 / 744
+     - 325 / 754
+     - 321 / 826
+     - 324 / 850
+     - 325 / 748
    * - ``ft_in_valid``, ``ft_in_data``
      - in
      - 270
      - 535
      - \-
-     - 305 / 750
-     - 313 / 754
+     - 329 / 763
+     - 328 / 755
      - \-
    * - ``ft_out_valid``, ``ft_out_data``
      - out
      - 475
      - 355
      - \-
-     - 354 / 757
-     - 358 / 778
+     - 367 / 721
+     - 368 / 769
      - \-
 
 .. list-table::
@@ -431,47 +434,47 @@ off or leaves open.
      - in
      - 520
      - 550
-     - 344 / 747
+     - 348 / 764
    * - ``sum1_*``
      - in
      - 520
      - 550
-     - 162 / 778
+     - 161 / 802
    * - ``sum2_*``
      - in
      - 520
      - 550
-     - 156 / 750
+     - 165 / 774
    * - ``sum3_*``
      - in
      - 520
      - 550
-     - 337 / 757
+     - 345 / 771
    * - ``rst_n``, ``cfg_*``, ``stat_*``
      - in
      - 560
      - 495
-     - 239 / 743
+     - 325 / 737
    * - ``rec_valid``, ``rec_data``, ``rec_last``
      - out
      - 460
      - 610
-     - 243 / 363
+     - 214 / 363
    * - ``rec_ready``
      - in
      - 420
      - 300
-     - 160 / 431
+     - 187 / 406
 
-The end lanes receive the write bus about 310 ps later than the inner lanes,
-which sets the budget of the north inputs, while the lanes' own paths from the
-north edge need the data by 744 to 755 ps. The window sums and the feedthrough
-leave their lanes 300 to 360 ps after the clock, and the earliest time by which
-the next level needs them is 744 ps, so ``sum_*`` and ``ft_out_*`` become
-looser. The
-crossing of the inner lane from ``ft_in_*`` takes far less than the first
-derivation allowed, so that budget becomes tighter. The record outputs must
-reach the top by 363 ps, which tightens their budget by 150 ps.
+At the rebudget, the end lanes received the write bus about 310 ps later than
+the inner lanes, which set the budget of the north inputs, while the lanes' own
+paths from the north edge needed the data by 744 to 755 ps. The window sums and
+the feedthrough left their lanes 300 to 360 ps after the clock, and the earliest
+time by which the next level needed them was 744 ps, so ``sum_*`` and
+``ft_out_*`` became looser. The crossing of the inner lane from ``ft_in_*``
+took far less than the first derivation allowed, so that budget became tighter.
+The record outputs had to reach the top by 363 ps, which tightened their budget
+by 150 ps.
 
 .. list-table::
    :header-rows: 1
@@ -511,8 +514,8 @@ reach the top by 363 ps, which tightens their budget by 150 ps.
 The minimum delays are unchanged. A minimum delay takes effect from the early
 clock arrival at the reference register, so the earliest change at a port is
 counted from the mean early clock arrival of the instance. At FF it is 32 ps at
-the least, at the angle partition's lane streams, and at least 50 ps at every
-lane input and 55 ps at every output, all above the 25 ps of the constraints.
+the least, at the angle partition's lane streams, and at least 47 ps at every
+lane input and 52 ps at every output, all above the 25 ps of the constraints.
 
 The scan budgets are kept. In the shift mode every scan port group lies within
 its budget in every instance with more than 2.2 ns to spare on either side, and

@@ -349,8 +349,7 @@ Floorplan
 The die is long and narrow, set by the cube-memory fabric on the north edge and
 the DSP cluster on the south edge. The partitions stand side by side below a
 north strip of the top, the lanes on the south edge and ``u_angle`` on a short
-south strip that holds the output registers. The sizes below are those of the
-first layout.
+south strip that holds the output registers.
 
 .. list-table::
    :header-rows: 1
@@ -360,56 +359,59 @@ first layout.
      - Size (um)
      - Place
    * - die
-     - 740.4 x 138.36
+     - 703.68 x 138.36
      -
    * - north strip (top)
-     - 740.4 x 12
+     - 703.68 x 12
      - write bus, clock trunk, resets, statistics, sequencer, scan wiring
    * - end strips (top)
      - 6 x 126.36
      - at each short edge, tie cells for the end lanes' ``ft_in_*``, scan ports
    * - ``u_lane0``, ``u_lane1``
-     - 146.016 x 126.36 each
+     - 137.376 x 126.36 each
      - west, mirrored (MY), on the south edge
    * - ``u_angle``
-     - 96.336 x 114.072
+     - 94.176 x 114.072
      - centre, on the south strip
    * - ``u_lane2``, ``u_lane3``
-     - 146.016 x 126.36 each
+     - 137.376 x 126.36 each
      - east (R0), on the south edge
    * - channels (top)
      - 12 x 126.36
      - between neighbours, four in all
    * - south strip (top)
-     - 96.336 x 12.288, with the two channels beside it
+     - 94.176 x 12.288, with the two channels beside it
      - under ``u_angle``, output registers above their pins
    * - record FIFO
      - 6.08 x 16.8
      - upright in the channel east of ``u_angle``, 15.8 um from the south edge
 
-The die width is 2 x 6 (end strips) + 4 x 146.016 (lanes) + 4 x 12 (channels)
-+ 96.336 (``u_angle``) = 740.4 um, and its height is 126.36 + 12 = 138.36 um
-(5.35:1). The die area is 102,442 um2, of which the strips and channels take
-17,650 um2. This outline joins the locked limits as the die-area goal at RTL
-freeze.
+The die width is 2 x 6 (end strips) + 4 x 137.376 (lanes) + 4 x 12 (channels)
++ 94.176 (``u_angle``) = 703.68 um, and its height is 126.36 + 12 = 138.36 um
+(5.09:1). The die area is 97,361 um2, of which the strips and channels take
+17,183 um2. The locked limits hold it to a die-area goal of at most
+99,100 um2, the outline at which every partition stands at 51% or more.
 
 Utilization is the area of the cells and macros over the core, which lies
-1.08 um inside a partition's edges. Each partition is sized for at most 52% on
-its routed database, with scan, repair and hold buffers in, and the figures
-were confirmed on the first layout (see Area and cells).
+1.08 um inside a partition's edges. Each partition is sized for 52% on its
+routed database, with scan, repair and hold buffers in, and must lie within one
+point of it (51% to 53%). The first layout was sized for at most 52% and
+routed the lanes at 48.9% and ``u_angle`` at 50.7%. Each partition was then
+narrowed to the width that puts the cell and macro area of that layout at 52%
+of its core, with its height kept (run record Partition outline at 52%).
 
 Lane
 ----
 
-The lane is 146.016 um wide (338 sites) and 126.36 um tall (468 rows). Its inner
+The lane is 137.376 um wide (318 sites) and 126.36 um tall (468 rows). Its inner
 edge lies at x = 0 in its own coordinates. The eight banks (16.72 x 42 um each)
 form two columns of two back-to-back pairs (33.44 x 42 um each) with three
 10 um pin channels, a block of 96.88 x 84.96 um against the outer edge in the
 south. A band of 39.24 um above it holds the write landing and carries the
 feedthrough across the lane on M2, M4 and M6, because M5 and M7 run north to
-south. The 48 um column along the inner edge holds the read and sum logic, the
-two column-sum RAMs (8.36 x 28 um) stacked against the edge, and the ``sum_*``
-and feedthrough registers.
+south. The 39.416 um column along the inner edge holds the read and sum logic,
+the two column-sum RAMs (8.36 x 28 um) stacked against the edge, and the
+``sum_*`` and feedthrough registers.
 
 ``wr_*`` pins are on the north edge over the bank block, and ``cfg_*``,
 ``ctl_*``, ``rst_n`` and ``scan_en`` over the logic column. ``sum_*`` on the
@@ -418,11 +420,18 @@ inner edge and ``ft_in_*`` on the outer edge share the heights 95.004 to
 its neighbour. ``ft_out_*`` lie on the inner edge at 64.044 to 87.084 um,
 above the column-sum RAMs. Mirroring keeps every pin height.
 
-The core is 17,867 um2 and the macros take 6,086 um2. At 52%, 3,205 um2 remain
-for standard cells. The synthesized lane logic (1,968 um2) times 1.3 for scan
-and repair gives 2,558 um2, which leaves about 650 um2 for the hold buffers on
-the bank inputs and the taps. The lane outline is set by the bank block and the
-band rather than by its logic, which came out well under its estimate.
+The macros take 6,086 um2. The synthesized lane logic (1,968 um2) times 1.3
+for scan and repair gives 2,558 um2, and the routed lane of the first layout,
+with hold buffers and taps, held 8,737 um2 of cells and macros. At 52% that
+needs a core of 16,802 um2, which with the core height of 124.2 um sets the
+width at 137.376 um (318 sites, core 16,794 um2). The bank block and the band
+keep their sizes, since the pin channels and the write landing set them and the
+feedthrough crosses the band, so the logic column along the inner edge is
+narrowed from 48 to 39.4 um. The placed lane leaves that column's south end and
+the band over the outer bank column nearly empty, and the worst lane paths lie
+in the slot logic beside the bank block, away from the inner edge. A lower band
+would also have lowered every link pin and ``u_angle`` and stretched the die to
+5.7:1.
 
 Angle partition
 ---------------
@@ -430,10 +439,10 @@ Angle partition
 ``u_angle`` is shorter than the lanes by the 12.288 um south strip, a whole
 number of 0.192 um steps, so that its M4 and M6 tracks continue those of the
 lanes. Its synthesis gave 28,295 cells and 4,339 um2, 129% of the 22,000-cell
-estimate. Scan, repair and hold buffers take it to about 1.26 times the
-synthesized area on the routed partition. At 52% that needs a core of about
-10,530 um2, which with the core height of 111.912 um sets the width at 96.336 um
-(223 sites) in place of the first cut of 58 um. It has no macros.
+estimate. Scan, repair and hold buffers took it to 5,344 um2 on the routed
+partition of the first layout. At 52% that needs a core of 10,277 um2, which
+with the core height of 111.912 um sets the width at 94.176 um (218 sites) in
+place of the first cut of 58 um. It has no macros.
 
 Its link pins sit at the lane heights less 12.288 um, so they meet the lanes'
 pins straight across the channels. ``sum1_*`` (west) and ``sum2_*`` (east) stand
@@ -453,8 +462,8 @@ south strip under ``u_angle`` gives the output registers a place directly above
 their 68 pins, and a horizontal route from the record FIFO in the east channel.
 The end strips give the tie cells of the end lanes' ``ft_in_*`` a place.
 
-The cube stream pins sit in the centre third of the north edge (x = 246.8 to
-493.6) and the detection pins on the south edge under ``u_angle``. ``clk`` and
+The cube stream pins sit in the centre third of the north edge (x = 234.56 to
+469.12) and the detection pins on the south edge under ``u_angle``. ``clk`` and
 ``rst_n`` enter at the centre of the north edge, and the scan ports on the short
 edges. Partitions use M1 to M6, and the top uses M1 to M7, with top signals over
 partitions on M7 only. Power is on M8 and M9 at the top and reaches the
@@ -532,14 +541,14 @@ Area and cells
      - 20,000
      - 40,000
      - 52%
-     - 47.8%
-     - 49%
+     - 51.5%
+     - 51.9%
    * - ``cfar_angle``
      - 22,000
      - 44,000
      - 52%
-     - 47.5%
-     - 52%
+     - 49.8%
+     - 51.6%
    * - ``cfar_top`` logic
      - 11,000
      - 22,000
@@ -547,8 +556,8 @@ Area and cells
      -
      -
 
-The placed and routed figures are those of the first layout, with scan, repair
-and hold buffers in. With four lanes the estimate is about 113,000 placed cells
+The placed and routed figures are those of the layout at 52% (run record
+Partition outline at 52%), with scan, repair and hold buffers in. With four lanes the estimate is about 113,000 placed cells
 (53,000 unique) and 41 macros. The synthesized counts of each level are in the
 run record Trial synthesis at two and four cells. SLVT cells are at most 35% at
 every level.

@@ -17,7 +17,7 @@ interp delete $lane_settings
 # a whole number of 0.192 um steps so that its M4 and M6 tracks continue the lanes'.
 # The width puts the routed cells, taps and hold buffers at 52% of the core.
 set floorplan(south_strip) 12.288
-set floorplan(width) 96.336
+set floorplan(width) 94.176
 set floorplan(die) [list $floorplan(width) [expr {[lindex $lane(die) 1] - $floorplan(south_strip)}]]
 
 # pins

@@ -9,7 +9,7 @@ set design(scan_chains) 20
 # floorplan
 # Width is a whole number of 0.432 um steps (sites, M3 and M5 tracks), height a whole
 # number of rows. The inner edge is at x = 0.
-set floorplan(die) {146.016 126.36}
+set floorplan(die) {137.376 126.36}
 
 # cube banks, two columns of two back-to-back pairs in the south of the outer part
 set floorplan(bank_master) fakeram_256x64

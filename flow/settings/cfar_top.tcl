@@ -70,10 +70,11 @@ set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
 
 # bumps
-# 16 um pads, VDD and VSS alternating. Across, a sixth of the distance between the middles
-# of neighbouring lanes (157.97 um), so that a column stands within 3 um of each lane's
-# middle; along, the least pitch that gives the die's height six rows.
-set pdn(bump_pitch_x) 26.33
+# 16 um pads, VDD and VSS alternating. The grid starts over the west lane's middle, and
+# across it takes the pitch that brings a column within 2 um of every other lane's middle
+# (149.376 um to the next lane, 404.928 um across u_angle). Along, the least pitch that
+# gives the die's height six rows.
+set pdn(bump_pitch_x) 25.2
 set pdn(bump_pitch_y) 24.4
 set pdn(bump_lane_offset) 3.5
 set pdn(bump_size) 16.0
