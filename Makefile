@@ -4,6 +4,7 @@ include tools/scan.mk
 include tb/unit.mk
 include flow/top.mk
 include flow/flat.mk
+include flow/handoff.mk
 include ci.mk
 include signoff.mk
 

@@ -32,3 +32,7 @@ set route(fill_cells) {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 # finish
 # The kit has no drawn view of its fake macros, so they stay empty cells in the GDS.
 set finish(empty_cells) {fakeram_* fakeregfile_*}
+
+# parasitics for each corner
+# The kit's extraction rules hold one model, so every corner takes it.
+set extract(models) {SS 0 TT 0 FF 0}
