@@ -1,5 +1,10 @@
 # hand-off views for chip integration
+HANDOFF = $(BUILD)/handoff
+HANDOFF_LEVELS = $(TOP_PARTITIONS) $(TOP)
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
+# every SDC sources this helper of the sign-off command for the mean clock arrival
+SDC_HELPER = /opt/signoff/sdc.tcl
 
 # parasitics for each corner, from the routed database
 $(BUILD)/%/extract.stamp: $(BUILD)/%/route.odb FORCE
@@ -13,3 +18,60 @@ $(HANDOFF_FIRST_SPEF): $(BUILD)/%/extract.stamp
 
 $(foreach corner,$(wordlist 2,$(words $(HANDOFF_CORNERS)),$(HANDOFF_CORNERS)),$(BUILD)/%/final_$(corner).spef): $(HANDOFF_FIRST_SPEF)
 	@test -f $@
+
+# stand-alone constraints
+# The helper's clock arrival is resolved for each level, mode and corner on the routed
+# netlist and that corner's parasitics, as a session of that corner alone takes it.
+# level, corner: the partitions' abstracts and timing views that the top reads
+handoff_block_lefs = $(if $(filter $(TOP),$(1)),$(TOP_BLOCK_LEFS))
+handoff_block_libs = $(if $(filter $(TOP),$(1)),$(foreach partition,$(TOP_PARTITIONS),$(BUILD)/$(partition)/final_$(2).lib))
+
+# stamp, files, settings file
+define content_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2) && tclsh flow/stamp.tcl $(3) design; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# level, mode, corner
+define handoff_sdc_rule
+$(BUILD)/$(1)/handoff_$(2)_$(3).stamp: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_$(3).spef \
+  $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),$(3)) FORCE
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) constraints/$(1)/$(2).sdc $(SDC_HELPER) \
+	  flow/platform.tcl flow/handoff_load.tcl flow/handoff_sdc.tcl,flow/settings/$(1).tcl)
+
+$(BUILD)/$(1)/handoff_$(2)_$(3).sdc: $(BUILD)/$(1)/handoff_$(2)_$(3).stamp
+	@echo "hand-off constraints of $(1), $(2) at $(3)"
+	@DESIGN=$(1) RESULTS=$(BUILD)/$(1) THREADS=$$(THREADS) MODE=$(2) CORNER=$(3) \
+	NETLIST=$(BUILD)/$(1)/final.v SPEF=$(BUILD)/$(1)/final_$(3).spef \
+	BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1),$(3))" \
+	SDC=constraints/$(1)/$(2).sdc SDC_HELPER=$(SDC_HELPER) OUTPUT=$$@ \
+	$$(OPENROAD) -exit -no_splash flow/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/handoff_$(2)_$(3).log; exit 1; }
+	@grep -h "reference pin" $(BUILD)/$(1)/handoff_$(2)_$(3).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# delivered files, as NAME=BUILT
+# The partitions' LEF is the abstract that the top was built on.
+handoff_level_files = $(1)/$(1).gds=$(BUILD)/$(1)/final.gds $(1)/$(1).v=$(BUILD)/$(1)/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(BUILD)/$(1)/final_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode)_$(corner).sdc=$(BUILD)/$(1)/handoff_$(mode)_$(corner).sdc))
+handoff_partition_files = $(1)/$(1).lef=$(TOP_BUILD)/abstracts/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(BUILD)/$(1)/final_$(corner).lib)
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level))) \
+  $(foreach partition,$(TOP_PARTITIONS),$(call handoff_partition_files,$(partition))) \
+  $(TOP)/$(TOP).def=$(TOP_BUILD)/final.def port_table.rst=doc/port_table.rst
+HANDOFF_SOURCES = $(foreach file,$(HANDOFF_FILES),$(word 2,$(subst =, ,$(file))))
+
+$(HANDOFF).stamp: $(HANDOFF_SOURCES) FORCE
+	$(if $(filter final,$(TOP_ABSTRACT_STAGE)),,$(error the hand-off needs the top built on the finished partitions, not on TOP_ABSTRACT_STAGE=$(TOP_ABSTRACT_STAGE)))
+	@{ sha256sum $(HANDOFF_SOURCES) flow/handoff.py && echo $(HANDOFF_FILES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF)/files.sha256: $(HANDOFF).stamp
+	$(PYTHON) flow/handoff.py $(HANDOFF) $(HANDOFF_FILES)
+
+.PHONY: handoff
+handoff: $(HANDOFF)/files.sha256
