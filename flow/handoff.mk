@@ -75,3 +75,55 @@ $(HANDOFF)/files.sha256: $(HANDOFF).stamp
 
 .PHONY: handoff
 handoff: $(HANDOFF)/files.sha256
+
+# The delivered constraints must time every level as the project's own do, in plain
+# OpenROAD on the delivered netlist and parasitics, and read no file outside the hand-off.
+HANDOFF_CHECK = $(BUILD)/handoff_check
+HANDOFF_SESSIONS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(mode)/$(corner))))
+
+# level, mode, corner, project or delivered, constraints, figures
+handoff_session = DESIGN=$(1) RESULTS=$(dir $(6)) THREADS=$(THREADS) CORNER=$(3) \
+  NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+  $(if $(filter $(TOP),$(1)),BLOCK_LEFS="$(foreach partition,$(TOP_PARTITIONS),$(HANDOFF)/$(partition)/$(partition).lef)" \
+    BLOCK_LIBS="$(foreach partition,$(TOP_PARTITIONS),$(HANDOFF)/$(partition)/$(partition)_$(3).lib)") \
+  SDC_KIND=$(4) SDC=$(5) HANDOFF=$(HANDOFF) FIGURES=$(6) \
+  $(OPENROAD) -exit -no_splash flow/handoff_timing.tcl > $(basename $(6)).log 2>&1
+
+# A session that fails leaves no figures, and the comparison counts it as not timed.
+# level, mode, corner, project or delivered, constraints
+define handoff_check_rule
+$(HANDOFF_CHECK)/$(1)/$(2)_$(3).$(4).tsv: $(HANDOFF)/files.sha256 FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@$$(call handoff_session,$(1),$(2),$(3),$(4),$(5),$$@) \
+	  || { echo "timing of $(1), $(2) at $(3) with the $(4) constraints failed:"; tail -5 $$(basename $$@).log; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_check_rule,$(level),$(mode),$(corner),project,constraints/$(level)/$(mode).sdc)) \
+  $(eval $(call handoff_check_rule,$(level),$(mode),$(corner),delivered,$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))))
+
+handoff_figures = $(HANDOFF_CHECK)/$(word 1,$(subst /, ,$(1)))/$(word 2,$(subst /, ,$(1)))_$(word 3,$(subst /, ,$(1))).$(2).tsv
+
+.PHONY: handoff-sdc-check handoff-sdc-check-bad
+handoff-sdc-check: $(foreach session,$(HANDOFF_SESSIONS),$(call handoff_figures,$(session),project) $(call handoff_figures,$(session),delivered))
+	@$(PYTHON) scripts/handoff_sdc_check.py \
+	  $(foreach session,$(HANDOFF_SESSIONS),$(session)=$(call handoff_figures,$(session),project),$(call handoff_figures,$(session),delivered)) \
+	  > $(HANDOFF_CHECK)/summary.txt; status=$$?; cat $(HANDOFF_CHECK)/summary.txt; exit $$status
+
+# Two bad delivered constraints for the lane in the functional mode at SS, each of which
+# must fail the comparison for its own reason: one resolved before the clock tree, and
+# the project's own, which sources the helper.
+HANDOFF_BAD = $(HANDOFF_CHECK)/bad
+handoff-sdc-check-bad: $(HANDOFF)/files.sha256
+	@mkdir -p $(HANDOFF_BAD)
+	@rm -f $(HANDOFF_BAD)/*.tsv
+	@$(call handoff_session,cfar_lane,func,SS,project,constraints/cfar_lane/func.sdc,$(HANDOFF_BAD)/project.tsv) || true
+	@$(call handoff_session,cfar_lane,func,SS,delivered,tests/cases/handoff_sdc_bad/cfar_lane_func.sdc,$(HANDOFF_BAD)/before_tree.tsv) || true
+	@$(call handoff_session,cfar_lane,func,SS,delivered,constraints/cfar_lane/func.sdc,$(HANDOFF_BAD)/helper.tsv) || true
+	@out=$$($(PYTHON) scripts/handoff_sdc_check.py \
+	  cfar_lane/func/SS=$(HANDOFF_BAD)/project.tsv,$(HANDOFF_BAD)/before_tree.tsv \
+	  cfar_lane/func/SS=$(HANDOFF_BAD)/project.tsv,$(HANDOFF_BAD)/helper.tsv); \
+	echo "$$out"; echo "$$out" | tail -1 | grep -q "^handoff_sdc_check: 2 of 2 failed$$" \
+	  && echo "$$out" | grep -q "  differs: " \
+	  && echo "$$out" | grep -q "  reads outside the hand-off: .*$(SDC_HELPER)"
