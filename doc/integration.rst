@@ -18,51 +18,128 @@ Hand-off views
 
 Each level is signed off on its own, the partitions first, because the top's
 sign-off run loads each partition instance with the power of that partition's
-passed run. ``make final`` builds the views of both partitions in
-``build/cfar_lane`` and ``build/cfar_angle``.
+passed run. ``make handoff`` builds the layouts of all three levels where they
+are not yet built, writes the views below and gathers them in
+``build/handoff``, one folder for each level and the port table beside them.
+``build/handoff/files.sha256`` lists every file with its SHA-256 checksum, in
+the form that ``sha256sum -c`` reads. Every step is stamped by the content of
+what it reads, like the layout stages, so a second run with nothing changed
+copies nothing. LEVEL stands for ``cfar_lane``, ``cfar_angle`` or
+``cfar_top``, MODE for ``func`` or ``shift`` and CORNER for SS, TT or FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 14 34 52
 
    * - View
-     - ``cfar_lane`` and ``cfar_angle``
-     - Note
+     - Files
+     - Written by
    * - GDS
-     - ``final.gds``
-     - The kit has no drawn view of the SRAM macros, so they are empty cells
-       in the GDS.
+     - ``LEVEL.gds``
+     - ``flow/merge_gds.py`` from the final DEF (``make final``,
+       ``make final-top``). The top's GDS holds the partitions' own GDS in
+       place of their abstracts. The kit has no drawn view of the SRAM macros,
+       so they are empty cells.
    * - LEF
-     - ``final.lef``
-     - Abstract with pins on M4 and M5, supply pins on M6 and obstructions up
-       to M6.
+     - ``cfar_lane.lef``, ``cfar_angle.lef``
+     - The finishing stage of each partition, as an abstract with pins on M4
+       and M5, supply pins on M6 and obstructions up to M6. The delivered file
+       is the copy that the top was built on (``build/cfar_top/abstracts``).
    * - Liberty
-     - ``final_SS.lib``, ``final_TT.lib``, ``final_FF.lib``
-     - Each written in a session of its own corner, from the routed database
-       and its parasitics.
+     - ``cfar_lane_CORNER.lib``, ``cfar_angle_CORNER.lib``
+     - ``flow/views.tcl``, each in a session of its own corner, from the
+       routed database, the finishing stage's parasitics and ``func.sdc``
+       without its driving cells (``views.sdc``).
    * - netlist
-     - ``final.v``
-     - Without fill and tap cells, with the scan chains stitched.
+     - ``LEVEL.v``
+     - The finishing stage, without fill and tap cells and with the scan
+       chains stitched. The top's netlist instantiates the partitions as cells.
+   * - DEF
+     - ``cfar_top.def``
+     - The top's finishing stage.
    * - SPEF
-     - ``final.spef``
-     - Extracted from the routed partition.
+     - ``LEVEL_CORNER.spef``
+     - The extraction stage (``flow/extract.tcl``) from the routed database,
+       with the coupling capacitances, one file for each corner. The kit's
+       extraction rules hold one model, which every corner takes, so the three
+       files of a level are equal.
    * - SDC
-     - ``constraints/cfar_lane`` and ``constraints/cfar_angle``, ``func.sdc``
-       and ``shift.sdc``
-     - One set for each partition type, used in every instance. The Liberty
-       views are written from ``func.sdc`` without its driving cells
-       (``views.sdc``).
+     - ``LEVEL_MODE_CORNER.sdc``
+     - ``flow/handoff_sdc.tcl`` from the project's constraints (see
+       Stand-alone constraints).
+   * - port table
+     - ``port_table.rst``
+     - A copy of Partition port budgets.
 
-The macros have typical-only timing views, derated by 10% in the SDC, so
-every timing figure that passes through a macro is an estimate. Every SDC
-sources the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean
-clock arrival, so a tool that reads the SDC needs that file.
+The SPEF that the finishing stages write for their own timing reports and
+the Liberty views (``final.spef``) counts the couplings as ground capacitance
+and is not delivered. The macros have typical-only
+timing views, derated by 10% in the SDC, so every timing figure that passes
+through a macro is an estimate.
 
-The top is built on the partitions' abstracts through routing
-(``make route-top``), which leaves ``build/cfar_top/route.def`` and
-``route.v``. Its SDC is ``constraints/cfar_top/func.sdc`` and ``shift.sdc``.
-The finishing stage that writes the top's GDS, LEF, Liberty and SPEF is not
-yet part of the flow.
+The top is built on the partitions' finished abstracts and timing views. Its
+finishing stage (``flow/finish_top.tcl``, ``make final-top``) is part of the
+flow. It checks the routing and the supply grid, in which each partition must
+reach the M8 and M9 mesh through its via stacks, writes the DEF and the
+netlist, stops if a signal wire lies above M7, extracts the parasitics and
+reports timing at SS and FF with the partitions' Liberty views. The top's GDS
+is then streamed from that DEF. The flow writes no LEF abstract and no
+Liberty view of the top.
+
+Stand-alone constraints
+=======================
+
+Every SDC of the project sources the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for the mean clock arrival, because every port
+budget counts from the mean clock arrival at the level's registers. Once the
+clock tree is built, the helper sets the clock propagated and
+``at_mean_arrival clk`` returns ``-clock clk -reference_pin PIN``, where PIN is
+the clock pin of the register whose arrival lies nearest the mean at the
+session's corner. A timer without that file can't read these SDC files, so the
+hand-off has its own.
+
+``flow/handoff_sdc.tcl`` writes one SDC for each level, mode and corner. It
+reads the level's project SDC in plain OpenROAD on the delivered netlist and
+that corner's SPEF, one corner in the session and the tree marked as built, as
+the flow times the routed layout. It then writes the SDC again with two
+changes: the line that sources the helper becomes ``set_propagated_clock``,
+and the call of ``at_mean_arrival`` becomes the words that it returned. In the
+lane's functional SDC at SS, for example,
+
+.. code-block:: tcl
+
+   source /opt/signoff/sdc.tcl
+   set outside [at_mean_arrival clk]
+
+becomes
+
+.. code-block:: tcl
+
+   # clock arrival at SS
+   set_propagated_clock [get_clocks {clk}]
+   set outside [list -clock clk -reference_pin [get_pins {PIN}]]
+
+with the name of that register's clock pin for PIN. Every other line,
+budgets, derates, exceptions and comments, is the project's own, so a change
+of the constraints reaches the hand-off through ``make handoff``. The delivered
+files use Tcl variables, ``expr`` and ``{*}`` as the project's do, and read no
+other file.
+
+The register nearest the mean is a different one at each corner, so there is
+one file for each corner. Each file is meant for a session of its own corner,
+as the sign-off command times each corner. A file written for another corner
+moves the port budgets by a few picoseconds, which the run record Stand-alone
+hand-off constraints shows.
+
+``make handoff-sdc-check`` times every level in both modes at every corner
+twice in plain OpenROAD on the delivered netlist and SPEF, once with the
+project's SDC and the helper and once with the delivered SDC. It fails on any
+difference in setup or hold WNS or TNS or in the worst slack from the inputs
+or to the outputs, on a session that gives no figures, on a warning while the
+delivered SDC is read and on any file that the delivered SDC opens outside
+``build/handoff``. ``make handoff-sdc-check-bad`` passes only when the check
+fails on two bad inputs: the lane's SDC resolved before the clock tree, and
+the project's own SDC given as the delivered one.
 
 Placement of the partitions
 ===========================

@@ -94,6 +94,8 @@ project's sign-off and is not part of this repository.
 | `make final` | both partitions to GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF |
 | `make final-top` | the top to GDS on the finished partitions |
 | `make flat-timing` | the three levels timed flat at SS and FF in both modes |
+| `make handoff` | every level's views for chip integration in `build/handoff`, with stand-alone SDC and a list of SHA-256 checksums |
+| `make handoff-sdc-check` | each delivered SDC timed against the project's own, both modes at SS, TT and FF |
 | `make signoff` | every level rebuilt and signed off, with the project's own checks |
 | `make unit`, `make bench-p2` | partition unit benches, and the top-level bench at two cells per cycle |
 | `make xcheck`, `make scan` | four-state reset check, scan shift through every chain |
