@@ -211,3 +211,33 @@ unchanged.
      - 0
      - 102,442 die
      - 67df10f
+   * - `Stand-alone hand-off constraints <handoff_sdc.rst>`_
+     - ``cfar_lane``
+     - ``make handoff-sdc-check``, 6 of 6 the same
+     - +37.9
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - n/a
+     - 07ab9d0
+   * - `Stand-alone hand-off constraints <handoff_sdc.rst>`_
+     - ``cfar_angle``
+     - ``make handoff-sdc-check``, 6 of 6 the same
+     - +21.1
+     - 0
+     - +8.4
+     - n/a
+     - n/a
+     - n/a
+     - 07ab9d0
+   * - `Stand-alone hand-off constraints <handoff_sdc.rst>`_
+     - ``cfar_top``
+     - ``make handoff-sdc-check``, 6 of 6 the same
+     - +13.3
+     - 0
+     - +10.2
+     - n/a
+     - n/a
+     - n/a
+     - 07ab9d0
