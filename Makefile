@@ -5,6 +5,7 @@ include tb/unit.mk
 include tb/proof.mk
 include flow/top.mk
 include flow/flat.mk
+include flow/handoff.mk
 include ci.mk
 include signoff.mk
 

@@ -97,6 +97,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 | `make final` | both partitions to GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF |
 | `make final-top` | the top to GDS on the finished partitions |
 | `make flat-timing` | the three levels timed flat at SS and FF in both modes |
+| `make handoff` | every level's views for chip integration in `build/handoff`, with stand-alone SDC and a list of SHA-256 checksums |
+| `make handoff-sdc-check` | each delivered SDC timed against the project's own, both modes at SS, TT and FF |
 | `make signoff` | every level rebuilt and signed off, one sign-off run at a time, then the project's own checks. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
 | `make unit`, `make bench-p2` | partition unit benches, and the top-level bench at two cells per cycle |
 | `make xcheck`, `make scan` | four-state reset check, scan shift through every chain |
