@@ -98,6 +98,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 # Timing views come from an SDC without its driving cells, which would count into every
 # arc, and from a session with one corner, so that each view has its own clock-to-output.
 $(BUILD)/%/views.sdc: constraints/%/func.sdc
+	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(BUILD)/%/views.stamp: $(BUILD)/%/final.spef $(BUILD)/%/views.sdc FORCE
