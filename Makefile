@@ -119,13 +119,18 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.def flow/picture.tcl
 	DESIGN=$* PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
+	DESIGN=$* PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/$*/picture_final.log 2>&1 || { tail -20 $(BUILD)/$*/picture_final.log; exit 1; }
+
 define partition_targets
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
-final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/final_$(corner).lib)
+final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/final_$(corner).lib)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_targets,$(partition))))
 

@@ -148,10 +148,10 @@ The top instantiates the partitions without a parameter, because every level
 takes ``CELLS_PER_CYCLE`` from the package ``cfar_sizing``, so one abstract and
 one set of views serve all instances of a partition. The top's floorplan
 computes the die from the abstracts and places every block by query, west to
-east. Each block is placed one M4 track short of the
+east. The die is 703.68 x 138.36 um. Each block is placed one M4 track short of the
 channel width, because the placer moves a block by up to a track to put its
 pins on the grid. Coordinates are those of the lower left corner of the placed
-block in the first layout.
+block in the layout with the partitions at 52%.
 
 .. list-table::
    :header-rows: 1
@@ -167,24 +167,24 @@ block in the first layout.
      - 0
    * - ``u_lane1``
      - MY
-     - 163.992
+     - 155.352
      - 0
    * - ``u_angle``
      - R0
-     - 321.984
+     - 304.704
      - 12.288
    * - ``u_lane2``
      - R0
-     - 430.272
+     - 410.832
      - 0
    * - ``u_lane3``
      - R0
-     - 588.240
+     - 560.160
      - 0
    * - record FIFO (``fakeregfile_32x46``)
      - R0
-     - 423.192
-     - 1.008
+     - 403.752
+     - 15.840
 
 The western lanes are mirrored so that every lane's inner edge faces
 ``u_angle``. The channels come out between 11.952 and 11.976 um wide. The
@@ -274,17 +274,49 @@ strap. Where an M9 strap straddles a partition's edge, the few stacks in the
 channel that would stand against the end of an M8 strap are left out.
 
 The die is fed from bumps on M9. They are 16 um pads, VDD and VSS alternating in
-both directions, in 27 columns at a 26.33 um pitch and 6 rows at a 24.4 um pitch
-(81 VDD and 81 VSS), the first a VDD pad at (26.37, 8.18) um. The column pitch is
-a sixth of the distance between the middles of neighbouring lanes, so that a
-column stands within 3 um of the middle of every lane, because the top's drop
-analysis loads a partition at the middle of each of its supply straps. The top's
-power grid stage stops if a lane's middle is more than 3.5 um from a column, or
-if a pad has fewer than two M9 straps of its own net under it. That stage writes
+both directions, in 27 columns at a 25.2 um pitch and 6 rows at a 24.4 um pitch
+(81 VDD and 81 VSS), the first a VDD pad at (24.312, 8.18) um. The grid starts
+over the middle of ``u_lane0``, and its pitch brings a column within 1.9 um of
+the middle of every lane, because the top's drop analysis loads a partition at
+the middle of each of its supply straps. The top's power grid stage stops if a
+lane's middle is more than 3.5 um from a column, or if a pad has fewer than two
+M9 straps of its own net under it. That stage writes
 the bump centres to ``build/cfar_top/bumps.txt`` and the source points of the IR
 analysis, every 2 um over the pad's height on each M9 strap under a pad, to
-``build/cfar_top/power_sources.toml``. The IR budget of each level and the macro
+``build/cfar_top/power_sources.toml``, which ``make power-sources`` copies into
+the top's sign-off configuration. The IR budget of each level and the macro
 power are given in the specification's section Static IR.
+
+Each partition is analysed alone with its supply pins as ideal sources, and the
+top with the partitions in place. The top loads every instance of a partition
+with the power of that partition's own sign-off run (70.4 mW for each lane, of
+which 27 mW are its macros, and 11.7 mW for ``u_angle``), spread over the
+middles of the partition's supply straps. The drops of the two levels add, and
+the sum is within the specification's 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Budget
+     - VDD drop
+     - VSS drop
+   * - ``cfar_lane``
+     - 0.5%
+     - 0.35%
+     - 0.31%
+   * - ``cfar_angle``
+     - 0.5%
+     - 0.10%
+     - 0.10%
+   * - ``cfar_top``
+     - 2.5%
+     - 1.67% at ``u_lane3``
+     - 2.07% at ``u_lane2``
+
+These figures are estimates, because the macros' power is the specification's
+figure rather than a characterized view.
 
 Clock
 =====
@@ -292,10 +324,37 @@ Clock
 ``clk`` is the only clock, in the functional mode and in scan shift. From its
 pin it runs as a trunk in the north strip to the middle of each partition's
 north edge, where the partition's ``clk`` pin is. Each partition builds its own
-tree, whose insertion delay at SS was about 220 ps at the first layout. The
-partitions' Liberty views carry that delay, and the top balances its own
-registers and the record FIFO's clock pins against it. There is no generated
-clock and no other domain.
+tree for an insertion target of 240 ps at SS. The partitions' Liberty views
+carry that delay, and the top balances its own registers and the record FIFO's
+clock pins against it. There is no generated clock and no other domain. The
+mean clock arrival at each level's registers, from the level's own ``clk`` pin,
+is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Level
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``cfar_lane``
+     - 211
+     - 155
+     - 123
+   * - ``cfar_angle``
+     - 218
+     - 162
+     - 129
+   * - ``cfar_top``
+     - 461
+     - 339
+     - 270
+
+Timed flat at SS, the clock reaches the lanes' registers 458 to 466 ps after
+the top's ``clk`` pin on average, ``u_angle``'s 490 ps and the top's own 483 ps,
+so the levels' means lie within 32 ps of each other. The sign-off command
+checks the clock slew at TT at every level (at most 60 ps).
 
 Reset
 =====
@@ -305,7 +364,9 @@ synchronizer in the top, within one clock period of wire (a maximum delay in
 the top's SDC) and with no hold relation. The synchronized reset reaches each
 partition's ``rst_n`` pin through two registered stages of the top. A
 partition's ``rst_n`` is synchronous and must be driven only by those stages.
-The edges at which the ports close and open, and the minimum reset length, are
+``rst_n`` must be held low for at least four clock cycles. Every level leaves
+reset on the sixth rising edge after ``rst_n`` rises, and the first cube beat
+can move on the seventh. The edges at which each port closes and opens are
 given in the section Reset of the interface specification.
 
 Scan
@@ -315,9 +376,12 @@ The 112 chains map onto the levels as the interface specification's section
 Scan chains gives. Every level has its chains stitched by location after a
 first placement, so the RTL ties every ``scan_out`` low and only the netlists
 from placement on carry chains. ``scan_en`` drives the scan flops and the test
-enable of every clock gate. It is held low in the functional mode and shifts at
-10 ns. The chain lengths of the first layout are in the specification's section
-Test.
+enable of every clock gate. It is held low in the functional mode. In the shift
+mode ``scan_en`` is high and ``clk`` runs at 10 ns, and every chain shifts from
+its ``scan_in`` to its ``scan_out`` pin without another control. A lane's 20
+chains hold 206 or 207 flops, ``u_angle``'s 20 chains 382 or 383 and the top's
+12 chains 273 each. ``make scan`` shifts a pattern through all 112 chains of the
+final netlists.
 
 Port budgets
 ============
@@ -334,3 +398,25 @@ because the hand-off is complete only when flat timing across both levels
 passes at SS and FF with the one rebudgeted set. The top's own port budgets
 toward the fabric and the DSP cluster are given in the specification's section
 Budgets.
+
+What was not run or not checked
+===============================
+
+- The kit has no LVS deck. The sign-off command traces the GDS's metal and vias
+  to the cells' pins and extracts no device, and it takes the SRAM macros and
+  the record FIFO as their LEF pins, since the kit has no drawn view of them.
+- The sign-off command runs the DRC deck on a sample of each layout's windows
+  (37 of 182 at the lane, 36 of 120 at ``u_angle`` and 199 of 994 at the top,
+  in the runs of the layout at 52%). Markers of the rules that stock blocks of
+  the kit break too are counted but not judged.
+- The kit has no antenna rules, so no antenna check ran.
+- Only static IR drop was analysed. Dynamic drop and electromigration were not.
+  The top's drop rests on the sign-off command's model of a partition's load,
+  which it spreads over the middles of the partition's supply straps.
+- SRAM timing and power come from typical-only views and the specification's
+  macro power, so every figure that includes them is an estimate.
+- The flow writes no LEF abstract and no Liberty view of ``cfar_top``.
+- The three SPEF files of a level are equal, because the kit's extraction rules
+  hold one model.
+- The delivered SDC files were timed against the project's own in OpenROAD
+  only (run record Stand-alone hand-off constraints), not in another timer.

@@ -329,16 +329,16 @@ location after a first placement. Each chain has its own top-level port pair.
 
    * - Level
      - Chains
-     - Flops in a chain at the first layout
+     - Flops in a chain
    * - ``cfar_lane`` (each)
      - 20
-     - 199 to 200
+     - 206 to 207
    * - ``cfar_angle``
      - 20
      - 382 to 383
    * - ``cfar_top`` logic
      - 12
-     - 257 to 264
+     - 273
 
 The modes are ``func`` (937 ps, ``scan_en`` held low) and ``shift`` (10 ns,
 ``scan_en`` free).
