@@ -202,7 +202,9 @@ set register_count {}
 set late_range {}
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro]} continue
+  # no LEF is read here, so the macros are known by their Liberty cells
+  set library_cell [get_lib_cells -of_objects $cell]
+  if {[get_property $library_cell is_memory] || [get_property $library_cell is_macro]} continue
   set owner [lindex [split [get_full_name $cell] /] 0]
   if {![dict exists $instances $owner]} {
     set owner $design(top)
