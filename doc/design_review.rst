@@ -9,19 +9,21 @@ from a review of the changes that implementation made to the plan: the wider
 angle partition and die, the strip under it, the link pin heights, the reduced
 configuration of ``u_angle``, the sizing package, the minimum port budgets, the
 staging queue and the bump grid. C6 to C9 came from a review of the partition
-outline at 52%, which narrowed the lanes and ``u_angle``. Every fix is in the specification, and none
-relaxes a requirement. The last column names the
-testbench run or the layout run that covers each finding.
+outline at 52%, which narrowed the lanes and ``u_angle``. Every fix is in the
+specification, and none relaxes a requirement. The column Covered by names the testbench run or the
+layout run that covers each finding, and the last column its result in the runs
+of release 1.0 (commit 174a158).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 29 7 27 20 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - At release 1.0
    * - R1
      - Hd = 2 with a pass over output rows: the column sum at d = 2 misses rows
        0 and 1, at d = 3 it subtracts row 0, which never entered, and a hot
@@ -31,6 +33,7 @@ testbench run or the layout run that covers each finding.
        outside the tile add zero and are not read.
      - Bench run ``windows`` (Hd 1 to 7, hot rows 0 and 31) against the
        model.
+     - passed (bench)
    * - R2
      - Tile N at 13 dB and Hr = 3, then a packet for 20 dB and Hr = 5: the next
        load starts before N's last positions reach the compare, which then use
@@ -41,6 +44,7 @@ testbench run or the layout run that covers each finding.
      - Bench runs ``windows`` (back-to-back tiles with new windows and
        thresholds, targets on the last tested row), ``bubbles`` and ``mixed``
        (packets inside a tile).
+     - passed (bench)
    * - R3
      - Output ready low for 20,000 cycles in a dense scene: tile N's summary
        finds the FIFO full, and later tiles add summaries that have no place.
@@ -50,6 +54,7 @@ testbench run or the layout run that covers each finding.
        has left.
      - Bench run ``stall`` (stall over three dense tiles, every summary
        checked).
+     - passed (bench)
    * - R4
      - The lanes need two reset stages over about 270 um, but the top left
        reset at once and raised ``s_axis_cube_tready`` while the lanes were
@@ -61,6 +66,7 @@ testbench run or the layout run that covers each finding.
      - Bench run ``reset`` (minimum length alone and in load, test, drain and
        stall, a beat in the first cycle after reset, random start state) and
        the four-state simulation.
+     - passed (bench, four-state check)
    * - R5
      - ``u_angle`` sized at 52% from synthesized area reaches 61 to 73% once
        scan and repair are in, and the frozen die area would block the fix.
@@ -71,6 +77,7 @@ testbench run or the layout run that covers each finding.
      - First layout of each partition with scan, repair and hold buffers,
        utilization measured by the project's floorplan check before the
        outline is frozen.
+     - passed (51.93% and 51.62% routed)
    * - R6
      - Hr = 3 and Hd = 2: ``u_angle`` receives 2,048 positions but knows
        neither the interior nor the Doppler offset, so it reports edge cells or
@@ -80,6 +87,7 @@ testbench run or the layout run that covers each finding.
        and Doppler guards are applied in the lanes only.
      - Bench runs ``targets`` and ``windows`` (targets on every face of the
        interior and just outside), model test of the interior.
+     - passed (bench, model tests)
    * - R7
      - One lost beat: framing by count takes the next tile's first beat as
        beat 4,095 and shifts every later cell by eight range bins.
@@ -90,6 +98,7 @@ testbench run or the layout run that covers each finding.
      - Bench runs ``framing`` (lost, extra and unterminated beats, short
        tiles, TUSER without TLAST, each followed by a good tile) and
        ``mixed``, and the model tests.
+     - passed (bench, model tests)
    * - R8
      - Four back-to-back bank pairs stacked are 168 um tall, and a 2 x 2 grid
        leaves 3 um for three pin channels in half a lane.
@@ -98,6 +107,7 @@ testbench run or the layout run that covers each finding.
        the outer part, and a band above them.
      - Lane floorplan and global route at the first layout, with the
        congestion map and a layout picture.
+     - passed (no route violation)
    * - R9
      - 27 mW of macros in each lane (about 1.5 W/mm2) can use up a 2% top
        share of static IR before any logic is counted.
@@ -106,6 +116,7 @@ testbench run or the layout run that covers each finding.
        on M9.
      - Power and static IR sign-off of each partition and of the top on the
        routed databases.
+     - passed (0.35%, 0.10%, 2.07%)
    * - R10
      - The record FIFO (6.08 x 16.8 um) overruns a 12 um band, and turned on
        its side its pins face 4 um of rows.
@@ -114,6 +125,7 @@ testbench run or the layout run that covers each finding.
        from the south edge, between a VDD and a VSS bump.
      - Top floorplan with the macro legal and its pins reached at global
        route.
+     - passed (top DRC and routing)
    * - R11
      - With the lanes flush to both short edges, nothing at the top reaches
        the end lanes' ``ft_in_*`` pins to tie them.
@@ -121,6 +133,7 @@ testbench run or the layout run that covers each finding.
      - A 6 um top strip at each short edge holds the tie cells.
      - Top floorplan, which stops on an undriven partition input, top global
        route and early sign-off.
+     - passed (early sign-off, top routing)
    * - R12
      - Output stalled with tile 5's hits and summary pending, and tile 6 ends
        short on beat 100: the top writes tile 6's summary at once, ahead of
@@ -131,6 +144,7 @@ testbench run or the layout run that covers each finding.
        summary (own sequence number, framing flag), then accepts data.
      - Bench runs ``misframe`` (output stall across short and misframed
        tiles) and ``mixed``.
+     - passed (bench)
    * - R13
      - The output registers in the channel east of ``u_angle`` cannot reach
        the 68 pins under ``u_angle``, because over a partition the top has
@@ -140,6 +154,7 @@ testbench run or the layout run that covers each finding.
        with its two channels, holds the output registers above their pins. The
        FIFO stays in the east channel.
      - Top floorplan and global route at the first layout.
+     - passed (no route violation)
    * - R14
      - The top's IR run has no stated load for the partitions, and its levels
        check fails where a partition has no passed run.
@@ -149,6 +164,7 @@ testbench run or the layout run that covers each finding.
        partitions are therefore signed off before the top.
      - The top's power and static IR sign-off with the partitions loaded, and
        its levels check.
+     - passed (top IR, levels)
    * - C1
      - The feedthrough enters an inner lane at y 95 to 118 um on its outer
        edge and leaves at y 64 to 87 um on its inner edge, 177 um of path; with
@@ -161,6 +177,7 @@ testbench run or the layout run that covers each finding.
      - The lane's own timing against its budgets, and flat timing of
        ``u_lane0`` to ``u_lane1`` to ``u_angle`` and ``u_lane3`` to
        ``u_lane2`` to ``u_angle`` at SS and FF.
+     - passed (lane sign-off, flat timing)
    * - C2
      - The strip under ``u_angle`` is 12.288 um tall, over the 12 um if it
        counted as a channel.
@@ -168,12 +185,15 @@ testbench run or the layout run that covers each finding.
      - None: the limit applies to the channels between partitions, which are
        12 um or less; the strip is a band of the top like the north strip.
      - The floorplan check, which measures the four channels.
+     - passed (11.952 to 11.976 um)
    * - C3
      - ``u_angle`` at 96.336 x 114.072 um has little room for hold buffers at
        52% if scan and repair grow at the top of their ranges.
      - low
      - Confirmed on the repaired layout rather than widened.
-     - Angle placement at 47.5% and routing at 51%, and the floorplan check.
+     - Angle placement and routing (49.8% and 51.6% at the outline of 52%), and
+       the floorplan check.
+     - passed (51.62% routed)
    * - C4
      - A 16 um bump pad over M9 straps of the other net on a 5 um pitch
        would short the supplies.
@@ -181,6 +201,7 @@ testbench run or the layout run that covers each finding.
      - The bumps are feed points on the M9 straps of their own net, and no pad
        metal is drawn in the block.
      - The top's grid, LVS and static IR sign-off with the bumps as sources.
+     - passed (grid, LVS, IR)
    * - C5
      - The lanes' north-edge input budget covers about 100 um of wire, while
        the end lanes' write landing is up to 240 um from the cube pins.
@@ -188,6 +209,7 @@ testbench run or the layout run that covers each finding.
      - The top has one write-bus register stage for each lane, which the
        placer puts near that lane.
      - The top's timing at SS and flat timing of the ``wr_*`` paths.
+     - passed (top +48.9 ps, flat +15.9 ps)
    * - C6
      - The lane narrowed to 137.376 um leaves 31 um beside the column-sum
        RAMs for the read and sum logic and the ``sum_*`` and feedthrough
@@ -200,6 +222,7 @@ testbench run or the layout run that covers each finding.
      - The lane's global route (two gcell edges over by two tracks, with free
        tracks), detailed route without violation, and the lane's sign-off run
        (Partition outline at 52%).
+     - passed (lane sign-off)
    * - C7
      - With the narrower lanes, the bump pitch of 26.33 um puts the middles of
        ``u_lane2`` and ``u_lane3`` 6.6 um from a bump column, and the top's
@@ -209,6 +232,7 @@ testbench run or the layout run that covers each finding.
        column. The power grid stage stops where a lane's middle is more than
        3.5 um from a column.
      - The top's power grid stage and its static IR sign-off.
+     - passed (within 1.9 um, 2.07%)
    * - C8
      - The die is 36.7 um narrower, so the centre third of the north edge,
        the south strip under ``u_angle`` and the record FIFO's channel move.
@@ -219,6 +243,7 @@ testbench run or the layout run that covers each finding.
        query of ``u_angle``.
      - The floorplan check (cube pins in the centre third, record pins under
        ``u_angle``, channel widths), and flat timing of every port group.
+     - passed (floorplan check, flat timing)
    * - C9
      - ``u_angle`` places at 49.8% and routes at 51.6%, because clock tree
        and hold repair add 3.5% of its area. A later repair that adds more
@@ -227,3 +252,4 @@ testbench run or the layout run that covers each finding.
      - None: the floorplan check reads the routed partitions and fails
        outside 51% to 53%.
      - The floorplan check in CI and in ``make signoff``.
+     - passed (CI and sign-off)

@@ -289,8 +289,8 @@ power are given in the specification's section Static IR.
 
 Each partition is analysed alone with its supply pins as ideal sources, and the
 top with the partitions in place. The top loads every instance of a partition
-with the power of that partition's own sign-off run (70.4 mW for each lane, of
-which 27 mW are its macros, and 11.7 mW for ``u_angle``), spread over the
+with the power of that partition's own sign-off run (70.4 mW for each lane,
+62.8 mW of it in the macros, and 11.7 mW for ``u_angle``), spread over the
 middles of the partition's supply straps. The drops of the two levels add, and
 the sum is within the specification's 3%.
 

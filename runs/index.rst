@@ -241,3 +241,73 @@ unchanged.
      - n/a
      - n/a
      - 07ab9d0
+   * - `Partition outline at 52% <partition_outline.rst>`_
+     - ``cfar_lane``
+     - trial sign-off, all but ``record``
+     - +37.7
+     - 0
+     - +7.7
+     - 2 edges, 2 tracks at global route
+     - 0
+     - 17,359 die
+     - ff30fd9
+   * - `Partition outline at 52% <partition_outline.rst>`_
+     - ``cfar_angle``
+     - trial sign-off, all but ``record``
+     - +21.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 10,743 die
+     - ff30fd9
+   * - `Partition outline at 52% <partition_outline.rst>`_
+     - ``cfar_top``
+     - trial sign-off, all but ``record``, ``levels``
+     - +48.9
+     - 0
+     - +4.2
+     - 7 edges, 7 tracks at global route
+     - 0
+     - 97,361 die
+     - ff30fd9
+   * - `Sign-off <signoff.rst>`_
+     - all
+     - ``make -j 3 signoff``, failed at the timing views' SDC
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ff30fd9
+   * - `Sign-off <signoff.rst>`_
+     - ``cfar_lane``
+     - ``make signoff``, SIGNOFF PASS
+     - +37.7
+     - 0
+     - +7.7
+     - 2 edges, 2 tracks at global route
+     - 0
+     - 17,359 die
+     - 174a158
+   * - `Sign-off <signoff.rst>`_
+     - ``cfar_angle``
+     - ``make signoff``, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 10,743 die
+     - 174a158
+   * - `Sign-off <signoff.rst>`_
+     - ``cfar_top``
+     - ``make signoff``, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +4.2
+     - 7 edges, 7 tracks at global route
+     - 0
+     - 97,361 die
+     - 174a158

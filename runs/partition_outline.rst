@@ -1,6 +1,6 @@
-======================
+========================
 Partition outline at 52%
-======================
+========================
 
 The first signed-off layout (commit 67df10f) sized every partition for at most
 52% and routed the lanes at 48.9% and ``u_angle`` at 50.7%. The die of
@@ -73,9 +73,12 @@ Results
 =======
 
 Both partitions and the top placed, routed and finished at the first attempt,
-with no detailed-route violation at any level. The figures are those of the
-sign-off command's runs on the layouts of this change (lane and angle), and of
-the flow's reports where marked.
+with no detailed-route violation at any level. Trial sign-off runs on these
+layouts (commit ff30fd9) passed every check but ``record``, which compares the
+main figures with those recorded for the old outline, and at the top
+``levels``, which needs passed partition runs. ``make signoff`` from a clean
+checkout of commit 174a158 then gave SIGNOFF PASS at every level on the same
+layouts (`Sign-off <signoff.rst>`_), and the figures below are from it.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +117,35 @@ the flow's reports where marked.
    * - die area (um2)
      - 102,442
      - 97,361
+   * - top setup / hold (ps)
+     - +14.2 / +7.8
+     - +48.9 / +4.2
+   * - top static IR, VDD / VSS
+     - 1.93% / 1.99%
+     - 1.67% / 2.07%
+   * - top clock slew at TT
+     - 28.1 ps
+     - 25.3 ps
    * - flat timing, SS setup / FF hold (ps)
      - +12.7 / +10.0
      - +15.9 / +9.5
+
+The top's setup slack grew because the lanes' outputs reach the channel
+registers over shorter wires. Its hold slack fell to 4.2 ps, on a path that the
+hold repair met, and flat timing keeps 9.5 ps at FF. The drop at the top rose
+from 1.99% to 2.07% on VSS at ``u_lane2``. A lane 6% narrower carries the same
+power on fewer straps, which would explain it, but the rise was not traced
+further. The worst partition share and the top's together
+give 2.42%, under the 3% of the specification.
+
+Pictures of the finished lane and ``u_angle`` and of the finished top:
+
+.. image:: pictures/cfar_lane_final_52.png
+.. image:: pictures/cfar_angle_final_52.png
+.. image:: pictures/cfar_top_final_52.png
+
+The placed partitions, with the empty band over the outer bank column that the
+lane keeps:
+
+.. image:: pictures/cfar_lane_place_52.png
+.. image:: pictures/cfar_angle_place_52.png

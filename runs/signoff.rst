@@ -2,12 +2,13 @@
 Sign-off
 ========
 
-``make signoff`` ran from a clean checkout of commit 67df10f with an empty build
-folder: synthesis and layout of every level to GDS, the sign-off command in
-full, both modes, on each level, one run at a time on 8 cores with the
-partitions first, then the project's own checks. It took 2,547 s and ended
-without an error. The figures below are from its reports; runs/signoff.csv holds
-the recorded ones.
+``make -j 3 signoff`` ran from a clean checkout of commit 174a158 with an empty
+build folder: synthesis and layout of every level to GDS, the sign-off command
+in full, both modes, on each level, one run at a time on 8 cores with the
+partitions first, then the project's own checks. It took 2,774 s and every step
+passed. The layouts are those of the partition outline at 52% (`Partition
+outline at 52% <partition_outline.rst>`_). The figures below are from its
+reports, and runs/signoff.csv holds the recorded ones.
 
 .. list-table::
    :header-rows: 1
@@ -22,33 +23,33 @@ the recorded ones.
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack, worst mode and corner
-     - +43.0 ps
-     - +25.9 ps
-     - +14.2 ps
+     - +37.7 ps
+     - +21.5 ps
+     - +48.9 ps
    * - hold slack, worst mode and corner
-     - +8.3 ps
-     - +9.3 ps
-     - +7.8 ps
+     - +7.7 ps
+     - +9.0 ps
+     - +4.2 ps
    * - static IR drop, VDD / VSS (limit 0.5%, 0.5%, 2.5%)
      - 0.35% / 0.31%
-     - 0.11% / 0.12%
-     - 1.93% / 1.99%
+     - 0.10% / 0.10%
+     - 1.67% / 2.07%
    * - clock slew at TT (limit 60 ps), port skew at SS
-     - 40.7 ps, 19.9 ps
-     - 32.3 ps, 5.6 ps
-     - 28.1 ps, 15.2 ps
+     - 32.8 ps, 20.0 ps
+     - 27.0 ps, 12.8 ps
+     - 25.3 ps, 21.2 ps
    * - power, workload run
-     - 70.4 mW (62.9 mW macros)
-     - 11.6 mW
-     - 305.3 mW, partitions included
+     - 70.4 mW (62.8 mW macros)
+     - 11.7 mW
+     - 305.5 mW, partitions included
    * - synthesized / placed cells
-     - 12,163 / 15,258
-     - 28,437 / 32,343
-     - 7,732 / 14,312
-   * - utilization
-     - 48.9%
-     - 50.7%
-     - partitions as macros
+     - 12,163 / 15,023
+     - 28,437 / 32,178
+     - 7,732 / 14,643
+   * - die area, utilization
+     - 17,359 um2, 51.93%
+     - 10,743 um2, 51.62%
+     - 97,361 um2 (goal at most 99,100), partitions as macros
    * - lines / branches covered
      - 100% / 100%
      - 100% / 100%
@@ -70,20 +71,36 @@ The last lines of the three runs::
 
 The project's own checks in the same run::
 
-   flat final func SS: setup WNS 12.7 ps, TNS 0.0 ps, hold WNS 27.7 ps, TNS 0.0 ps
-   flat final func FF: setup WNS 195.4 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps
-   flat final shift SS: setup WNS 399.9 ps, TNS 0.0 ps, hold WNS 27.7 ps, TNS 0.0 ps
-   flat final shift FF: setup WNS 622.9 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps
+   flat final func SS: setup WNS 15.9 ps, TNS 0.0 ps, hold WNS 29.7 ps, TNS 0.0 ps
+   flat final func FF: setup WNS 213.7 ps, TNS 0.0 ps, hold WNS 9.9 ps, TNS 0.0 ps
+   flat final shift SS: setup WNS 410.9 ps, TNS 0.0 ps, hold WNS 29.7 ps, TNS 0.0 ps
+   flat final shift FF: setup WNS 629.6 ps, TNS 0.0 ps, hold WNS 9.5 ps, TNS 0.0 ps
    SCAN PASS: 112 chains shift at 10 ns, 919 edges
    XCHECK PASS: control outputs known from reset for 400 cycles (reset 4 cycles, P = 2)
    XCHECK PASS: control outputs known from reset for 400 cycles (reset 4 cycles, P = 4)
+   ok    cfar_lane: utilization 51.93% (target 52% +- 1)
+   ok    cfar_angle: utilization 51.62% (target 52% +- 1)
    check_floorplan: all passed
    slvt_share: all passed
+   signoff: proof-lane-control passed in 236 s
+   signoff: every step passed
 
-Flat timing also gives the late clock arrival at each level's registers. At SS
-the top's registers see 455.1 to 497.0 ps, ``u_angle``'s 487.9 to 506.4 ps and
-the lanes' 458.4 to 506.8 ps, a skew of 51.7 ps over all registers and 26.0 ps
-between the levels' means.
+The top's goal line: ``goals pass 97361 (at most 99100)``.
+
+Flat timing also gives the late clock arrival at each level's registers. In
+this run it counted the SRAM clock pins among them, because the flat session
+reads no LEF and took no macro for one, and it reported a skew of 193.3 ps over
+all registers at SS. The early pins are those of bank 2 of every lane (313 to
+322 ps), whose clock buffer is a copy of a buffer that drives other leaves, so
+that bank is clocked about 140 ps before the lane's registers. The sign-off
+runs time every path to and from that bank, and they pass. With the macros left
+out (commit f8cdee5, on the same layouts), the lanes' registers see 447.5 to
+485.9 ps at SS, ``u_angle``'s 483.0 to 506.3 ps and the top's 469.4 to
+498.3 ps, a skew of 58.8 ps over all registers and 32.4 ps between the levels'
+means. The means, and with them the port table, are the same to 0.1 ps.
+
+CI (``make ci``) passed from a fresh clone of the same commit with an empty
+HOME, beside this run with two jobs: 21 passed, 0 failed, in 546 s.
 
 Mutants that survive
 ====================
@@ -129,6 +146,15 @@ equivalent. These survive:
 
 Earlier runs
 ============
+
+``make signoff`` from a clean checkout of commit 67df10f, on the first outline
+(lane 146.016 um and ``u_angle`` 96.336 um wide, die 740.4 x 138.36 um), took
+2,547 s and gave SIGNOFF PASS at every level: setup +43.0, +25.9 and +14.2 ps,
+hold +8.3, +9.3 and +7.8 ps (lane, angle, top), top IR 1.93% / 1.99%. The first
+attempt at commit ff30fd9 with ``make -j 3`` failed both partitions' layout
+steps before any sign-off run: the timing views' SDC was written before
+synthesis had made the level's folder (``Directory nonexistent``). The rule now
+makes the folder (commit 174a158).
 
 The first full pass ran the sign-off command on each level by hand (partition
 flow at commit 1d1451a, constraints after the rebudget of commit 2b212b7, RTL of
