@@ -311,3 +311,63 @@ unchanged.
      - 0
      - 97,361 die
      - 174a158
+   * - `Release 1.0 <release.rst>`_
+     - ``cfar_lane``
+     - ``signoff run --release``, SIGNOFF PASS
+     - +37.7
+     - 0
+     - +7.7
+     - 2 edges, 2 tracks at global route
+     - 0
+     - 17,359 die
+     - 174a158
+   * - `Release 1.0 <release.rst>`_
+     - ``cfar_angle``
+     - ``signoff run --release``, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 10,743 die
+     - 174a158
+   * - `Release 1.0 <release.rst>`_
+     - ``cfar_top``
+     - ``signoff run --release``, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +4.2
+     - 7 edges, 7 tracks at global route
+     - 0
+     - 97,361 die
+     - 174a158
+   * - `Stand-alone hand-off constraints <handoff_sdc.rst>`_
+     - ``cfar_lane``
+     - ``make handoff-sdc-check``, 6 of 6 the same
+     - +34.1
+     - 0
+     - +10.2
+     - n/a
+     - n/a
+     - n/a
+     - 174a158
+   * - `Stand-alone hand-off constraints <handoff_sdc.rst>`_
+     - ``cfar_angle``
+     - ``make handoff-sdc-check``, 6 of 6 the same
+     - +16.5
+     - 0
+     - +9.3
+     - n/a
+     - n/a
+     - n/a
+     - 174a158
+   * - `Stand-alone hand-off constraints <handoff_sdc.rst>`_
+     - ``cfar_top``
+     - ``make handoff-sdc-check``, 6 of 6 the same
+     - +50.1
+     - 0
+     - +10.2
+     - n/a
+     - n/a
+     - n/a
+     - 174a158

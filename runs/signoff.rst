@@ -132,6 +132,11 @@ equivalent. These survive:
   top changes ``cfg_*`` only in the cycle before ``ctl_start`` and writes a new
   tile at least three cycles after a lane's last read, so neither reaches a port
   of the top. The lane bench catches both as extra bench.
+- ``rtl/cfar_angle.sv:57`` and ``:58``, ``stat_valid_q`` stuck at 1 and its
+  reset value stuck at 1 (angle, by the top-level bench alone at a release).
+  They have the effect of the next mutant at the input register of
+  ``u_angle``, so no port of the top shows them. The angle partition's bench
+  catches both as extra bench.
 - ``rtl/top_stats.sv:306``, ``stat_valid`` stuck at 1 (top). ``u_angle`` then
   rewrites statistics word 0 in every idle cycle with the word that the top
   holds, which changes only at the end of a plane of the next tile. That tile's
