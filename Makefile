@@ -6,6 +6,7 @@ include tb/proof.mk
 include flow/top.mk
 include flow/flat.mk
 include flow/handoff.mk
+include steps.mk
 include ci.mk
 include signoff.mk
 

@@ -63,25 +63,11 @@ ci-route-cfar_angle: ci-place-cfar_angle
 ci-early-cfar_top ci-check-floorplan ci-slvt-share: ci-place-top
 ci-check-floorplan: ci-route-cfar_lane ci-route-cfar_angle
 
-# Each step keeps its log and result in CI_DIR and never stops the others. A step
-# whose prerequisite failed is not run and counts as failed.
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS))
 .PHONY: ci ci-steps $(CI_TARGETS)
 
 $(CI_TARGETS): ci-%:
-	+@start=$$(date +%s); missing=""; \
-	for step in $(patsubst ci-%,%,$^); do \
-	  grep -qs '^passed' $(CI_DIR)/$$step.result || missing="$$missing $$step"; \
-	done; \
-	if [ -n "$$missing" ]; then \
-	  echo "not run, because of:$$missing" > $(CI_DIR)/$*.log; status=1; \
-	else \
-	  ( $(ci_command_$*) ) < /dev/null > $(CI_DIR)/$*.log 2>&1; status=$$?; \
-	fi; \
-	seconds=$$(( $$(date +%s) - start )); \
-	if [ $$status -eq 0 ]; then result=passed; else result=failed; fi; \
-	echo "$$result $$seconds" > $(CI_DIR)/$*.result; \
-	printf 'ci: %-28s %s in %d s\n' $* $$result $$seconds
+	$(call run_step,ci,$(CI_DIR),ci_command,28)
 
 ci-steps: $(CI_TARGETS)
 

@@ -44,31 +44,13 @@ signoff-cfar_top: signoff-final-top | signoff-cfar_angle
 $(addprefix signoff-,$(filter-out xcheck proof-lane-control,$(SIGNOFF_OWN))): signoff-final-top | signoff-cfar_top
 signoff-xcheck signoff-proof-lane-control: | signoff-cfar_top
 
-# Each step keeps its log and result in SIGNOFF_DIR and never stops the others. A step
-# whose prerequisite failed is not run and counts as failed. With make -n, each step
-# prints its command instead.
+# With make -n, each step prints its command instead of running it.
 SIGNOFF_TARGETS = $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 .PHONY: signoff signoff-steps signoff-own $(SIGNOFF_TARGETS)
 
-define signoff_step
-+@mkdir -p $(SIGNOFF_DIR); start=$$(date +%s); missing=""; \
-for step in $(patsubst signoff-%,%,$^); do \
-  grep -qs '^passed' $(SIGNOFF_DIR)/$$step.result || missing="$$missing $$step"; \
-done; \
-if [ -n "$$missing" ]; then \
-  echo "not run, because of:$$missing" > $(SIGNOFF_DIR)/$*.log; status=1; \
-else \
-  ( $(signoff_command_$*) ) < /dev/null > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
-fi; \
-seconds=$$(( $$(date +%s) - start )); \
-if [ $$status -eq 0 ]; then result=passed; else result=failed; fi; \
-echo "$$result $$seconds" > $(SIGNOFF_DIR)/$*.result; \
-printf 'signoff: %-18s %s in %d s\n' $* $$result $$seconds
-endef
-
 $(SIGNOFF_TARGETS): signoff-%:
-	$(if $(signoff_dry_run),$(signoff_command_$*),$(signoff_step))
+	$(if $(signoff_dry_run),$(signoff_command_$*),$(call run_step,signoff,$(SIGNOFF_DIR),signoff_command,18))
 
 signoff-steps: $(SIGNOFF_TARGETS)
 
