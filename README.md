@@ -50,10 +50,10 @@ gave SIGNOFF PASS at every level and every own check passed, `signoff run
 --release` then passed on every level (lane 28, angle 27 and top 30 checks
 passed), `make handoff` built the views listed in
 [runs/release.rst](runs/release.rst), and `make handoff-sdc-check` found every
-delivered SDC to time as the project's own (18 of 18). The commits
-after it change documents and records, the picture rule of the finished
-partitions and the flat-timing report's clock figures (macros left out), none
-of the layouts.
+delivered SDC to time as the project's own (18 of 18). The commits after it
+change documents and records, the picture rule of the finished partitions, the
+flat-timing report's clock figures (macros left out) and the shared recipe of
+the CI and sign-off steps, none of the layouts.
 
 Closed:
 
@@ -72,9 +72,10 @@ Closed:
   through every chain, the four-state reset check, floorplan and scan targets,
   SLVT share, flat timing, the proof that the surviving `held_centre_q` mutant
   of the lane is equivalent, and the delivered SDC against the project's own.
-- CI (`make ci`, with coverage): 21 passed, 0 failed, in 546 s from a fresh
-  clone of commit 174a158 with an empty HOME (two jobs, beside the `make
-  signoff` run).
+- CI (`make ci`, with coverage and the partitions routed for the floorplan
+  check): 21 passed, 0 failed, from a fresh clone with an empty HOME, at
+  commit 174a158 in 546 s (two jobs, beside the `make signoff` run) and at
+  commit cd2b644 in 451 s.
 
 Open, or known and not fixed:
 
