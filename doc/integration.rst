@@ -406,9 +406,10 @@ What was not run or not checked
   to the cells' pins and extracts no device, and it takes the SRAM macros and
   the record FIFO as their LEF pins, since the kit has no drawn view of them.
 - The sign-off command runs the DRC deck on a sample of each layout's windows
-  (37 of 182 at the lane, 36 of 120 at ``u_angle`` and 199 of 994 at the top,
-  in the runs of the layout at 52%). Markers of the rules that stock blocks of
-  the kit break too are counted but not judged.
+  (37 of 182 at the lane, 36 of 120 at ``u_angle`` and 199 of 994 at the top).
+  A second sample of the same size passed as well (run record Release 1.0), and
+  the rest of each die was not checked by the deck. Markers of the rules that
+  stock blocks of the kit break too are counted but not judged.
 - The kit has no antenna rules, so no antenna check ran.
 - Only static IR drop was analysed. Dynamic drop and electromigration were not.
   The top's drop rests on the sign-off command's model of a partition's load,

@@ -164,7 +164,15 @@ section Hand-off views::
 What was not run
 ================
 
-``signoff run --seed`` was not used, so the DRC deck ran on the sample of
-windows that the command draws by default (37 of 182 at the lane, 36 of 120 at
-``u_angle``, 199 of 994 at the top). The delivered SDC files were read in
-OpenROAD only. No layout of the top as a LEF abstract or Liberty view exists.
+The sign-off command runs the DRC deck on a sample of windows (37 of 182 at
+the lane, 36 of 120 at ``u_angle``, 199 of 994 at the top). After the release
+runs, ``signoff run --only drc --seed 2`` drew another sample of the same size
+on each level of the same checkout, and the check passed at every level (227,
+266 and 1,162 s)::
+
+   PASS  drc          3 of 3 items passed, 226 s      (cfar_lane)
+   PASS  drc          3 of 3 items passed, 265 s      (cfar_angle)
+   PASS  drc          3 of 3 items passed, 1160 s     (cfar_top)
+
+The rest of each die was not checked by the deck. The delivered SDC files were
+read in OpenROAD only. No LEF abstract or Liberty view of the top exists.
