@@ -315,8 +315,9 @@ the sum is within the specification's 3%.
      - 1.67% at ``u_lane3``
      - 2.07% at ``u_lane2``
 
-These figures are estimates, because the macros' power is the specification's
-figure rather than a characterized view.
+These figures are estimates, because the macros' power rests on their
+typical-only views and the specification's figures rather than on a
+characterized view.
 
 Clock
 =====
