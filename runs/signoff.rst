@@ -137,17 +137,52 @@ equivalent. These survive:
   They have the effect of the next mutant at the input register of
   ``u_angle``, so no port of the top shows them. The angle partition's bench
   catches both as extra bench.
-- ``rtl/top_stats.sv:306``, ``stat_valid`` stuck at 1 (top). ``u_angle`` then
-  rewrites statistics word 0 in every idle cycle with the word that the top
-  holds, which changes only at the end of a plane of the next tile. That tile's
-  first beat is taken 3 cycles after ``ctl_done`` at the earliest, so the word
-  changes at least 256 cycles after ``ctl_done``, while ``u_angle`` has tested
-  the pass's last position within 30 cycles of it (Naseberry-CFAR interface,
-  Cycle figures). No port of the top shows the mutant. A checker of the
-  statistics stream at the ``u_angle`` pins in the top-level bench passed on
-  the design but failed the design check (``bench/inside``), and the flattened
-  model of the mutant check has no ``stat_valid`` net. The command's proof at
-  the top does not finish, and no proof of the project's own covers it yet.
+- ``rtl/top_stats.sv:306``, ``stat_valid`` stuck at 1 (top). It is equivalent
+  to the design for every input that the specification allows, as follows.
+
+  - With the change, ``u_angle`` writes the word at ``stat_index`` in every
+    cycle and refreshes its derived constants in every cycle. Outside a stream
+    ``stat_index`` is 0, because the stream count is cleared by reset and wraps
+    from 31 to 0 at the end of each stream, so only word 0 is written, with the
+    row 0 flags and the plane 0 mean that the top holds.
+  - A test starts only when the statistics pipeline of the top is idle
+    (``stats_busy`` low), and its stream writes all 32 words. The top's copy
+    then holds until a plane of a later load ends, which takes 256 data beats
+    counted from a cleared framing count. No beat is taken from the end of a
+    good load until every lane has issued its last read, and the first one
+    moves 3 cycles after ``ctl_done`` at the earliest (Naseberry-CFAR interface,
+    Cycle figures). The top's word 0 therefore changes more than 258 cycles
+    after ``ctl_done``.
+  - The last word of the tile leaves a lane 9 cycles after ``ctl_done`` at
+    P = 4 and 15 cycles after it at P = 2 (16 and 25 cycles from ``ctl_start``
+    to the first ``sum_valid``, then 2,048 or 4,096 words in consecutive
+    cycles), and reaches the last stage of ``u_angle`` 8 cycles later. The
+    position pipeline never stalls, because an output stall drops hits at the
+    staging queue and delays only the next test start. Word 0 in ``u_angle`` is
+    therefore the same with and without the change from the first word of a
+    stream until long after the tile's last position has been tested, and no
+    position is tested between then and the next stream.
+  - Row 0 flags reach no tested cell in any case, because Td >= 1 makes Hd >= 1
+    and the first tested row is Hd. Only the plane 0 mean is used, at angle 0
+    with Ha = 0.
+  - The derived constants are refreshed in the design in the cycle after the
+    first position and after every statistics word, which are the cycles in
+    which their sources change, so a refresh in every cycle gives the same
+    values at every tested position. A reset ends the tile in test and can
+    suppress one refresh, but the next tile is tested only after its own
+    stream, which refreshes them again.
+  - ``scan_en`` is low in the functional mode. When it is high, every clock gate
+    of ``u_angle`` is open and ``stat_valid`` has no effect.
+
+  A misframed tile, a configuration packet, an early ``tlast``, an output stall
+  or a reset in any phase leaves these steps as they are, so no port of the top
+  shows the mutant. The same steps hold for ``rtl/cfar_angle.sv:57`` and
+  ``:58`` at the top, whose further writes during a reset are overwritten by
+  the next stream. A checker of the statistics stream at the ``u_angle``
+  pins in the top-level bench passed on the design but failed the design check
+  (``bench/inside``), and the flattened model of the mutant check has no
+  ``stat_valid`` net. The command's proof at the top does not finish, and no
+  proof of the project's own covers it yet.
 
 Earlier runs
 ============
