@@ -137,8 +137,10 @@ equivalent. These survive:
   They have the effect of the next mutant at the input register of
   ``u_angle``, so no port of the top shows them. The angle partition's bench
   catches both as extra bench.
-- ``rtl/top_stats.sv:306``, ``stat_valid`` stuck at 1 (top). It is equivalent
-  to the design for every input that the specification allows, as follows.
+- ``rtl/top_stats.sv:306``, ``stat_valid`` stuck at 1 (top). The steps below
+  argue, from the RTL and the specification, that no input that the
+  specification allows makes it visible. This is a reasoned argument and not a
+  proof.
 
   - With the change, ``u_angle`` writes the word at ``stat_index`` in every
     cycle and refreshes its derived constants in every cycle. Outside a stream
