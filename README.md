@@ -85,7 +85,8 @@ Open, or known and not fixed:
   command's own proof does not decide it). The others reach no port of the top:
   two at the lane and two at `u_angle`, which the partitions' own benches
   catch, and at the top `stat_valid` stuck at 1, for which there is no test and
-  no proof.
+  no proof, only a written argument from the RTL and the specification that no
+  allowed input shows it.
 - Bank 2 of every lane is clocked about 140 ps before the lane's registers,
   because its clock buffer copies a buffer that drives other leaves. Every path
   to and from it is timed at sign-off and passes.
