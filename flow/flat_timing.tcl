@@ -27,14 +27,7 @@ proc must_be_readable {path} {
   }
 }
 
-# Warnings of the timer while netlists and parasitics are read mean a port, net or
-# instance that did not match, which leaves part of the design untimed.
-proc fail_on_warnings {log what} {
-  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
-  if {[llength $warnings] > 0} {
-    error "$what gave [llength $warnings] warnings, the first: [lindex $warnings 0]"
-  }
-}
+source [file join $flow_dir timer_warnings.tcl]
 
 proc timed {value} {
   expr {[string is double -strict $value] && abs($value) < 1e9}

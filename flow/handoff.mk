@@ -38,7 +38,7 @@ define handoff_sdc_rule
 $(BUILD)/$(1)/handoff_$(2)_$(3).stamp: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_$(3).spef \
   $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),$(3)) FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) constraints/$(1)/$(2).sdc $(SDC_HELPER) \
-	  flow/platform.tcl flow/handoff_load.tcl flow/handoff_sdc.tcl,flow/settings/$(1).tcl)
+	  flow/platform.tcl flow/timer_warnings.tcl flow/handoff_load.tcl flow/handoff_sdc.tcl,flow/settings/$(1).tcl)
 
 $(BUILD)/$(1)/handoff_$(2)_$(3).sdc: $(BUILD)/$(1)/handoff_$(2)_$(3).stamp
 	@echo "hand-off constraints of $(1), $(2) at $(3)"

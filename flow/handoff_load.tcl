@@ -1,14 +1,7 @@
 set corners $::env(CORNER)
 source [file join [file dirname [info script]] platform.tcl]
 
-# The timer's warnings while the netlist and parasitics are read mean a cell, pin or
-# net that did not match, which leaves part of the design untimed.
-proc fail_on_warnings {log what} {
-  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
-  if {[llength $warnings] > 0} {
-    error "$what gave [llength $warnings] warnings, the first: [lindex $warnings 0]"
-  }
-}
+source [file join $flow_dir timer_warnings.tcl]
 
 # partitions, as macros of the top
 if {[info exists ::env(BLOCK_LEFS)]} {

@@ -26,7 +26,7 @@ foreach path [lsort -unique $files_read] {
     lappend outside $path
   }
 }
-set warnings [llength [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]]
+set warnings [llength [timer_warnings $log]]
 
 # figures, in the constraints' time unit
 proc worst {side args} {
