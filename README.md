@@ -52,8 +52,9 @@ passed), `make handoff` built the views listed in
 [runs/release.rst](runs/release.rst), and `make handoff-sdc-check` found every
 delivered SDC to time as the project's own (18 of 18). The commits after it
 change documents and records, the picture rule of the finished partitions, the
-flat-timing report's clock figures (macros left out) and the shared recipe of
-the CI and sign-off steps, none of the layouts.
+flat-timing report's clock figures (macros left out), the shared recipe of the
+CI and sign-off steps and one shared reading of the timer's warnings, none of
+the layouts.
 
 Closed:
 
