@@ -75,8 +75,8 @@ Closed:
   of the lane is equivalent, and the delivered SDC against the project's own.
 - CI (`make ci`, with coverage and the partitions routed for the floorplan
   check): 21 passed, 0 failed, from a fresh clone with an empty HOME, at
-  commit 174a158 in 546 s (two jobs, beside the `make signoff` run) and at
-  commit cd2b644 in 451 s.
+  commit 174a158 in 546 s (two jobs, beside the `make signoff` run), at
+  commit cd2b644 in 451 s and at commit 10e6ff9 in 424 s.
 
 Open, or known and not fixed:
 
