@@ -8,6 +8,7 @@ include flow/flat.mk
 include flow/handoff.mk
 include steps.mk
 include ci.mk
+include eco/eco.mk
 include signoff.mk
 
 PARTITIONS = cfar_lane cfar_angle
