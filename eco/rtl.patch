@@ -25,7 +25,7 @@
 +  // with C = L(N) - threshold - offset + 1, the test Lc >= max(L(noise) - L(N), mean) + offset + threshold
    // becomes Lc + C > L(noise) and Lc + C > mean + L(N), so the estimate itself is only formed for
 -  // the record, one stage later.
-+  // the record, one stage later. The 1 in C turns the strict compare into one at equality.
++  // the record, one stage later. The 1 in C makes the strict compare hold at equality.
    logic [14:0]        cut_bias;
    logic signed [15:0] biased_cut;
    logic signed [15:0] noise_signed;
@@ -55,50 +55,63 @@
  endmodule
 --- a/rtl/angle_queue.sv
 +++ b/rtl/angle_queue.sv
-@@ -5,7 +5,7 @@
-   input  logic              write_valid,
+@@ -6,6 +6,7 @@
    input  logic              write_last,
    input  logic [15:0]       write_mask,
--  input  logic [15:0][24:0] write_fields,
-+  input  logic [15:0][25:0] write_fields,
+   input  logic [15:0][24:0] write_fields,
++  input  logic [15:0]       write_estimate_top,
    input  logic [5:0]        write_range,
    input  logic [4:0]        write_row,
    input  logic [4:0]        sequence_number,
-@@ -38,7 +38,7 @@
- 
+@@ -39,6 +40,7 @@
    // entry storage
    logic [DEPTH-1:0][15:0]       mask_q;
--  logic [DEPTH-1:0][15:0][24:0] fields_q;
-+  logic [DEPTH-1:0][15:0][25:0] fields_q;
+   logic [DEPTH-1:0][15:0][24:0] fields_q;
++  logic [DEPTH-1:0][15:0]       estimate_top_q;
    logic [DEPTH-1:0][5:0]        range_q;
    logic [DEPTH-1:0][4:0]        row_q;
  
-@@ -52,7 +52,7 @@
-       .gated_clk   (entry_clock)
+@@ -53,16 +55,19 @@
      );
  
--    logic [15:0][24:0] entry_fields_q;
-+    logic [15:0][25:0] entry_fields_q;
+     logic [15:0][24:0] entry_fields_q;
++    logic [15:0]       entry_estimate_top_q;
      logic [5:0]        entry_range_q;
      logic [4:0]        entry_row_q;
  
-@@ -71,8 +71,8 @@
-   logic [15:0]       head_mask;
-   logic [15:0]       head_pick;
+     always_ff @(posedge entry_clock) begin
+       entry_fields_q <= write_fields;
++      entry_estimate_top_q <= write_estimate_top;
+       entry_range_q <= write_range;
+       entry_row_q <= write_row;
+     end
+ 
+     assign fields_q[e] = entry_fields_q;
++    assign estimate_top_q[e] = entry_estimate_top_q;
+     assign range_q[e] = entry_range_q;
+     assign row_q[e] = entry_row_q;
+   end
+@@ -73,12 +78,14 @@
    logic [15:0]       head_rest;
--  logic [15:0][24:0] head_fields;
--  logic [24:0]       pick_fields;
-+  logic [15:0][25:0] head_fields;
-+  logic [25:0]       pick_fields;
+   logic [15:0][24:0] head_fields;
+   logic [24:0]       pick_fields;
++  logic              pick_estimate_top;
    logic [3:0]        pick_angle;
  
    assign head_mask = mask_q[read_pointer_q];
-@@ -186,7 +186,7 @@
+   assign head_pick = head_mask & (~head_mask + 16'd1);
+   assign head_rest = head_mask & ~head_pick;
+   assign head_fields = fields_q[read_pointer_q];
++  assign pick_estimate_top = |(head_pick & estimate_top_q[read_pointer_q]);
+ 
+   always_comb begin
+     pick_fields = '0;
+@@ -186,7 +193,7 @@
  
    always_ff @(posedge clk) begin
      if (take) begin
 -      rec_data <= {sequence_number, pick_fields[24:23], 1'b0, pick_fields[22:0], pick_angle, row_q[read_pointer_q],
-+      rec_data <= {sequence_number, pick_fields, pick_angle, row_q[read_pointer_q],
++      rec_data <= {sequence_number, pick_fields[24:23], pick_estimate_top, pick_fields[22:0], pick_angle, row_q[read_pointer_q],
                     range_q[read_pointer_q]};
      end else if (close) begin
        rec_data <= {9'd0, dropped_q, sent_q, sequence_number};
@@ -130,12 +143,11 @@
    end
  
    // position pipeline
-@@ -295,13 +295,13 @@
- 
+@@ -296,12 +296,13 @@
    // per-angle logs and comparisons
    logic [15:0]       cell_hit;
--  logic [15:0][24:0] cell_fields;
-+  logic [15:0][25:0] cell_fields;
+   logic [15:0][24:0] cell_fields;
++  logic [15:0]       cell_estimate_top;
  
    for (genvar a = 0; a < 16; a++) begin : g_cell
      logic        floor_bit;
@@ -146,3 +158,21 @@
  
      angle_cell u_cell (
        .clk                   (clk),
+@@ -320,7 +321,8 @@
+       .estimate              (estimate)
+     );
+ 
+-    assign cell_fields[a] = {flag_bit, floor_bit, estimate, cut_log};
++    assign cell_fields[a] = {flag_bit, floor_bit, estimate[10:0], cut_log};
++    assign cell_estimate_top[a] = estimate[11];
+   end
+ 
+   // staging queue and record output
+@@ -336,6 +338,7 @@
+     .write_last      (stage_last_q[6]),
+     .write_mask      (hit_mask),
+     .write_fields    (cell_fields),
++    .write_estimate_top (cell_estimate_top),
+     .write_range     (stage_range_q[6]),
+     .write_row       (stage_row_q[6]),
+     .sequence_number (sequence_q),
