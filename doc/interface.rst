@@ -11,8 +11,14 @@ number of cells that each lane tests per cycle, and is 4. It changes the tile
 period, some latencies and which hits are dropped under load, and nothing else
 that is seen at the ports.
 
-The reference model in ``model/cfar_model.py`` implements the rules of this
-document bit-exactly, and its output is what the testbench expects.
+This document describes release 1.1. Release 1.1 differs from release 1.0 only
+in the hit test and in the range of a hit's estimate (section Detection), and was
+made as an ECO on the routed angle partition. The ports, the record formats, the
+order, drops, framing, flow control and reset rules are those of release 1.0.
+
+The reference model in ``model/cfar_model.py`` implements the rules of release
+1.0 bit-exactly. With the ECO's patch applied (``eco/``), it implements those of
+release 1.1, and its output is what the testbench of each release expects.
 
 Ports
 =====
@@ -410,11 +416,25 @@ with value x:
    * - Lc
      - L(x)
    * - hit
-     - Lc > est + conv(threshold), strictly
+     - Lc >= est + conv(threshold)
 
-Lc is at most 2,048, so est is at most 2,047 in every hit. The noise field of a
-record is min(est, 4095), which therefore equals est, and bit 38 of a hit record
-is always 0.
+A cell whose Lc equals est + conv(threshold) is a hit. Release 1.0 tested
+Lc > est + conv(threshold), strictly, and this is the only difference between
+the releases in what is detected.
+
+Lc is at most 2,048, so est is at most 2,048 in every hit. The noise field of a
+record is min(est, 4095), which therefore equals est. Bit 38 of a hit record is
+1 only when est = 2,048, which needs a threshold of 0 and Lc = 2,048 (a cell of
+65,280 or more). In release 1.0 est was at most 2,047 in a hit, and bit 38 of a
+hit record was always 0.
+
+At a threshold of 0 every tested cell whose Lc equals its estimate is a hit.
+On a background of zero cells this is every tested zero cell, since Lc = 0,
+L(0) - LN is negative and the plane mean is 0, so est = 0. Such a tile fills the
+staging queue at once, and its hits are sent and dropped by the rules of section
+Order and drops. Its summary counts them. The 16-bit sent and dropped fields
+hold a whole tile (at most 2,048 positions of 16 angles, 32,768 hits), so they
+do not wrap.
 
 Output stream
 =============
