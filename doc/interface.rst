@@ -422,10 +422,11 @@ A cell whose Lc equals est + conv(threshold) is a hit. Release 1.0 tested
 Lc > est + conv(threshold), strictly, and this is the only difference between
 the releases in what is detected.
 
-Lc is at most 2,048, so est is at most 2,048 in every hit. The noise field of a
-record is min(est, 4095), which therefore equals est. Bit 38 of a hit record is
-1 only when est = 2,048, which needs a threshold of 0 and Lc = 2,048 (a cell of
-65,280 or more). In release 1.0 est was at most 2,047 in a hit, and bit 38 of a
+Lc is at most 2,048, so est is at most 2,048 - conv(threshold) in every hit.
+The noise field of a record is min(est, 4095), which therefore equals est. Bit
+38 of a hit record is 1 only when est = 2,048, which needs a threshold of 0 and
+Lc = 2,048 (a cell of 65,280 or more). The estimate reaches 2,048 through a
+saturated plane mean, a flagged row's offset or the noise path. In release 1.0 est was at most 2,047 in a hit, and bit 38 of a
 hit record was always 0.
 
 At a threshold of 0 every tested cell whose Lc equals its estimate is a hit.
