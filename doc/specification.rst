@@ -577,3 +577,113 @@ output is unknown after reset, flat timing across the hierarchy at SS and FF,
 utilization and channel widths, the SLVT share, and the floorplan and scan
 targets. The faults found in the reviews of the plan and the runs that cover
 them are listed in the design review.
+
+ECO for release 1.1
+===================
+
+Release 1.1 makes a cell a hit at equality, Lc >= est + conv(threshold)
+(Naseberry-CFAR interface, section Detection). It is made as an ECO on the
+routed ``cfar_angle`` of release 1.0. The top and the lanes keep their release
+1.0 layouts, and ``u_angle`` keeps its outline, pins and abstract.
+
+The RTL of release 1.0 stays in ``rtl/``, and the flow rebuilds release 1.0's
+databases from it. The change to the RTL, the model, the model tests, the case
+generator and both benches is a set of patches in ``eco/``, which make applies to
+a copy under the build folder. The ECO stage reads the routed database of
+release 1.0, writes into a folder of its own, and has its own sign-off
+configuration with the limits of release 1.0.
+
+Logic change
+------------
+
+The compare in ``angle_cell`` stays strict. Both cut-bias constants gain 1, so
+that Lc + C + 1 > L(noise) holds exactly when Lc + C >= L(noise). The test
+becomes one at equality without touching the 16 compare pairs.
+
+With the test at equality a hit can have est = 2,048, which needs 12 bits.
+Release 1.0 stored 11 bits of the estimate, since est was at most 2,047 in a
+hit. The floored estimate of each angle cell, both estimate-bias constants and
+each queue entry's field for each angle gain a bit, and bit 38 of the record
+takes the picked cell's new bit on a hit. The new queue bits stand in their own
+registers, so that every register of release 1.0 keeps its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Registers
+     - Count
+     - Change
+   * - ``g_cell[*].u_cell.floored_q[11]``
+     - 16
+     - added
+   * - ``estimate_bias_plain_q[11]``, ``estimate_bias_flagged_q[11]``
+     - 2
+     - added
+   * - ``u_queue.g_entry[*].entry_estimate_top_q[*]``
+     - 64
+     - added (4 entries of 16 angles)
+   * - ``cut_bias_plain_q[*]``, ``cut_bias_flagged_q[*]``
+     - 30
+     - next state plus 1
+   * - ``u_queue.rec_data[38]``
+     - 1
+     - next state takes the picked estimate bit 11
+   * - all other registers
+     - 7,621
+     - unchanged
+
+Size of the change
+------------------
+
+The patch is derived from the netlist of the patched RTL and the routed netlist
+of release 1.0, whose register names match. Most of it is written from the
+logic of the patch on nets that release 1.0 already has. The rest is the
+patched netlist's fan-in cone of a changed register, copied down to nets that
+release 1.0 has.
+
+- Cut-bias incrementers, 26 cells each: bit i of the new constant is the old D
+  net of bit i, inverted where every lower bit is 1. No cell of the old
+  subtractors is removed.
+- Estimate bit 11, 4 cells for each of the 16 angle cells: the carry into bit 11
+  is MAJ(f10, b10, not s10), where s10 is the existing sum bit 10 at the queue's
+  register inputs, f10 the floored estimate and b10 the selected bias bit 10.
+  Bit 11 is f11 xor b11 xor that carry.
+- Record bit 38, 29 cells: the old next state, or on a take the OR of the
+  existing entry-and-angle select nets of the record's field multiplexer with
+  the new queue bits.
+- Floored estimate bit 11, 16 cells, and estimate-bias bit 11, 7 cells, copied
+  from the patched netlist.
+- 82 scan flops. Each joins the clock leaf and scan-enable net of the register
+  beside which it is placed, and is stitched into the nearest chain with room.
+  The chains of 382 to 383 flops grow to at most 394, against the limit of 400.
+
+Copying every cone whole from the patched netlist would add 264 cells. The
+patch touches 634 nets: 251 new ones, 49 clock leaves, 26 scan-enable nets, 82
+scan path nets that a new flop splits, 28 old D nets and 198 logic nets that new
+cells read. No start cell is removed, resized or moved.
+
+These figures are the ECO's targets. Repair of the touched paths, where timing
+needs it, may add up to 30 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen figure
+     - Target
+   * - cells added
+     - at most 280 (250 for the patch, 30 for repair)
+   * - cells removed
+     - 0
+   * - cells moved
+     - 0
+   * - nets rerouted
+     - at most 700 (634 touched, the rest for repair)
+
+The new cells are placed in free sites beside the registers and nets that they
+join, in the region of the angle cells and the queue. Every other cell stays
+where it was, and the filler is placed again around the new cells. The clock
+tree keeps its buffers and places and gains the 82 new sinks. The LEF abstract
+of the ECO'd partition must equal the one that the top was built on, so the top
+is reassembled from its release 1.0 database with the ECO'd partition's GDS,
+netlist and timing views.
