@@ -49,3 +49,24 @@ $(ECO_ANGLE_BUILD)/synth.v: $(ECO_ANGLE_BUILD)/synth.stamp
 
 .PHONY: synth-eco
 synth-eco: $(ECO_ANGLE_BUILD)/synth.v
+
+# the patched model tests
+.PHONY: model-eco
+model-eco: $(ECO_TREE)/tree.done
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_TREE)/tests/test_model.py
+
+# The patched partition bench, run as the ECO's configuration lists it, at both sizes. The
+# sizing package is in no patch, so the other size takes the copy that tb/unit.mk makes.
+ECO_UNIT_DIR = $(UNIT_DIR)/eco1
+ECO_UNIT_MODELS = $(addprefix $(ECO_TREE)/,$(UNIT_MODELS))
+ECO_ANGLE_UNIT_RUNS = $(call extra_bench_runs,$(ECO_ANGLE))
+ECO_BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(chr(34) + p + chr(34) for p in json.load(open("designs/cfar_top_eco1.json"))["bench"]["plusargs"]))')
+
+.PHONY: unit-angle-eco bench-p2-eco
+unit-angle-eco: $(ECO_TREE)/tree.done $(UNIT_DIR)/other/cfar_sizing.sv
+	$(call unit_bench,cfar_angle_tb,$(ECO_UNIT_DIR)/angle_p$(CELLS_PER_CYCLE),$(ECO_ANGLE_RTL) $(ECO_UNIT_MODELS) $(ECO_TREE)/tb/cfar_angle_tb.sv,--timescale 1ns/1ps,$(ECO_ANGLE_UNIT_RUNS))
+	$(call unit_bench,cfar_angle_tb,$(ECO_UNIT_DIR)/angle_p$(OTHER_CELLS_PER_CYCLE),$(UNIT_DIR)/other/cfar_sizing.sv $(filter-out $(ECO_TREE)/rtl/cfar_sizing.sv,$(ECO_ANGLE_RTL)) $(ECO_UNIT_MODELS) $(ECO_TREE)/tb/cfar_angle_tb.sv,--timescale 1ns/1ps,$(ECO_ANGLE_UNIT_RUNS))
+
+# the patched top-level bench with every level at two cells per cycle
+bench-p2-eco: $(ECO_TREE)/tree.done $(ECO_TREE)/cases.done $(UNIT_DIR)/bench_p2/cfar_sizing.sv
+	$(call unit_bench,cfar_tb,$(ECO_UNIT_DIR)/bench_p2,$(UNIT_DIR)/bench_p2/cfar_sizing.sv $(addprefix $(ECO_TREE)/,$(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL)))) $(ECO_UNIT_MODELS) $(ECO_TREE)/tb/cfar_tb.sv,--timescale 1ns/1ps,$(ECO_BENCH_RUNS))

@@ -113,7 +113,7 @@ model = ["rtl/models/fakeregfile_32x46.v"]
 top = "cfar_angle_tb"
 files = ["build/eco1/tb/cfar_angle_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=basic", "+test=dense", "+test=stalls +seed=1", "+test=gaps +seed=1", "+test=limits", "+test=reset"]
+plusargs = ["+test=basic", "+test=dense", "+test=stalls +seed=1", "+test=gaps +seed=1", "+test=limits", "+test=reset", "+test=equality +seed=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }
