@@ -129,3 +129,17 @@ reason = "the four lanes start together over links of equal latency, so sum0_val
 # ECO: start, frozen figures and goals (layout)
 
 # ECO: the patched bench's fault (function)
+
+# release 1.0's partition RTL in the patched copy, with its strict compare and 11-bit estimate
+[[fault]]
+name = "angle_rtl_1_0"
+build = "cp rtl/angle_cell.sv rtl/angle_queue.sv rtl/cfar_angle.sv build/eco1/rtl/"
+fails = "bench:run/test=equality"
+
+# the same for the partition's own bench, whose runs count only for coverage and mutants; -o
+# keeps make from copying the patched RTL back over it
+[[fault]]
+name = "angle_rtl_1_0_partition_bench"
+build = "cp rtl/angle_cell.sv rtl/angle_queue.sv rtl/cfar_angle.sv build/eco1/rtl/"
+command = "make -o build/eco1/tree.done unit-angle-eco"
+says = "+test=equality +seed=1: FAIL"
