@@ -223,7 +223,12 @@
            expected_record[p][a] = {5'(sequence_number), 1'(flag_bit), 1'(floor_bit),
                                     12'(estimate > 4095 ? 4095 : estimate), 12'(cut_log),
                                     4'(a), 5'(row), 6'(range_bin)};
-@@ -379,6 +526,9 @@
+@@ -375,10 +522,14 @@
+     int words;
+     int scramble_at;
+     int last_wait;
++    int stat_order[32];
+     // draw until the scene has a useful number of hits
      for (int attempt = 0; attempt < 40; attempt++) begin
        choose_settings(tile);
        make_scene();
@@ -233,7 +238,7 @@
        compute_expected();
        if (expected_hits >= least_hits && expected_hits <= most_hits) begin
          break;
-@@ -394,8 +544,15 @@
+@@ -394,8 +545,30 @@
      cfg_off <= 12'(offset);
      cfg_ntrain_log <= 12'(training_log);
      cfg_seq <= 5'(sequence_number);
@@ -248,10 +253,38 @@
 +      equality_flagged += tile_equality[3];
 +      equality_floored += tile_equality[4];
 +    end
++    // The statistics words are addressed by their index, so the equality run sends them in a
++    // shuffled order.
++    for (int i = 0; i < 32; i++) begin
++      stat_order[i] = i;
++    end
++    if (test_name == "equality") begin
++      for (int i = 31; i > 0; i--) begin
++        int pick;
++        int held;
++        pick = random_below(i + 1);
++        held = stat_order[i];
++        stat_order[i] = stat_order[pick];
++        stat_order[pick] = held;
++      end
++    end
      words = 0;
      scramble_at = -1;
      last_wait = gap_percent > 0 ? 1 + random_below(3) : 0;
-@@ -723,6 +880,14 @@
+@@ -403,9 +576,9 @@
+       idle_inputs();
+       if (cycle < 32) begin
+         stat_valid <= 1'b1;
+-        stat_index <= 5'(cycle);
+-        stat_flags <= row_flags[cycle];
+-        stat_mean <= cycle < 16 ? 12'(plane_mean[cycle]) : 12'(next_random());
++        stat_index <= 5'(stat_order[cycle]);
++        stat_flags <= row_flags[stat_order[cycle]];
++        stat_mean <= stat_order[cycle] < 16 ? 12'(plane_mean[stat_order[cycle]]) : 12'(next_random());
+       end
+       if (words == 1 && scramble_at < 0) begin
+         scramble_at = cycle + 3;
+@@ -723,6 +896,14 @@
        $error("no hit records in the whole run");
        errors++;
      end
