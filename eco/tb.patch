@@ -80,9 +80,9 @@
      // At the widest window every angle of a position shares one scale, up to the largest outer
      // sum of a lane, so that the noise sum reaches all 27 bits, and a low threshold lets such
      // cells hit.
-+    // Equality tiles: the review's case at LN = 1,276 with five or seven angles, the same at one
-+    // angle with LN from a noise of 2^23 or more, then settings as drawn, with targets placed on
-+    // the threshold afterwards.
++    // Equality tiles: full-scale cells at estimates of 0 and 2,048 with LN = 1,276 over five or
++    // seven angles, the same at one angle with LN taken from a noise of 2^23 or more, then
++    // settings as drawn, with targets placed on the threshold afterwards.
 +    if (test_name == "equality") begin
 +      threshold = decibel_to_log(random_below(64));
 +      noise_bits = 20;

@@ -89,7 +89,19 @@
      prog.send()
      prog.note("log ladder high")
      log_ladder(prog, range(7, 16))
-@@ -788,6 +817,68 @@
+@@ -566,6 +595,11 @@
+     prog.fill((8, 15), (0, 31), (0, 63), CONST, 0xFFFF)
+     prog.fill((10, 10), (10, 12), (0, 63), UNIFORM, 32767, 321)
+     prog.send()
++    # every tested cell of a zero tile is at its estimate of 0, so at threshold 0 all of them hit
++    prog.note("zero tile thr 0")
++    prog.config(Config(thr=0, offset=0))
++    prog.background(0, 322, CONST)
++    prog.send()
+     prog.drain()
+     prog.drops = False
+     prog.note("sparse after")
+@@ -788,6 +822,68 @@
      return prog
  
  
@@ -158,7 +170,7 @@
  BUILDERS = {
      "targets": case_targets,
      "windows": case_windows,
-@@ -799,6 +890,7 @@
+@@ -799,6 +895,7 @@
      "reset": case_reset,
      "mixed": case_mixed,
      "workload": case_workload,
@@ -166,7 +178,7 @@
  }
  
  
-@@ -819,10 +911,29 @@
+@@ -819,10 +916,29 @@
      return peak, window
  
  
@@ -196,7 +208,7 @@
          output = cfar_model.run_stream(beats, cells_per_cycle=4)
          summaries = [data for data, is_summary in output if is_summary]
          if len(summaries) != len(kinds):
-@@ -842,7 +953,7 @@
+@@ -842,7 +958,7 @@
                      raise SystemExit("%s: tile %d is too dense for an exact check (%d at one position, %d in 32)"
                                       % (prog.name, data & 31, peak, window))
              lines.append(kind << 60 | data)
@@ -205,7 +217,7 @@
              index += 1
              hits = []
          lines.append((EXPECT_END if number == len(prog.segments) - 1 else SEGMENT_END) << 60)
-@@ -852,7 +963,7 @@
+@@ -852,7 +968,7 @@
  def check_pairs(prog, tiles):
      # the threshold targets, as the generator placed them, against the model's verdict
      found = {(segment, index): (summary, {data & 0x7FFF for data in hits})
@@ -214,7 +226,7 @@
      agree = 0
      disagree = []
      for segment, index, a, d, r, hit in prog.pairs:
-@@ -882,9 +993,19 @@
+@@ -882,9 +998,19 @@
      hits = sum(len(tile[3]) for tile in tiles)
      flagged = sum(bool(tile[2] >> 37 & 7) for tile in tiles)
      agree, disagree = check_pairs(prog, tiles)
@@ -298,7 +310,7 @@
 +    # LN = 1,276, plane mean 0, threshold 0, an unflagged row and a cut of 0xFFFF
 +    training_log = 1276
 +    cell_log = slow_log2(0xFFFF)
-+    assert slow_log2(138) != training_log == slow_log2(1000)
++    assert slow_log2(1000) == training_log
 +    records = []
 +    for noise, estimate in [(1000, 0), (1000 << 16, 2048)]:
 +        noise_log = slow_log2(noise) - training_log
