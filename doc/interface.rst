@@ -426,7 +426,10 @@ Lc is at most 2,048, so est is at most 2,048 - conv(threshold) in every hit.
 The noise field of a record is min(est, 4095), which therefore equals est. Bit
 38 of a hit record is 1 only when est = 2,048, which needs a threshold of 0 and
 Lc = 2,048 (a cell of 65,280 or more). The estimate reaches 2,048 through a
-saturated plane mean, a flagged row's offset or the noise path. In release 1.0 est was at most 2,047 in a hit, and bit 38 of a
+saturated plane mean, a flagged row's offset or the noise path. At the top
+level a plane that holds a cell of 65,280 or more has a mean of at least 640, so
+a hit with Lc = 2,048 has est >= 640 there. A hit with Lc = 2,048 and est = 0
+arises only at the pins of ``u_angle``, where the plane mean is an input. In release 1.0 est was at most 2,047 in a hit, and bit 38 of a
 hit record was always 0.
 
 At a threshold of 0 every tested cell whose Lc equals its estimate is a hit.
