@@ -226,7 +226,7 @@
      agree = 0
      disagree = []
      for segment, index, a, d, r, hit in prog.pairs:
-@@ -882,9 +998,19 @@
+@@ -882,11 +998,23 @@
      hits = sum(len(tile[3]) for tile in tiles)
      flagged = sum(bool(tile[2] >> 37 & 7) for tile in tiles)
      agree, disagree = check_pairs(prog, tiles)
@@ -248,7 +248,11 @@
 +        print("          at equality: " + ", ".join("%s %d" % (kind, shown[kind]) for kind in sorted(shown)))
      if len(prog.ops) > 4096 or len(lines) > (1 << 17):
          raise SystemExit("%s: too large for the bench memories" % prog.name)
++    if disagree:
++        raise SystemExit("%s: %d threshold targets disagree with the model" % (prog.name, disagree))
  
+ 
+ def main():
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -63,7 +63,7 @@
