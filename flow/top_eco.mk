@@ -1,0 +1,68 @@
+# release 1.1: the top of release 1.0 on the ECO'd angle partition
+# The top's place, clock-tree, route and final stamps hold the checksums of the angle
+# partition's Liberty, so these rules read the ECO'd views from their own folder and
+# write only into $(TOP_ECO_BUILD). Nothing of the top's own stages is redone.
+TOP_ECO = cfar_top_eco1
+TOP_ECO_BUILD = $(BUILD)/$(TOP_ECO)
+
+# The ECO'd partition's finished views. ECO_ANGLE_VIEWS=$(BUILD)/cfar_angle puts release
+# 1.0's in their place, to try the rules before the ECO has finished.
+ECO_ANGLE_VIEWS ?= $(ECO_ANGLE_BUILD)
+eco_views = $(if $(filter cfar_angle,$(1)),$(ECO_ANGLE_VIEWS),$(BUILD)/$(1))
+eco_block_libs = $(foreach partition,$(TOP_PARTITIONS),$(call eco_views,$(partition))/final_$(1).lib)
+
+# The ECO's own rules build its views. They are read here through a stamp of their
+# checksums, never as prerequisites, because release 1.0's pattern rules would otherwise
+# try to build the ECO's folder as a level of its own.
+ECO_ANGLE_FILES = $(addprefix $(ECO_ANGLE_VIEWS)/,final.lef final.gds final.v final.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).lib final_$(corner).spef))
+
+# stamp, files, settings arrays
+define eco_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2) && tclsh flow/stamp.tcl flow/settings/$(TOP).tcl "$(3)"; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# The top was built on release 1.0's abstract of the angle partition, and the ECO must
+# leave it as it is.
+$(TOP_ECO_BUILD)/angle.stamp: $(TOP_BUILD)/abstracts/cfar_angle.lef FORCE
+	@missing="$(strip $(foreach file,$(ECO_ANGLE_FILES),$(if $(wildcard $(file)),,$(file))))"; \
+	if [ -n "$$missing" ]; then echo "the ECO'd angle partition lacks:$$missing"; exit 1; fi
+	@cmp -s $(ECO_ANGLE_VIEWS)/final.lef $< || { \
+	  echo "$(ECO_ANGLE_VIEWS)/final.lef differs from $<, the abstract that $(TOP) was built on"; exit 1; }
+	$(call eco_stamp,$@,$(ECO_ANGLE_FILES),design)
+
+# layout of the top, unchanged
+TOP_ECO_COPIES = final.def final.v final.spef
+$(addprefix $(TOP_ECO_BUILD)/,$(TOP_ECO_COPIES)): $(TOP_ECO_BUILD)/%: $(TOP_BUILD)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The sign-off command's frozen check refuses a start that is the same file as the final
+# layout, and reads no database of the router's newer schema. The start is therefore
+# release 1.0's final DEF as a database of the plain OpenROAD that the command runs.
+TOP_ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS) $(TOP_BLOCK_LEFS)
+$(TOP_ECO_BUILD)/start.odb: $(TOP_BUILD)/final.def $(TOP_BLOCK_LEFS) flow/frozen_start.tcl
+	@mkdir -p $(@D)
+	LEFS="$(TOP_ECO_LEFS)" START_DEF=$< START_DB=$@ \
+	$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/frozen_start.tcl > $(TOP_ECO_BUILD)/start.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_BUILD)/start.log; exit 1; }
+
+# merged GDS with the ECO'd partition
+$(TOP_ECO_BUILD)/gds.stamp: $(TOP_BUILD)/final.def $(TOP_BLOCK_LEFS) \
+  $(foreach partition,$(filter-out cfar_angle,$(TOP_PARTITIONS)),$(BUILD)/$(partition)/final.gds) $(TOP_ECO_BUILD)/angle.stamp FORCE
+	$(call eco_stamp,$@,$(filter-out FORCE,$^) flow/merge_gds.py,design finish)
+
+$(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/gds.stamp
+	$(LAYOUT_PYTHON) flow/merge_gds.py $(TOP) $(TOP_BUILD)/final.def $@ \
+	  $(foreach partition,$(TOP_PARTITIONS),--block $(TOP_BUILD)/abstracts/$(partition).lef=$(call eco_views,$(partition))/final.gds)
+
+.PHONY: final-top-eco
+final-top-eco: $(addprefix $(TOP_ECO_BUILD)/,$(TOP_ECO_COPIES) final.gds start.odb)
+
+# the bump feed points in the configuration of release 1.1 too
+power-sources: power-sources-eco
+.PHONY: power-sources-eco
+power-sources-eco: $(TOP_BUILD)/power_sources.toml flow/power_sources.py
+	$(PYTHON) flow/power_sources.py $< signoff/$(TOP_ECO).toml
