@@ -1,14 +1,18 @@
 # flat timing across the levels
 # FLAT_STAGE=place runs on the placed netlists without parasitics, for development only.
 # The targets read what the layout left in $(BUILD) and never rebuild it.
+# A level's views come from its own folder unless FLAT_VIEWS_<level> names another, and a
+# run on such views writes into a folder of its own name (FLAT_NAME).
 FLAT_STAGE ?= final
-FLAT_BUILD = $(BUILD)/flat/$(FLAT_STAGE)
+FLAT_NAME ?= $(FLAT_STAGE)
+FLAT_BUILD = $(BUILD)/flat/$(FLAT_NAME)
 FLAT_LEVELS = $(TOP) $(TOP_PARTITIONS)
+flat_views = $(or $(FLAT_VIEWS_$(1)),$(BUILD)/$(1))
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-flat_netlists = $(foreach level,$(FLAT_LEVELS),$(level)=$(BUILD)/$(level)/$(1).v)
-FLAT_PARASITICS = $(foreach level,$(FLAT_LEVELS),$(level)=$(BUILD)/$(level)/final.spef)
+flat_netlists = $(foreach level,$(FLAT_LEVELS),$(level)=$(call flat_views,$(level))/$(1).v)
+FLAT_PARASITICS = $(foreach level,$(FLAT_LEVELS),$(level)=$(call flat_views,$(level))/final.spef)
 
 # stage, mode, corner, netlists, parasitics, results
 flat_session = DESIGN=$(TOP) RESULTS=$(6) THREADS=$(THREADS) FLAT_STAGE=$(1) MODE=$(2) CORNER=$(3) \
@@ -54,3 +58,18 @@ flat-timing-bad:
 	@$(call flat_session,$(FLAT_STAGE),func,SS,$(FLAT_MISSING_MODULE),$(FLAT_PARASITICS),$(FLAT_BAD)/module); \
 	status=$$?; grep -h "^Error" $(FLAT_BAD)/module/func_SS.log; \
 	[ $$status != 0 ] && grep -q "no module cfar_angle has been read" $(FLAT_BAD)/module/func_SS.log
+
+# The port table's flat arrival and required times, against this run at SS in the
+# functional mode, and the budgets between them. The bad input is the run at FF.
+PORT_TABLE = doc/port_table.rst
+port_table_check = $(PYTHON) scripts/port_table_check.py $(PORT_TABLE) $(FLAT_BUILD)/ports.tsv \
+  --period $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' constraints/cfar_angle/func.sdc) \
+  --uncertainty $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\).*/\1/p' constraints/cfar_angle/func.sdc)
+
+.PHONY: port-table-check port-table-check-bad
+port-table-check:
+	@$(port_table_check)
+
+port-table-check-bad:
+	@out=$$($(port_table_check) --corner FF); status=$$?; echo "$$out" | grep -v "^ok"; \
+	[ $$status != 0 ] && echo "$$out" | tail -1 | grep -q "^port_table_check: [0-9]* figures compared, [0-9]* failed$$"

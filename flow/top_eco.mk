@@ -61,6 +61,16 @@ $(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/gds.stamp
 .PHONY: final-top-eco
 final-top-eco: $(addprefix $(TOP_ECO_BUILD)/,$(TOP_ECO_COPIES) final.gds start.odb)
 
+# flat timing of the 1.1 layout, with flat.mk's rules on the views of release 1.1
+FLAT_ECO = FLAT_NAME=eco1 FLAT_VIEWS_$(TOP)=$(TOP_ECO_BUILD) FLAT_VIEWS_cfar_angle=$(ECO_ANGLE_VIEWS)
+.PHONY: flat-timing-eco port-table-check-eco
+flat-timing-eco: $(addprefix $(TOP_ECO_BUILD)/,$(TOP_ECO_COPIES)) $(TOP_ECO_BUILD)/angle.stamp
+	@echo "flat timing of release 1.1, u_angle from $(ECO_ANGLE_VIEWS)"
+	+@$(MAKE) --no-print-directory $(FLAT_ECO) flat-timing
+
+port-table-check-eco:
+	+@$(MAKE) --no-print-directory $(FLAT_ECO) port-table-check
+
 # the bump feed points in the configuration of release 1.1 too
 power-sources: power-sources-eco
 .PHONY: power-sources-eco
