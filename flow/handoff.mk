@@ -33,45 +33,54 @@ define content_stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-# level, mode, corner
+# level, mode, corner, folder of the level's views, folder of the SDC, prerequisites,
+# partitions' Liberty
 define handoff_sdc_rule
-$(BUILD)/$(1)/handoff_$(2)_$(3).stamp: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_$(3).spef \
-  $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),$(3)) FORCE
+$(5)/handoff_$(2)_$(3).stamp: $(6) FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) constraints/$(1)/$(2).sdc $(SDC_HELPER) \
 	  flow/platform.tcl flow/timer_warnings.tcl flow/handoff_load.tcl flow/handoff_sdc.tcl,flow/settings/$(1).tcl)
 
-$(BUILD)/$(1)/handoff_$(2)_$(3).sdc: $(BUILD)/$(1)/handoff_$(2)_$(3).stamp
+$(5)/handoff_$(2)_$(3).sdc: $(5)/handoff_$(2)_$(3).stamp
 	@echo "hand-off constraints of $(1), $(2) at $(3)"
-	@DESIGN=$(1) RESULTS=$(BUILD)/$(1) THREADS=$$(THREADS) MODE=$(2) CORNER=$(3) \
-	NETLIST=$(BUILD)/$(1)/final.v SPEF=$(BUILD)/$(1)/final_$(3).spef \
-	BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1),$(3))" \
+	@DESIGN=$(1) RESULTS=$(5) THREADS=$$(THREADS) MODE=$(2) CORNER=$(3) \
+	NETLIST=$(4)/final.v SPEF=$(4)/final_$(3).spef \
+	BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(7)" \
 	SDC=constraints/$(1)/$(2).sdc SDC_HELPER=$(SDC_HELPER) OUTPUT=$$@ \
-	$$(OPENROAD) -exit -no_splash flow/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_$(2)_$(3).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/handoff_$(2)_$(3).log; exit 1; }
-	@grep -h "reference pin" $(BUILD)/$(1)/handoff_$(2)_$(3).log
+	$$(OPENROAD) -exit -no_splash flow/handoff_sdc.tcl > $(5)/handoff_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(5)/handoff_$(2)_$(3).log; exit 1; }
+	@grep -h "reference pin" $(5)/handoff_$(2)_$(3).log
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner),$(BUILD)/$(level),$(BUILD)/$(level),\
+    $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final_$(corner).spef $(call handoff_block_lefs,$(level)) \
+    $(call handoff_block_libs,$(level),$(corner)),$(call handoff_block_libs,$(level),$(corner)))))))
 
 # delivered files, as NAME=BUILT
 # The partitions' LEF is the abstract that the top was built on.
-handoff_level_files = $(1)/$(1).gds=$(BUILD)/$(1)/final.gds $(1)/$(1).v=$(BUILD)/$(1)/final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(BUILD)/$(1)/final_$(corner).spef \
-    $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode)_$(corner).sdc=$(BUILD)/$(1)/handoff_$(mode)_$(corner).sdc))
-handoff_partition_files = $(1)/$(1).lef=$(TOP_BUILD)/abstracts/$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(BUILD)/$(1)/final_$(corner).lib)
-HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level))) \
-  $(foreach partition,$(TOP_PARTITIONS),$(call handoff_partition_files,$(partition))) \
+# level, folder of its views, folder of its SDC
+handoff_level_files = $(1)/$(1).gds=$(2)/final.gds $(1)/$(1).v=$(2)/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(2)/final_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode)_$(corner).sdc=$(3)/handoff_$(mode)_$(corner).sdc))
+# level, abstract, folder of its timing views
+handoff_partition_files = $(1)/$(1).lef=$(2) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(3)/final_$(corner).lib)
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level),$(BUILD)/$(level),$(BUILD)/$(level))) \
+  $(foreach partition,$(TOP_PARTITIONS),$(call handoff_partition_files,$(partition),$(TOP_BUILD)/abstracts/$(partition).lef,$(BUILD)/$(partition))) \
   $(TOP)/$(TOP).def=$(TOP_BUILD)/final.def port_table.rst=doc/port_table.rst
-HANDOFF_SOURCES = $(foreach file,$(HANDOFF_FILES),$(word 2,$(subst =, ,$(file))))
+handoff_sources = $(foreach file,$(1),$(word 2,$(subst =, ,$(file))))
+HANDOFF_SOURCES = $(call handoff_sources,$(HANDOFF_FILES))
 
-$(HANDOFF).stamp: $(HANDOFF_SOURCES) FORCE
-	$(if $(filter final,$(TOP_ABSTRACT_STAGE)),,$(error the hand-off needs the top built on the finished partitions, not on TOP_ABSTRACT_STAGE=$(TOP_ABSTRACT_STAGE)))
-	@{ sha256sum $(HANDOFF_SOURCES) flow/handoff.py && echo $(HANDOFF_FILES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# folder, files, prerequisites
+define handoff_rule
+$(1).stamp: $(3) FORCE
+	$$(if $$(filter final,$$(TOP_ABSTRACT_STAGE)),,$$(error the hand-off needs the top built on the finished partitions, not on TOP_ABSTRACT_STAGE=$$(TOP_ABSTRACT_STAGE)))
+	@{ sha256sum $(call handoff_sources,$(2)) flow/handoff.py && echo $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(HANDOFF)/files.sha256: $(HANDOFF).stamp
-	$(PYTHON) flow/handoff.py $(HANDOFF) $(HANDOFF_FILES)
+$(1)/files.sha256: $(1).stamp
+	$$(PYTHON) flow/handoff.py $(1) $(2)
+endef
+$(eval $(call handoff_rule,$(HANDOFF),$(HANDOFF_FILES),$(HANDOFF_SOURCES)))
 
 .PHONY: handoff
 handoff: $(HANDOFF)/files.sha256

@@ -34,7 +34,7 @@ $(TOP_ECO_BUILD)/angle.stamp: $(TOP_BUILD)/abstracts/cfar_angle.lef FORCE
 	$(call eco_stamp,$@,$(ECO_ANGLE_FILES),design)
 
 # layout of the top, unchanged
-TOP_ECO_COPIES = final.def final.v final.spef
+TOP_ECO_COPIES = final.def final.v final.spef $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef)
 $(addprefix $(TOP_ECO_BUILD)/,$(TOP_ECO_COPIES)): $(TOP_ECO_BUILD)/%: $(TOP_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
@@ -139,6 +139,31 @@ top-views-check-bad: $(TOP_VIEWS)/$(TOP)_FF.lib $(TOP_VIEWS)/top_SS.tsv $(TOP_VI
 	@$(call top_views_wrapper,$(TOP_VIEWS)/$(TOP)_FF.lib,$(TOP_VIEWS)/bad/wrapper_FF_as_SS.tsv)
 	@out=$$($(call top_views_compare,SS,$(TOP_VIEWS)/top_SS.tsv,$(TOP_VIEWS)/bad/wrapper_FF_as_SS.tsv)); status=$$?; \
 	echo "$$out"; [ $$status != 0 ] && echo "$$out" | tail -1 | grep -q "differ by more than"
+
+# hand-off of release 1.1: the lanes as in 1.0, the ECO'd angle partition, and the top
+# on it with its own abstract and timing views
+HANDOFF_ECO = $(BUILD)/handoff_eco1
+ECO_ANGLE_SDC = $(TOP_ECO_BUILD)/cfar_angle
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,cfar_angle,$(mode),$(corner),$(ECO_ANGLE_VIEWS),$(ECO_ANGLE_SDC),\
+    $(TOP_ECO_BUILD)/angle.stamp,)) \
+  $(eval $(call handoff_sdc_rule,$(TOP),$(mode),$(corner),$(TOP_ECO_BUILD),$(TOP_ECO_BUILD),\
+    $(TOP_ECO_BUILD)/final.v $(TOP_ECO_BUILD)/final_$(corner).spef $(TOP_BLOCK_LEFS) \
+    $(BUILD)/cfar_lane/final_$(corner).lib $(TOP_ECO_BUILD)/angle.stamp,$(call eco_block_libs,$(corner))))))
+
+HANDOFF_ECO_FILES = $(call handoff_level_files,cfar_lane,$(BUILD)/cfar_lane,$(BUILD)/cfar_lane) \
+  $(call handoff_level_files,cfar_angle,$(ECO_ANGLE_VIEWS),$(ECO_ANGLE_SDC)) \
+  $(call handoff_level_files,$(TOP),$(TOP_ECO_BUILD),$(TOP_ECO_BUILD)) \
+  $(call handoff_partition_files,cfar_lane,$(TOP_BUILD)/abstracts/cfar_lane.lef,$(BUILD)/cfar_lane) \
+  $(call handoff_partition_files,cfar_angle,$(TOP_BUILD)/abstracts/cfar_angle.lef,$(ECO_ANGLE_VIEWS)) \
+  $(TOP)/$(TOP).lef=$(TOP_VIEWS)/$(TOP).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/$(TOP)_$(corner).lib=$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
+  $(TOP)/$(TOP).def=$(TOP_ECO_BUILD)/final.def port_table.rst=doc/port_table.rst
+$(eval $(call handoff_rule,$(HANDOFF_ECO),$(HANDOFF_ECO_FILES),\
+  $(filter-out $(ECO_ANGLE_VIEWS)/%,$(call handoff_sources,$(HANDOFF_ECO_FILES))) $(TOP_ECO_BUILD)/angle.stamp))
+
+.PHONY: handoff-eco
+handoff-eco: $(HANDOFF_ECO)/files.sha256
 
 # the bump feed points in the configuration of release 1.1 too
 power-sources: power-sources-eco
