@@ -10,7 +10,8 @@ SCAN_STAGE ?= final
 SCAN_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 SCAN_MODELS = rtl/models/fakeram_256x64.v rtl/models/fakeregfile_64x64.v rtl/models/fakeregfile_32x46.v
 
-scan_netlist = $(BUILD)/$(1)/$(SCAN_STAGE).v
+# A level's netlist comes from its own folder unless SCAN_VIEWS_<level> names another.
+scan_netlist = $(or $(SCAN_VIEWS_$(1)),$(BUILD)/$(1))/$(SCAN_STAGE).v
 SCAN_PARTITIONS = $(call scan_netlist,cfar_lane) $(call scan_netlist,cfar_angle)
 
 # folder, top module, netlists, options
