@@ -14,7 +14,7 @@ eco_block_libs = $(foreach partition,$(TOP_PARTITIONS),$(call eco_views,$(partit
 # The ECO's own rules build its views. They are read here through a stamp of their
 # checksums, never as prerequisites, because release 1.0's pattern rules would otherwise
 # try to build the ECO's folder as a level of its own.
-ECO_ANGLE_FILES = $(addprefix $(ECO_ANGLE_VIEWS)/,final.lef final.gds final.v final.spef \
+ECO_ANGLE_FILES = $(addprefix $(ECO_ANGLE_VIEWS)/,final.lef final.gds final.def final.v final.spef \
   $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).lib final_$(corner).spef))
 
 # stamp, files, settings arrays
@@ -66,10 +66,10 @@ FLAT_ECO = FLAT_NAME=eco1 FLAT_VIEWS_$(TOP)=$(TOP_ECO_BUILD) FLAT_VIEWS_cfar_ang
 .PHONY: flat-timing-eco port-table-check-eco
 flat-timing-eco: $(addprefix $(TOP_ECO_BUILD)/,$(TOP_ECO_COPIES)) $(TOP_ECO_BUILD)/angle.stamp
 	@echo "flat timing of release 1.1, u_angle from $(ECO_ANGLE_VIEWS)"
-	+@$(MAKE) --no-print-directory $(FLAT_ECO) flat-timing
+	$(eco_make) $(FLAT_ECO) flat-timing
 
 port-table-check-eco:
-	+@$(MAKE) --no-print-directory $(FLAT_ECO) port-table-check
+	$(eco_make) $(FLAT_ECO) port-table-check
 
 # the top's own abstract and timing views, for chip integration
 # Timing views come from an SDC without its driving cells, which would count into every
@@ -164,6 +164,38 @@ $(eval $(call handoff_rule,$(HANDOFF_ECO),$(HANDOFF_ECO_FILES),\
 
 .PHONY: handoff-eco
 handoff-eco: $(HANDOFF_ECO)/files.sha256
+
+# the project's own checks on release 1.1
+# Each runs release 1.0's rule in a make of its own, with the 1.1 views as parameters.
+# The ECO'd files are marked old there, so that release 1.0's pattern rules never try to
+# build them, and ECO_CHECK_FLAGS passes further options, such as -o for the 1.0 layouts.
+ECO_CHECK_FLAGS ?=
+eco_make = +@$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_ANGLE_FILES)) $(ECO_CHECK_FLAGS)
+ECO_CHECK_VIEWS = $(addprefix $(TOP_ECO_BUILD)/,$(TOP_ECO_COPIES)) $(TOP_ECO_BUILD)/angle.stamp
+eco_routed = $(if $(filter cfar_angle,$(1)),$(ECO_ANGLE_VIEWS)/final.def,$(BUILD)/$(1)/route.def)
+ECO_PARTITION_DEFS = $(foreach partition,$(TOP_PARTITIONS),$(partition)=$(call eco_routed,$(partition)),flow/settings/$(partition).tcl)
+ECO_LEVEL_NETLISTS = $(TOP)=$(TOP_ECO_BUILD)/final.v $(foreach partition,$(TOP_PARTITIONS),$(partition)=$(call eco_views,$(partition))/final.v)
+
+.PHONY: scan-chip-eco xcheck-eco check-floorplan-eco slvt-share-eco
+scan-chip-eco: $(ECO_CHECK_VIEWS)
+	$(eco_make) SCAN_DIR=$(BUILD)/scan_check/eco1 SCAN_VIEWS_$(TOP)=$(TOP_ECO_BUILD) \
+	  SCAN_VIEWS_cfar_angle=$(ECO_ANGLE_VIEWS) scan-chip
+
+xcheck-eco: $(ECO_TREE)/tree.done
+	$(eco_make) XCHECK_DIR=$(BUILD)/xcheck/eco1 XCHECK_TREE=$(ECO_TREE)/ xcheck
+
+# The partitions' utilization is read from their routed layouts, the ECO'd one's final.
+check-floorplan-eco: $(TOP_ECO_BUILD)/angle.stamp
+	$(eco_make) TOP_PARTITION_DEFS="$(ECO_PARTITION_DEFS)" check-floorplan
+
+# Release 1.1 has no placed netlist of the ECO'd partition, so every level's share is
+# taken from its final netlist, clock tree and hold buffers included.
+slvt-share-eco: $(ECO_CHECK_VIEWS)
+	$(eco_make) TOP_LEVEL_NETLISTS="$(ECO_LEVEL_NETLISTS)" slvt-share
+
+# for make signoff, after the layouts of release 1.1
+SIGNOFF_OWN_ECO = flat-timing-eco port-table-check-eco scan-chip-eco xcheck-eco check-floorplan-eco \
+  slvt-share-eco top-views-check
 
 # the bump feed points in the configuration of release 1.1 too
 power-sources: power-sources-eco
