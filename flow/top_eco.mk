@@ -193,9 +193,12 @@ check-floorplan-eco: $(TOP_ECO_BUILD)/angle.stamp
 slvt-share-eco: $(ECO_CHECK_VIEWS)
 	$(eco_make) TOP_LEVEL_NETLISTS="$(ECO_LEVEL_NETLISTS)" slvt-share
 
-# for make signoff, after the layouts of release 1.1
+# Steps for make signoff, once the layouts of release 1.1 are built. They take the 1.0
+# layouts as they stand, in their own make too.
 SIGNOFF_OWN_ECO = flat-timing-eco port-table-check-eco scan-chip-eco xcheck-eco check-floorplan-eco \
   slvt-share-eco top-views-check
+$(foreach step,$(SIGNOFF_OWN_ECO),\
+  $(eval signoff_command_$(step) = $$(MAKE) $$(signoff_built) ECO_CHECK_FLAGS="$$(signoff_built)" $(step)))
 
 # the bump feed points in the configuration of release 1.1 too
 power-sources: power-sources-eco
