@@ -83,8 +83,48 @@ flow. It checks the routing and the supply grid, in which each partition must
 reach the M8 and M9 mesh through its via stacks, writes the DEF and the
 netlist, stops if a signal wire lies above M7, extracts the parasitics and
 reports timing at SS and FF with the partitions' Liberty views. The top's GDS
-is then streamed from that DEF. The flow writes no LEF abstract and no
-Liberty view of the top.
+is then streamed from that DEF. The hand-off of release 1.0 has no LEF
+abstract and no Liberty view of the top.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the angle partition, by an ECO on its routed layout,
+and keeps its abstract. The top's layout is release 1.0's, so its DEF,
+netlist and SPEF are unchanged, and its GDS is merged again with the ECO'd
+partition's. ``make handoff-eco`` gathers the views of release 1.1 in
+``build/handoff_eco1`` in the same form as above: the lanes' views of release
+1.0, the ECO'd angle partition's GDS, netlist, SPEF and Liberty with its
+abstract of release 1.0, the top's merged GDS, netlist, DEF and SPEF, the SDC
+of the angle partition and the top resolved again on the ECO'd views, and the
+top's own views below. ``make handoff`` still writes release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - View
+     - Files
+     - Written by
+   * - LEF
+     - ``cfar_top.lef``
+     - ``flow/top_views.tcl`` (``make top-views``), from the top's routed
+       database, as an abstract with the signal pins on M4 and M7,
+       obstructions up to M9, and the M9 supply straps as the VDD and VSS
+       pins, which the SoC grid joins.
+   * - Liberty
+     - ``cfar_top_CORNER.lib``
+     - ``flow/top_views.tcl``, each in a session of its own corner, from the
+       routed database, the finishing stage's parasitics, the partitions'
+       Liberty views and ``func.sdc`` without its driving cells.
+
+The top's Liberty views hold the clock tree in the clock pin's clock-tree
+path and no derate, so a user sets the top's derates and a propagated clock.
+The maximum delay of ``rst_n``, which ignores the clock latency, must be set as
+the top's SDC sets it, since the view's setup arc of ``rst_n`` holds that
+latency. ``make top-views-check`` times two instances of the top from these
+views and compares their port slacks with the top's own (run record Abstract
+and timing views of the top).
 
 Stand-alone constraints
 =======================
@@ -417,7 +457,9 @@ What was not run or not checked
   which it spreads over the middles of the partition's supply straps.
 - SRAM timing and power come from typical-only views and the specification's
   macro power, so every figure that includes them is an estimate.
-- The flow writes no LEF abstract and no Liberty view of ``cfar_top``.
+- Release 1.0 has no LEF abstract and no Liberty view of ``cfar_top``. Those
+  of release 1.1 were read by OpenROAD alone, and only in the functional mode.
+  No SoC placement, grid or routing was tried on the abstract.
 - The three SPEF files of a level are equal, because the kit's extraction rules
   hold one model.
 - The delivered SDC files were timed against the project's own in OpenROAD
