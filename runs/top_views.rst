@@ -40,10 +40,13 @@ hold after the clock edge. The check compares both slacks of every port in
 both engines with the top's own, at SS and FF, and fails on a difference of
 more than 1 ps.
 
-The figures below come from commit 7f8adc8 with release 1.0's angle partition
-in place of the ECO's (``ECO_ANGLE_VIEWS=build/cfar_angle``), because the
-ECO's views did not exist yet. They give the worst slack of each port group in
-ps, the top's own against the wrapper's, which was the same in both engines.
+The check first ran at commit 7f8adc8 with release 1.0's angle partition in
+place of the ECO's (``ECO_ANGLE_VIEWS=build/cfar_angle``), and then on the
+ECO'd partition's first finished views (``final_SS.lib`` with SHA-256
+ffb42f10...). Both gave the figures below, which give the worst slack of each
+port group in ps, the top's own against the wrapper's. The wrapper's were the
+same in both engines. No port path of the top enters ``u_angle``, so the
+ECO leaves them as they are.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +134,8 @@ in 2.6 s.
 Not run
 =======
 
-- The figures are those of release 1.0's angle partition. The check must be
-  run again on the ECO'd partition's views.
+- The ECO'd partition's views were its first finished ones. The check must
+  run again on those of the release.
 - Only the functional mode has views. The scan ports are timed in the shift
   mode, which has no view.
 - The TT view was written but not compared.
