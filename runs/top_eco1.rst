@@ -132,10 +132,10 @@ Not run
 =======
 
 - ``--only layout``: placement, grid, routing and macros passed. Power and IR
-  did not run to a figure. With release 1.0's bench and model, which the
-  provisional design file of this branch names, the workload failed on a
-  record that the model of release 1.0 did not expect. With the patched bench and design file of
-  the ECO's patch, which this branch does not hold, it passed
+  did not run to a figure. With release 1.0's bench and model, which a
+  provisional design file first named, the workload failed on a
+  record that the model of release 1.0 did not expect. With the patched bench and the design file of
+  the ECO's patch, it passed
   (``FIGURE tile_cycles 6171``), and both checks then stopped on the missing
   report of the ECO'd partition's whole run, which loads ``u_angle`` with its
   power.
