@@ -133,12 +133,11 @@ Not run
 
 - ``--only layout``: placement, grid, routing and macros passed. Power and IR
   did not run to a figure. With release 1.0's bench and model, which a
-  provisional design file first named, the workload failed on a
-  record that the model of release 1.0 did not expect. With the patched bench and the design file of
-  the ECO's patch, it passed
-  (``FIGURE tile_cycles 6171``), and both checks then stopped on the missing
-  report of the ECO'd partition's whole run, which loads ``u_angle`` with its
-  power.
+  provisional design file first named, the workload failed on a record that
+  the model of release 1.0 did not expect. With the patched bench and the
+  design file of the ECO's patch, it passed (``FIGURE tile_cycles 6171``),
+  and both checks then stopped on the missing report of the ECO'd partition's
+  whole run, which loads ``u_angle`` with its power.
 - DRC, LVS, levels, goals and a whole run of ``cfar_top_eco1``.
 - The views of the ECO's release layout. Every figure above must be taken
   again from them.
