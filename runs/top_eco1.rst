@@ -15,7 +15,10 @@ top was built on, and it did. ``signoff/cfar_top_eco1.toml`` includes the
 top's locked limits.
 
 All figures below come from commit c78d411 and the ECO'd partition's first
-finished views (``final_SS.lib`` with SHA-256 ffb42f10...). Before the ECO had
+finished views (``final_SS.lib`` with SHA-256 ffb42f10...). At commit 4f7f79f
+every target and sign-off group ran again on the ECO's views rebuilt from a
+clean folder, with the same Liberty and SPEF and another DEF, netlist and GDS,
+and gave the same figures. Before the ECO had
 finished, the same targets ran with release 1.0's angle views in place of the
 ECO's (``ECO_ANGLE_VIEWS=build/cfar_angle``), and every figure, the merged GDS
 and the hand-off equalled release 1.0's.
