@@ -9,6 +9,7 @@ include flow/handoff.mk
 include steps.mk
 include ci.mk
 include eco/eco.mk
+include flow/eco.mk
 include signoff.mk
 
 PARTITIONS = cfar_lane cfar_angle
