@@ -57,7 +57,7 @@ $(ECO_ANGLE_BUILD)/route.stamp: $(ECO_ANGLE_BUILD)/patch.tcl $(ECO_START)/route.
 $(ECO_ANGLE_BUILD)/route.odb: $(ECO_ANGLE_BUILD)/route.stamp
 	$(call eco_stage,eco_angle,route,START=$(ECO_START)/route.odb START_SPEF=$(ECO_START)/final.spef \
 	  PATCH=$(ECO_ANGLE_BUILD)/patch.tcl)
-	@grep -h "^start:\|^detail:\|^eco:" $(ECO_ANGLE_BUILD)/route.log
+	@grep -h "^start:\|^eco:\|^detail:\|^repair:" $(ECO_ANGLE_BUILD)/route.log
 
 $(ECO_ANGLE_BUILD)/route.def: $(ECO_ANGLE_BUILD)/route.odb
 	@test -f $@

@@ -127,5 +127,26 @@ names = ["sum1_valid", "sum2_valid", "sum3_valid"]
 reason = "the four lanes start together over links of equal latency, so sum0_valid stands for all four; the other valid bits feed only the assertion that they agree, which synthesis does not keep"
 
 # ECO: start, frozen figures and goals (layout)
+[frozen]
+start = "build/cfar_angle_eco1/start.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["g_cell*.u_cell.floored_q[11]$_DFF_P_", "estimate_bias_plain_q[11]$_DFF_P_", "estimate_bias_flagged_q[11]$_DFF_P_", "u_queue.g_entry*.entry_estimate_top_q*$_DFF_P_"]
+reason = "the ECO adds these 82 scan flops on the clock leaves of their neighbours"
+
+[[goal]]
+figure = "cells_added"
+max = 322
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 821
 
 # ECO: the patched bench's fault (function)
