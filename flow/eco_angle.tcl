@@ -99,7 +99,8 @@ proc eco_cell {name master_name x y pins} {
   if {$master eq "NULL"} {
     error "no cell $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  # the database keeps the brackets of a flattened name escaped, as the start's names have them
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   foreach {pin net_name} $pins {
