@@ -42,7 +42,7 @@ proc report_touched {stage endpoints} {
   # by group of registers
   set groups {}
   foreach pin $endpoints {
-    dict lappend groups [regsub -all {\[[0-9]+\]} $pin {[*]}] $pin
+    dict lappend groups [regsub -all {\\?\[[0-9]+\\?\]} $pin {[*]}] $pin
   }
   dict for {group members} $groups {
     set pins [get_pins $members]
