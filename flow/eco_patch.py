@@ -57,7 +57,7 @@ def cell_body(text, start):
     return text[start:position - 1]
 
 
-def compile_function(expression, inputs):
+def compile_function(expression):
     # !A is written as (MASK ^ A), so that Python's unbounded integers stay in range
     python = expression.replace("*", "&").replace("+", "|")
     python = re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", lambda m: "v['%s']" % m.group(1), python)
@@ -272,7 +272,7 @@ def cell_functions(cells):
             elif master.startswith("TIEHI"):
                 functions[master][pin] = lambda v: MASK
             elif expression:
-                functions[master][pin] = compile_function(expression, cell["inputs"])
+                functions[master][pin] = compile_function(expression)
     return functions
 
 
@@ -280,19 +280,12 @@ def cell_functions(cells):
 
 def read_def_places(path):
     places = {}
-    scale = 1
     with open(path) as handle:
         for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                scale = int(line.split()[3])
             match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
             if match:
-                name = match.group(1).replace("\\", "")
-                places[name] = (int(match.group(3)), int(match.group(4)))
-            match = re.match(r"\s*- (\S+) \+ NET (\S+)", line)
-            if match:
-                places.setdefault("port " + match.group(1).replace("\\", ""), None)
-    return places, scale
+                places[match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(4)))
+    return places
 
 
 class Patch:
@@ -560,7 +553,7 @@ def main():
         held[port] = MASK if int(value) else 0
     start_values = simulate(start, functions, held)
     changed_values = simulate(changed, functions, held)
-    places, _ = read_def_places(arguments.start_def)
+    places = read_def_places(arguments.start_def)
 
     # next state, register by register
     start_flops = start.flops()
