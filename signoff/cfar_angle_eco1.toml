@@ -113,7 +113,7 @@ model = ["rtl/models/fakeregfile_32x46.v"]
 top = "cfar_angle_tb"
 files = ["build/eco1/tb/cfar_angle_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=basic", "+test=dense", "+test=stalls +seed=1", "+test=gaps +seed=1", "+test=limits", "+test=reset"]
+plusargs = ["+test=basic", "+test=dense", "+test=stalls +seed=1", "+test=gaps +seed=1", "+test=limits", "+test=reset", "+test=equality +seed=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -150,3 +150,17 @@ figure = "nets_rerouted"
 max = 821
 
 # ECO: the patched bench's fault (function)
+
+# release 1.0's partition RTL in the patched copy, with its strict compare and 11-bit estimate
+[[fault]]
+name = "angle_rtl_1_0"
+build = "cp rtl/angle_cell.sv rtl/angle_queue.sv rtl/cfar_angle.sv build/eco1/rtl/"
+fails = "bench:run/test=equality"
+
+# the same for the partition's own bench, whose runs count only for coverage and mutants; -o
+# keeps make from copying the patched RTL back over it
+[[fault]]
+name = "angle_rtl_1_0_partition_bench"
+build = "cp rtl/angle_cell.sv rtl/angle_queue.sv rtl/cfar_angle.sv build/eco1/rtl/"
+command = "make -o build/eco1/tree.done unit-angle-eco"
+says = "+test=equality +seed=1: FAIL"
