@@ -11,9 +11,11 @@ release 1.0's routed ``cfar_angle``: ``make eco-final`` reads
 into ``build/cfar_angle_eco1``. Release 1.0's scripts, settings and stamps are
 untouched, so ``make`` still rebuilds and judges 1.0.
 
-The runs below were made at commit 8fa9f16. The sign-off runs for ``logic`` and
-``timing`` used the layout of commit 1ee0872, which is byte for byte the one
-that 8fa9f16 builds (DEF, netlist, LEF, GDS, SPEF and Liberty compared).
+Every run below judged the same layout. It was first built at commit 1ee0872,
+and an empty ECO folder at commit 8fa9f16 rebuilt it byte for byte (DEF,
+netlist, LEF, GDS, SPEF and Liberty compared). The runs that need the patched
+bench (``design``, ``power``, ``ir`` and ``gatesim``) were made at commit
+651a440, which merges it.
 
 The patch
 =========
@@ -169,9 +171,12 @@ names gave no change. Each group ran on its own:
    PASS  parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc
    pass setup/func/SS: 0.013576 ns (at least 0), training_log_q[0]$_DFF_P_/QN to cut_bias_flagged_q[12]$_DFF_P_/D
    pass hold/func/FF: 0.008308 ns (at least 0), u_queue.g_entry[1].entry_fields_q[360]$_DFF_P_/QN to u_queue.g_entry[2].entry_fields_q[374]$_DFF_P_/SI
-   PASS  placement, grid, routing
-   ERROR power, ir: the design's bench: there is no file build/eco1/tb/cfar_tb.sv
+   PASS  placement, grid, routing, power, ir
+   figures: utilisation_pct=52.191 power_mw=11.718 ir_drop_pct=0.10043 router_violations=0
    PASS  lvs, drc
+   PASS  lock, design
+   PASS  gatesim      24 of 24 items passed, 144 s
+   pass final/test=equality: passes from seed1, seed2, seed3, ones
 
 The scan shift check of the finished netlist (``make scan-netlist``) passed:
 
@@ -180,17 +185,20 @@ The scan shift check of the finished netlist (``make scan-netlist``) passed:
    scan: 20 chains of 382 to 394 flops, 7734 scan flops, 168 cell types, macros none
    SCAN PASS: 20 chains shift at 10 ns, 850 edges
 
+Release 1.0 recorded 11.69 mW on its workload. The ECO'd block takes 11.72 mW
+on the patched workload, with a static drop of 0.10%.
+
 Run times on 8 threads: ``make eco-final`` 85 s from an empty ECO folder
 (synthesis of the patched RTL included, the route stage 36 s), ``--only
-logic,goals`` 165 s, ``--only timing`` 489 s, ``--only layout`` 134 s,
-``--only decks`` 197 s, the scan check 10 s.
+logic,goals`` 165 s, ``--only timing`` 489 s, ``--only layout`` 233 s,
+``--only decks`` 197 s, ``--only lock,design`` 19 s, ``--only gatesim``
+146 s, the scan check 10 s.
 
 Not run
 =======
 
-``power`` and ``ir`` need the patched top-level bench, which the ECO tree does
-not hold yet, so the drop of the ECO'd block is not known. The groups
-``design``, ``bench``, ``coverage``, ``mutants`` and ``gatesim`` were not run,
-for the same reason, and no whole sign-off run was made. The ``rtl`` check
+The groups ``bench``, ``coverage`` and ``mutants``, which judge the patched
+RTL rather than the layout, and the configuration's faults were not run, and no
+whole sign-off run was made. The ``rtl`` check
 rests on random runs for 150 of 23,250 compare points, as it printed. The
 top on the ECO'd partition is not part of this record.
