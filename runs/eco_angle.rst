@@ -161,22 +161,50 @@ Sign-off
 the clock tree from the start, with the 82 added flops under ``except``. The
 start is 1.0's routed database as DEF. The frozen check does not count filler:
 1.0's routed layout with all 44,283 fillers removed and placed again under new
-names gave no change. Each group ran on its own:
+names gave no change. Each group ran on its own, with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - ``--only``
+     - Checks
+     - Result
+   * - ``logic,goals``
+     - size, structure, crossings, equiv, frozen, rtl, goals
+     - 7 PASS
+   * - ``timing``
+     - parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc
+     - 8 PASS
+   * - ``layout``
+     - placement, grid, routing, power, ir (antenna and macros N/A)
+     - 5 PASS
+   * - ``decks``
+     - lvs, drc
+     - 2 PASS
+   * - ``lock,design``
+     - lock, design
+     - 2 PASS
+   * - ``gatesim``
+     - gatesim
+     - PASS
+
+Some of their lines:
 
 .. code-block:: text
 
-   PASS  size, structure, crossings, equiv, frozen, rtl, goals
-   pass registers: 7734 of 7734 registers' next states proved equal to the synthesised netlist
-   figures: cells_added=322 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=821
-   PASS  parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc
-   pass setup/func/SS: 0.013576 ns (at least 0), training_log_q[0]$_DFF_P_/QN to cut_bias_flagged_q[12]$_DFF_P_/D
-   pass hold/func/FF: 0.008308 ns (at least 0), u_queue.g_entry[1].entry_fields_q[360]$_DFF_P_/QN to u_queue.g_entry[2].entry_fields_q[374]$_DFF_P_/SI
-   PASS  placement, grid, routing, power, ir
-   figures: utilisation_pct=52.191 power_mw=11.718 ir_drop_pct=0.10043 router_violations=0
-   PASS  lvs, drc
-   PASS  lock, design
+   PASS  equiv        5 of 5 items passed, 66 s
+           pass registers: 7734 of 7734 registers' next states proved equal to the synthesised netlist
+   PASS  frozen       6 of 6 items passed, 68 s
+           note: clock_tree: frozen.except allows 82 changes
+   figures: ... cells_added=322 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=821
+   PASS  slack        30 of 30 items passed, 79 s
+           pass setup/func/SS: 0.013576 ns (at least 0), training_log_q[0]$_DFF_P_/QN to cut_bias_flagged_q[12]$_DFF_P_/D
+           pass hold/func/FF: 0.008308 ns (at least 0), u_queue.g_entry[1].entry_fields_q[360]$_DFF_P_/QN to u_queue.g_entry[2].entry_fields_q[374]$_DFF_P_/SI
+   PASS  ir           2 of 2 items passed, 230 s
+   PASS  drc          3 of 3 items passed, 196 s
    PASS  gatesim      24 of 24 items passed, 144 s
-   pass final/test=equality: passes from seed1, seed2, seed3, ones
+           pass final/test=equality: passes from seed1, seed2, seed3, ones
 
 The scan shift check of the finished netlist (``make scan-netlist``) passed:
 
