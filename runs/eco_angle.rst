@@ -97,8 +97,8 @@ Layout
 The ECO stage removes the filler, locks every start cell, adds the cells inside
 an incremental global route, legalizes the new ones, destroys the wires of the
 729 touched nets and routes them again. The detailed route ended with no
-violation. Repair then ran with every start cell and every untouched net marked don't
-touch, and sized 11 of the patch's cells and added 15 buffers.
+violation. Repair then ran with every start cell and every untouched net
+marked don't touch, and sized 11 of the patch's cells and added 15 buffers.
 The LEF abstract written by the finish is compared with release 1.0's and
 equals it. A copy of 1.0's LEF with one added comment line made the finish
 fail, as it must.
@@ -227,6 +227,6 @@ Not run
 
 The groups ``bench``, ``coverage`` and ``mutants``, which judge the patched
 RTL rather than the layout, and the configuration's faults were not run, and no
-whole sign-off run was made. The ``rtl`` check
-rests on random runs for 150 of 23,250 compare points, as it printed. The
-top on the ECO'd partition is not part of this record.
+whole sign-off run was made. The ``rtl`` check rests on random runs for 150 of
+23,250 compare points, as it printed. The top on the ECO'd partition is not
+part of this record.
