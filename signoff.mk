@@ -1,5 +1,6 @@
-# The whole sign-off: every level rebuilt to GDS, the sign-off command on each level, one
-# run at a time with the partitions first, then the project's own checks.
+# The whole sign-off of release 1.1: release 1.0's levels rebuilt to GDS, the ECO on its
+# routed cfar_angle, the top reassembled on it, the sign-off command on each level of 1.1,
+# one run at a time with the partitions first, then the project's own checks on 1.1.
 SIGNOFF ?= signoff
 SIGNOFF_RUN_CORES ?= 8
 # Each whole run writes its figures to runs/signoff.csv.
@@ -7,42 +8,44 @@ SIGNOFF_FLAGS ?= --record
 # SIGNOFF_BUILD=true judges the layouts that the build folder holds, without a rebuild
 SIGNOFF_BUILD ?= $(MAKE)
 SIGNOFF_DIR = $(BUILD)/signoff/steps
-SIGNOFF_LEVELS = cfar_lane cfar_angle cfar_top
-SIGNOFF_OWN = flat-timing scan xcheck check-floorplan slvt-share proof-lane-control
+SIGNOFF_LEVELS = cfar_lane cfar_angle_eco1 cfar_top_eco1
+SIGNOFF_OWN = $(SIGNOFF_OWN_ECO) proof-lane-control
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 # steps, in the order in which free job slots take them
-SIGNOFF_STEPS = final-cfar_lane final-cfar_angle final-top $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
+SIGNOFF_STEPS = final-cfar_lane final-cfar_angle final-top eco-final final-top-eco $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
 
-# layouts
+# The steps after release 1.0's layouts take them as those steps left them, so that no two
+# steps running side by side re-stamp the same stage.
+SIGNOFF_BUILT_LEVELS = cfar_lane cfar_angle cfar_top
+signoff_built = $(foreach level,$(SIGNOFF_BUILT_LEVELS),-o $(BUILD)/$(level)/place.odb -o $(BUILD)/$(level)/route.odb \
+  -o $(BUILD)/$(level)/final.def)
+
+# layouts of release 1.0, the ECO, and the top of release 1.1
 signoff_command_final-cfar_lane = $(SIGNOFF_BUILD) final-cfar_lane
 signoff_command_final-cfar_angle = $(SIGNOFF_BUILD) final-cfar_angle
 signoff_command_final-top = $(SIGNOFF_BUILD) final-top
+signoff_command_eco-final = $(SIGNOFF_BUILD) $(signoff_built) eco-final
+signoff_command_final-top-eco = $(SIGNOFF_BUILD) $(signoff_built) final-top-eco
 
 # sign-off runs
 signoff_command_cfar_lane = $(call signoff_run,cfar_lane)
-signoff_command_cfar_angle = $(call signoff_run,cfar_angle)
-signoff_command_cfar_top = $(call signoff_run,cfar_top)
+signoff_command_cfar_angle_eco1 = $(call signoff_run,cfar_angle_eco1)
+signoff_command_cfar_top_eco1 = $(call signoff_run,cfar_top_eco1)
 
-# The own checks take the layouts as the steps above left them, so that no two of them
-# running side by side re-stamp the same stage.
-signoff_built = $(foreach level,$(SIGNOFF_LEVELS),-o $(BUILD)/$(level)/place.odb -o $(BUILD)/$(level)/route.odb \
-  -o $(BUILD)/$(level)/final.def)
-signoff_command_flat-timing = $(MAKE) $(signoff_built) flat-timing
-signoff_command_scan = $(MAKE) $(signoff_built) scan
-signoff_command_xcheck = $(MAKE) xcheck
-signoff_command_check-floorplan = $(MAKE) $(signoff_built) check-floorplan
-signoff_command_slvt-share = $(MAKE) $(signoff_built) slvt-share
+# own checks on release 1.1 (their commands are set beside their rules)
 signoff_command_proof-lane-control = $(MAKE) proof-lane-control
 
 # A prerequisite before the bar must have passed, one after it only sets the order. The
 # sign-off runs go one at a time, and the top's run reads the partitions' runs.
 signoff-final-top: signoff-final-cfar_lane signoff-final-cfar_angle
+signoff-eco-final: signoff-final-cfar_angle
+signoff-final-top-eco: signoff-final-top signoff-eco-final
 signoff-cfar_lane: signoff-final-cfar_lane
-signoff-cfar_angle: signoff-final-cfar_angle | signoff-cfar_lane
-signoff-cfar_top: signoff-final-top | signoff-cfar_angle
-$(addprefix signoff-,$(filter-out xcheck proof-lane-control,$(SIGNOFF_OWN))): signoff-final-top | signoff-cfar_top
-signoff-xcheck signoff-proof-lane-control: | signoff-cfar_top
+signoff-cfar_angle_eco1: signoff-eco-final | signoff-cfar_lane
+signoff-cfar_top_eco1: signoff-final-top-eco | signoff-cfar_angle_eco1
+$(addprefix signoff-,$(filter-out xcheck-eco proof-lane-control,$(SIGNOFF_OWN))): signoff-final-top-eco | signoff-cfar_top_eco1
+signoff-xcheck-eco signoff-proof-lane-control: | signoff-cfar_top_eco1
 
 # With make -n, each step prints its command instead of running it.
 SIGNOFF_TARGETS = $(addprefix signoff-,$(SIGNOFF_STEPS))
