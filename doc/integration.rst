@@ -92,12 +92,12 @@ Release 1.1
 Release 1.1 changes only the angle partition, by an ECO on its routed layout,
 and keeps its abstract. The top's layout is release 1.0's, so its DEF,
 netlist and SPEF are unchanged, and its GDS is merged again with the ECO'd
-partition's. ``make handoff-eco`` gathers the views of release 1.1 in
+partition's. ``make handoff`` gathers the views of release 1.1 in
 ``build/handoff_eco1`` in the same form as above: the lanes' views of release
 1.0, the ECO'd angle partition's GDS, netlist, SPEF and Liberty with its
 abstract of release 1.0, the top's merged GDS, netlist, DEF and SPEF, the SDC
 of the angle partition and the top resolved again on the ECO'd views, and the
-top's own views below. ``make handoff`` still writes release 1.0's.
+top's own views below. ``make handoff-1.0`` writes release 1.0's.
 
 .. list-table::
    :header-rows: 1

@@ -82,8 +82,8 @@ $(1)/files.sha256: $(1).stamp
 endef
 $(eval $(call handoff_rule,$(HANDOFF),$(HANDOFF_FILES),$(HANDOFF_SOURCES)))
 
-.PHONY: handoff
-handoff: $(HANDOFF)/files.sha256
+.PHONY: handoff-1.0
+handoff-1.0: $(HANDOFF)/files.sha256
 
 # The delivered constraints must time every level as the project's own do, in plain
 # OpenROAD on the delivered netlist and parasitics, and read no file outside the hand-off.

@@ -162,8 +162,8 @@ HANDOFF_ECO_FILES = $(call handoff_level_files,cfar_lane,$(BUILD)/cfar_lane,$(BU
 $(eval $(call handoff_rule,$(HANDOFF_ECO),$(HANDOFF_ECO_FILES),\
   $(filter-out $(ECO_ANGLE_VIEWS)/%,$(call handoff_sources,$(HANDOFF_ECO_FILES))) $(TOP_ECO_BUILD)/angle.stamp))
 
-.PHONY: handoff-eco
-handoff-eco: $(HANDOFF_ECO)/files.sha256
+.PHONY: handoff handoff-eco
+handoff handoff-eco: $(HANDOFF_ECO)/files.sha256
 
 # the project's own checks on release 1.1
 # Each runs release 1.0's rule in a make of its own, with the 1.1 views as parameters.
