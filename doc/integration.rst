@@ -13,6 +13,28 @@ the specification (Naseberry-CFAR specification) and the interface
 specification (Naseberry-CFAR interface). These notes cover what the chip team
 needs to take the block over.
 
+Changes in release 1.1
+======================
+
+Release 1.1 declares a hit when Lc >= est + conv(threshold), where release 1.0
+tested strictly above (Naseberry-CFAR interface, section Detection). The ports,
+the outline, every pin, the record formats, the clocking, the reset rules, the
+budgets and the port table's budgets are those of release 1.0. For the chip
+team the change shows in these places.
+
+- Software and models that check the detection list must test at equality.
+- The noise field (bits 38:27) of a hit record reaches 2,048 at threshold 0, so
+  bit 38 can be set. Software that reads only 11 bits of the field takes such
+  an estimate as 0.
+- At threshold 0 every tested cell at its estimate is a hit, and a tile of
+  zero cells sends a hit for every tested cell until the staging queue is full
+  and drops the rest. The summary counts both.
+- The angle partition is the ECO'd layout. Its abstract, pins and timing
+  budgets are unchanged, its GDS, netlist, SPEF and Liberty views are new, and
+  the top's GDS is merged again. Its scan chains hold up to 394 flops.
+- The hand-off adds the top's own LEF abstract and Liberty views, since the
+  SoC places two engines as blocks.
+
 Hand-off views
 ==============
 
