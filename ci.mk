@@ -12,7 +12,7 @@ CI_TOP = TOP_ABSTRACT_STAGE=place
 # steps, in the order in which free job slots take them
 CI_STEPS = eco-tree place-cfar_lane signoff-cfar_top signoff-cfar_angle_eco1 place-cfar_angle synth-cfar_top place-top \
   route-cfar_lane route-cfar_angle early-cfar_top check-floorplan slvt-share equivalence-place-cfar_lane early-cfar_lane early-cfar_angle \
-  signoff-cfar_lane signoff-cfar_angle xcheck xcheck-bad model model-eco flow-checks-bad \
+  signoff-cfar_lane signoff-cfar_angle xcheck xcheck-eco xcheck-bad model model-eco flow-checks-bad \
   check-floorplan-bad slvt-share-bad
 
 # function
@@ -28,6 +28,7 @@ ci_command_xcheck = $(MAKE) xcheck
 # release 1.1: the patched copy, its model tests and the ECO configuration's function checks
 ci_command_eco-tree = $(MAKE) eco-tree
 ci_command_model-eco = $(MAKE) model-eco
+ci_command_xcheck-eco = $(MAKE) xcheck-eco
 ci_command_signoff-cfar_angle_eco1 = $(SIGNOFF) run signoff/cfar_angle_eco1.toml \
   --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_angle_eco1
 ci_command_xcheck-bad = $(MAKE) xcheck-bad
@@ -61,7 +62,7 @@ ci_command_check-floorplan-bad = $(MAKE) check-floorplan-bad
 ci_command_slvt-share-bad = $(MAKE) slvt-share-bad
 
 # order
-ci-model-eco ci-signoff-cfar_angle_eco1: ci-eco-tree
+ci-model-eco ci-xcheck-eco ci-signoff-cfar_angle_eco1: ci-eco-tree
 ci-place-top: ci-place-cfar_lane ci-place-cfar_angle ci-synth-cfar_top
 ci-equivalence-place-cfar_lane ci-early-cfar_lane: ci-place-cfar_lane
 ci-early-cfar_angle: ci-place-cfar_angle
