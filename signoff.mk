@@ -21,11 +21,12 @@ SIGNOFF_BUILT_LEVELS = cfar_lane cfar_angle cfar_top
 signoff_built = $(foreach level,$(SIGNOFF_BUILT_LEVELS),-o $(BUILD)/$(level)/place.odb -o $(BUILD)/$(level)/route.odb \
   -o $(BUILD)/$(level)/final.def)
 
-# layouts of release 1.0, the ECO, and the top of release 1.1
+# layouts of release 1.0, the patched sources with their bench programs, the ECO, and the
+# top of release 1.1
 signoff_command_final-cfar_lane = $(SIGNOFF_BUILD) final-cfar_lane
 signoff_command_final-cfar_angle = $(SIGNOFF_BUILD) final-cfar_angle
 signoff_command_final-top = $(SIGNOFF_BUILD) final-top
-signoff_command_eco-final = $(SIGNOFF_BUILD) $(signoff_built) eco-final
+signoff_command_eco-final = $(SIGNOFF_BUILD) $(signoff_built) eco-tree eco-final
 signoff_command_final-top-eco = $(SIGNOFF_BUILD) $(signoff_built) final-top-eco
 
 # sign-off runs

@@ -253,3 +253,134 @@ of release 1.0 (commit 174a158).
        outside 51% to 53%.
      - The floorplan check in CI and in ``make signoff``.
      - passed (CI and sign-off)
+
+Change after release 1.0: a hit at equality
+===========================================
+
+Release 1.1 makes a cell a hit when Lc >= est + conv(threshold), as an ECO on
+the routed angle partition. Its review worked concrete cases through the change
+with the requirements and the released project. E1 to E5 came from a first
+review of the change, E6 to E10 from a second that was given only the
+requirements and the change. The last column gives each finding's state in the
+runs of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 20 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - At release 1.1
+   * - E1
+     - LN = 1,276, plane mean 0, threshold 0, offset 0, an unflagged row and a
+       cell of 65,535 (Lc = 2,048) at the partition's pins: a noise of 1,000
+       gives est = 0 and a noise of 1,000 x 2^16 gives est = 2,048, both hits,
+       and every register of release 1.0 after the compare holds the same
+       values in both.
+     - high
+     - One more stored bit of the estimate in each angle cell, in both bias
+       constants and in each queue entry's field for each angle: 82 registers,
+       in registers of their own names (specification, section ECO for
+       release 1.1). The frozen clock tree lists them as its exceptions, and
+       they are spread over the scan chains.
+     - The partition bench's ``equality`` run and the top bench's
+       ``equality`` run, equivalence of the ECO's netlist with the patched
+       RTL, the frozen check and the scan shift through every chain.
+     - 
+   * - E2
+     - The partition bench tests ``cut_log > estimate + threshold`` itself.
+       Its dense scenes meet equality, so the patched RTL sends records that
+       it does not expect, and the mutant check, which needs every run to
+       pass first, fails.
+     - medium
+     - The patch covers the partition bench: its reference tests at equality
+       over the 12-bit estimate, and a new run places cells on their
+       threshold.
+     - The partition bench on the patched RTL, and on release 1.0's RTL as a
+       fault that must fail.
+     - 
+   * - E3
+     - The ``targets`` case's zero-cell tile at threshold 0: Lc = 0, mean 0 and
+       est = 0, so about 21,000 cells hit, the case generator stops (too dense
+       for an exact check) and two model tests fail. The low log-ladder tile
+       floods in the same way.
+     - medium
+     - The interface states the behaviour at threshold 0. Both tiles get one
+       cell on the untested edge of each plane that lifts its mean to 1, so
+       they stay exact, and the ``dense`` case gets a zero tile at threshold
+       0 that is checked with its drops.
+     - The patched model tests and the rebuilt cases, in CI.
+     - 
+   * - E4
+     - The top's place, clock-tree, route and final stamps hold the checksums
+       of the angle partition's Liberty, so views of the ECO written in its
+       folder would re-place the top and fail the top's frozen check, and
+       release 1.0's configuration would judge the ECO's files.
+     - medium
+     - The ECO writes into a folder of its own. New rules assemble the top of
+       release 1.1 from the unchanged database of release 1.0, and the top's
+       own views come from a stage of their own.
+     - The top's frozen check with every kind kept.
+     - 
+   * - E5
+     - A configuration named for the ECO includes the locked limits of the
+       angle partition.
+     - none
+     - None needed: the lock check passes such a configuration, and names a
+       configuration that includes no locked limits in a note.
+     - The lock check of the ECO's configuration, in CI.
+     - 
+   * - E6
+     - The case generator places each threshold target for the strict rule,
+       and only prints a disagreement with the model. With the model at
+       equality, 406 of 906 targets disagree and the generator still exits 0.
+     - medium
+     - Targets are placed at the smallest value that hits at equality, and a
+       disagreement stops the generator.
+     - The patched generator, which stops on the ``windows`` case (48 of 103
+       targets) with release 1.0's model.
+     - 
+   * - E7
+     - No case of release 1.0 has a hit with est = 2,048, so an ECO that adds
+       1 to the cut bias but no register (bit 38 left at 0) passes every run:
+       a 7 x 7 x 3 box of 32,768 with one cell of 65,535 at threshold 0 on a
+       flagged row gives est = 1,920 + 128 = 2,048 and must send bit 38 set.
+     - high
+     - Tiles with hits at est = 2,048 through the plane mean and the offset in
+       the top bench's ``equality`` run, and through the noise path in the
+       partition bench.
+     - Both benches on the patched RTL, and on release 1.0's RTL as faults.
+     - 
+   * - E8
+     - After the ECO, the hand-off, flat timing, scan shift, the chain-length
+       check and the SLVT check would still read the folder of release 1.0's
+       angle partition, and deliver and judge the strict compare.
+     - high
+     - The checks and the hand-off of release 1.1 take the ECO'd partition's
+       folder as a parameter of release 1.0's rules.
+     - The own checks of release 1.1 in ``make signoff``, and the hand-off of
+       release 1.1, whose angle GDS differs from release 1.0's.
+     - 
+   * - E9
+     - The top-level bench reads ``tests/cases`` with the strict expectations.
+       Every case has hits at equality, so the bench stops on the patched RTL
+       (the workload case at a 6, d 3, r 50, with Lc 1,862 = 1,309 + 553).
+     - medium
+     - The patched copy holds the bench, the model, the model tests and the
+       case generator, and its bench reads the cases that the patched
+       generator writes. Release 1.0's configurations keep their own.
+     - The ECO's configuration with ``--only design,bench``, and release
+       1.0's on release 1.0.
+     - 
+   * - E10
+     - The interface still said that bit 38 of a hit record is always 0 and
+       that est is at most 2,047 in a hit.
+     - low
+     - The interface states that est is at most 2,048 - conv(threshold) in a
+       hit, and when bit 38 is set. The integration notes tell software that
+       reads 11 bits of the noise field.
+     - The top bench's ``equality`` run.
+     - 
