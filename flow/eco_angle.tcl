@@ -63,7 +63,8 @@ proc report_touched {stage endpoints} {
 set start_endpoints {}
 set patch [open $::env(PATCH)]
 while {[gets $patch line] >= 0} {
-  if {[lindex $line 0] eq "eco_connect"} {
+  set command [lindex $line 0]
+  if {($command eq "eco_connect" && [lindex $line 2] in {D SI}) || $command eq "eco_endpoint"} {
     lappend start_endpoints "[lindex $line 1]/[lindex $line 2]"
   }
 }
@@ -126,6 +127,7 @@ proc eco_connect {inst_name pin old new} {
   $iterm connect [$block findNet $new]
   lappend touched $old $new
 }
+proc eco_endpoint {inst_name pin} {}
 source $::env(PATCH)
 set touched [lsort -unique $touched]
 global_connect

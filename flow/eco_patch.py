@@ -5,6 +5,7 @@ import argparse
 import collections
 import gzip
 import hashlib
+import itertools
 import math
 import re
 
@@ -305,6 +306,7 @@ class Patch:
         self.cells = []
         self.nets = []
         self.reconnected = []
+        self.endpoints = []
         self.register_net = {}
         self.copied = {}
         self.counter = collections.Counter()
@@ -392,7 +394,8 @@ def increment(patch, nets, targets):
     """Adds 1 to a register's next state: bit i flips where every lower bit is 1. Each
     prefix takes the one two bits down and the two bits between, so that it follows the
     start's ripple adder by one gate. Where the range leaves it equal, the top bit is
-    d & !(p & d') in one gate, which waits for no prefix of its own."""
+    d & !(p & d') in one gate, which waits for no prefix of its own. The cells are LVT,
+    since the start's adders end about 75 ps before the clock and the new loads slow them."""
     data = [patch.values[net] for net in nets]
     carry = MASK
     for bit, value in enumerate(data):
@@ -404,9 +407,9 @@ def increment(patch, nets, targets):
     def prefix(bit):
         if bit not in prefixes:
             if bit == 2:
-                prefixes[bit] = patch.gate("AND2x2_ASAP7_75t_R", {"A": nets[0], "B": nets[1]}, "Y")
+                prefixes[bit] = patch.gate("AND2x2_ASAP7_75t_L", {"A": nets[0], "B": nets[1]}, "Y")
             else:
-                prefixes[bit] = patch.gate("AND3x1_ASAP7_75t_R", {
+                prefixes[bit] = patch.gate("AND3x1_ASAP7_75t_L", {
                     "A": prefix(bit - 2), "B": nets[bit - 2], "C": nets[bit - 1]}, "Y")
         return prefixes[bit]
 
@@ -415,10 +418,150 @@ def increment(patch, nets, targets):
         if nets[bit] == nets[bit - 1] and targets[bit] == targets[bit - 1]:
             result.append(result[-1])
         elif bit > 1 and targets[bit] == data[bit] & (MASK ^ (patch.values[prefix(bit - 1)] & data[bit - 1])):
-            result.append(patch.gate("AOI21x1_ASAP7_75t_R", {
+            result.append(patch.gate("AOI21x1_ASAP7_75t_L", {
                 "A1": prefix(bit - 1), "A2": nets[bit - 1], "B": patch.find(MASK ^ data[bit], None)}, "Y"))
         else:
-            result.append(patch.gate("XOR2x2_ASAP7_75t_R", {"A": nets[bit], "B": prefix(bit)}, "Y"))
+            result.append(patch.gate("XOR2x2_ASAP7_75t_L", {"A": nets[bit], "B": prefix(bit)}, "Y"))
+    return result
+
+
+def carry_operand(patch, old, new, roots, targets):
+    """Where another adder reads the incremented register's next state (flagged = plain + x),
+    its operand pins are moved from the old bits to the new ones, so that it adds the 1 too
+    and needs no incrementer of its own. A pin that reads a bit's complement gets an XNOR
+    beside the bit's XOR. Returns the moved pins, or None where the result is not exactly
+    the targets or a changed net reaches other logic."""
+    start = patch.start
+    cells = start.cells
+    bits = collections.defaultdict(list)
+    for bit, net in enumerate(old):
+        value = patch.values[net]
+        if (bit, False) not in bits[value]:
+            bits[value].append((bit, False))
+            bits[MASK ^ value].append((bit, True))
+
+    # the roots' cone, down to nets of the old bits, registers and ports
+    cone = []
+    seen = set()
+    frontier = []
+
+    def visit(net):
+        if net in seen:
+            return
+        seen.add(net)
+        driver = start.drivers.get(net)
+        if driver is None or cells[start.instances[driver[0]][0]]["sequential"]:
+            return
+        name = driver[0]
+        master, pins = start.instances[name]
+        for pin, other in pins.items():
+            if pin in cells[master]["inputs"]:
+                if not other.startswith("'") and patch.values.get(other) in bits and other not in roots:
+                    if (name, pin, other) not in frontier:
+                        frontier.append((name, pin, other))
+                else:
+                    visit(other)
+        cone.append(name)
+
+    for root in roots:
+        visit(root)
+    cone_set = set(cone)
+    if not frontier:
+        return None
+
+    # the cone again, on the new bits; where old bits are one net (a sign extended), each
+    # pin that reads it may stand for any of them
+    def evaluate(choice):
+        replaced = {(name, pin): (MASK ^ patch.values[new[bit]]) if inverted else patch.values[new[bit]]
+                    for (name, pin, net), (bit, inverted) in zip(frontier, choice) if bit is not None}
+        values = dict(patch.values)
+        for name in cone:
+            master, pins = start.instances[name]
+            arguments = {pin: replaced.get((name, pin), values.get(net, 0))
+                         for pin, net in pins.items() if pin in cells[master]["inputs"]}
+            for pin in cells[master]["inputs"]:
+                arguments.setdefault(pin, 0)
+            for pin, net in pins.items():
+                if pin in cells[master]["outputs"]:
+                    values[net] = patch.functions[master][pin](arguments)
+        return values
+
+    options = [bits[patch.values[net]] + ([(None, False)] if len(bits[patch.values[net]]) > 1 else [])
+               for name, pin, net in frontier]
+    if math.prod(len(option) for option in options) > 4096:
+        return None
+    # the choice that gets the most roots right; a root net that is still off gets one
+    # gate after it, against a gate on two nets of the patch
+    best = None
+    for choice in itertools.product(*options):
+        values = evaluate(choice)
+        score = sum(values[root] == target for root, target in zip(roots, targets))
+        if best is None or score > best[0]:
+            best = (score, choice, values)
+        if score == len(roots):
+            break
+    score, choice, values = best
+    wrong = {}
+    for root, target in zip(roots, targets):
+        if values[root] != target:
+            if wrong.get(root, target) != target:
+                return None
+            wrong[root] = target
+    if len(wrong) > 1:
+        return None
+    mends = []
+    for root, target in wrong.items():
+        forms = ((first, last, a, b)
+                 for index, a in enumerate(patch.nets) for b in patch.nets[index + 1:]
+                 for first, value in (("NAND2xp5", MASK ^ (patch.values[a] & patch.values[b])),
+                                      ("XNOR2x1", MASK ^ patch.values[a] ^ patch.values[b]),
+                                      ("OR2x2", patch.values[a] | patch.values[b]),
+                                      ("AND2x2", patch.values[a] & patch.values[b]))
+                 for last, result in (("AND2x2", values[root] & value), ("OR2x2", values[root] | value))
+                 if result == target)
+        found = next(forms, None)
+        if found is None:
+            return None
+        mends.append((root, found))
+    moved = [(name, pin, net, bit, inverted) for (name, pin, net), (bit, inverted) in zip(frontier, choice)
+             if bit is not None]
+    for name in cone:
+        master, pins = start.instances[name]
+        for pin, net in pins.items():
+            if pin in cells[master]["outputs"] and values[net] != patch.values[net]:
+                for load, load_pin in start.loads.get(net, []):
+                    if load not in cone_set and not (net in roots and load_pin == "D"):
+                        return None
+
+    # the cone's nets take their new values
+    for net, value in values.items():
+        if patch.values.get(net) != value and net in patch.values:
+            patch.by_signature[patch.values[net]].remove(net)
+            patch.values[net] = value
+            patch.by_signature[value].append(net)
+
+    # complements of new bits, beside the bit's own gate
+    result = []
+    complements = {}
+    for name, pin, net, bit, inverted in moved:
+        target = new[bit]
+        if inverted:
+            if bit not in complements:
+                gate = next((cell for cell in patch.cells if cell["pins"].get("Y") == new[bit]), None)
+                if gate and gate["master"].startswith("XOR2"):
+                    inputs = {key: value for key, value in gate["pins"].items() if key != "Y"}
+                    complements[bit] = patch.gate(gate["master"].replace("XOR2", "XNOR2"), inputs, "Y")
+                else:
+                    complements[bit] = patch.find(MASK ^ patch.values[new[bit]], None)
+            target = complements[bit]
+        result.append((name, pin, net, target))
+    flops = start.flops()
+    for root, (first, last, a, b) in mends:
+        mask = patch.gate(first + "_ASAP7_75t_L", {"A": a, "B": b}, "Y")
+        net = patch.gate(last + "_ASAP7_75t_L", {"A": root, "B": mask}, "Y")
+        for load, load_pin in start.loads[root]:
+            if load_pin == "D" and load in flops:
+                result.append((load, "D", root, net))
     return result
 
 
@@ -427,13 +570,13 @@ def majority(patch, values, target):
     missing = [sum(1 for value in values if not patch.by_signature.get(value ^ polarity)) for polarity in (0, MASK)]
     polarity = 0 if missing[0] <= missing[1] else MASK
     nets = [patch.find(value ^ polarity, target) for value in values]
-    return patch.gate("MAJx2_ASAP7_75t_R", dict(zip("ABC", nets)), "Y")
+    return patch.gate("MAJx2_ASAP7_75t_L", dict(zip("ABC", nets)), "Y")
 
 
-def estimate_top(patch, register_net, angle, wanted, target, select_bit):
-    """Bit 11 of floored + bias. The carries into bit 11 for a carry of 0 and of 1 into
-    select_bit are formed early from the operands' bits, and the start's own carry into
-    select_bit picks between them in one gate: c11 = c0 | (c & c1), since c1 covers c0."""
+def estimate_top(patch, register_net, angle, wanted, target):
+    """Bit 11 of floored + bias, as f11 ^ b11 ^ MAJ(f10, b10, c10) on the nets that the
+    start's sum bit 10 reads. The majority and the last XOR are placed at that gate, so
+    that bit 11 settles one gate after sum bit 10."""
     def value_of(name):
         return MASK ^ patch.values[register_net(name)]
     cell = "g_cell[%d].u_cell." % angle
@@ -443,8 +586,15 @@ def estimate_top(patch, register_net, angle, wanted, target, select_bit):
     flagged = [value_of("estimate_bias_flagged_q[%d]$_DFF_P_" % bit) for bit in range(12)]
     bias = [(flag & f) | ((MASK ^ flag) & p) for f, p in zip(flagged, plain)]
     carry = 0
-    for bit in range(select_bit):
+    for bit in range(10):
         carry = (floored[bit] & bias[bit]) | (floored[bit] & carry) | (bias[bit] & carry)
+
+    # the start's sum bit 10, and its gate's place
+    sum10 = floored[10] ^ bias[10] ^ carry
+    nets = patch.by_signature.get(sum10) or patch.by_signature.get(MASK ^ sum10)
+    if not nets:
+        return None
+    adder = patch.place_of(patch.nearest(nets, target)) or target
 
     # bias bit 11 as the complement, from the registers' QN, and f11 ^ b11
     not_bias11 = patch.gate("AO22x1_ASAP7_75t_R", {
@@ -452,38 +602,18 @@ def estimate_top(patch, register_net, angle, wanted, target, select_bit):
         "B1": register_net(cell + "flag_bit$_DFF_P_"), "B2": register_net("estimate_bias_plain_q[11]$_DFF_P_")}, "Y")
     half = patch.gate("XOR2x2_ASAP7_75t_R", {"A": register_net(cell + "floored_q[11]$_DFF_P_"), "B": not_bias11}, "Y")
 
-    # carries into bit 11 for a carry of 0 and of 1 into select_bit
-    sums = []
-    for carry_in in (0, MASK):
-        value = carry_in
-        for bit in range(select_bit, 11):
-            inputs = [floored[bit], bias[bit], value]
-            value = (floored[bit] & bias[bit]) | (floored[bit] & value) | (bias[bit] & value)
-            if patch.by_signature.get(value) or patch.by_signature.get(MASK ^ value):
-                continue
-            if bit == select_bit:
-                # a majority with a constant is an and or an or of the other two
-                forms = [("OR2x2" if carry_in else "AND2x2", 0), ("AND2x2" if carry_in else "OR2x2", MASK)]
-                missing = [sum(1 for v in inputs[:2] if not patch.by_signature.get(v ^ polarity)) for _, polarity in forms]
-                master, polarity = forms[0] if missing[0] <= missing[1] else forms[1]
-                patch.gate(master + "_ASAP7_75t_R",
-                           dict(zip("AB", [patch.find(v ^ polarity, target) for v in inputs[:2]])), "Y")
-            else:
-                majority(patch, inputs, target)
-        sums.append(value)
-
-    # c11 = c0 | c & c1, as AO21 on the true values or OA21 on the complements
-    if patch.by_signature.get(carry):
-        carry11 = patch.gate("AO21x1_ASAP7_75t_R", {
-            "A1": patch.find(carry, target), "A2": patch.find(sums[1], target), "B": patch.find(sums[0], target)}, "Y")
-    else:
-        carry11 = patch.gate("OA21x2_ASAP7_75t_R", {
-            "A1": patch.find(MASK ^ carry, target), "A2": patch.find(MASK ^ sums[1], target),
-            "B": patch.find(MASK ^ sums[0], target)}, "Y")
+    # carry into bit 11 from the adder's own carry into bit 10
+    carry11 = majority(patch, [floored[10], bias[10], carry], adder)
+    cells = [patch.cells[-1]] if patch.cells and patch.cells[-1]["pins"].get("Y") == carry11 else []
+    carry11_value = (floored[10] & bias[10]) | (floored[10] & carry) | (bias[10] & carry)
     half_value = floored[11] ^ bias[11]
-    inversions = (patch.values[half] != half_value) + (patch.values[carry11] != (sums[0] | (carry & sums[1])))
+    inversions = (patch.values[half] != half_value) + (patch.values[carry11] != carry11_value)
     master = "XNOR2x2" if inversions % 2 else "XOR2x2"
-    result = patch.gate(master + "_ASAP7_75t_R", {"A": half, "B": carry11}, "Y")
+    result = patch.gate(master + "_ASAP7_75t_L", {"A": carry11, "B": half}, "Y")
+    if patch.cells[-1]["pins"].get("Y") == result:
+        cells.append(patch.cells[-1])
+    for item in cells:
+        item["place"] = adder
     return result if patch.values[result] == wanted else None
 
 
@@ -538,7 +668,8 @@ def main():
     parser.add_argument("--chain-max", type=int, required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE")
     parser.add_argument("--cone-only", action="store_true", help="no hand-derived parts")
-    parser.add_argument("--select-bit", type=int, default=9, help="carry that selects estimate bit 11")
+    parser.add_argument("--no-carry-operand", action="store_true", help="an incrementer for each cut bias")
+    parser.add_argument("--run-max", type=int, default=8, help="new flops in one run of a chain")
     parser.add_argument("--tcl")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -607,15 +738,24 @@ def main():
     done = set()
     hand = collections.Counter()
     if not arguments.cone_only:
+        plain_old = None
         for group in ("cut_bias_plain_q", "cut_bias_flagged_q"):
             names = ["%s[%d]$_DFF_P_" % (group, bit) for bit in range(15)]
             before = len(patch.cells)
-            nets = increment(patch, [start_flops[name]["D"] for name in names],
-                             [changed_values[changed_flops[name]["D"]] for name in names])
-            if not nets:
-                raise SystemExit("the next state of %s is not the start's plus 1" % group)
-            for name, net in zip(names, nets):
-                connect(name, net)
+            targets = [changed_values[changed_flops[name]["D"]] for name in names]
+            moved = None
+            if plain_old and not arguments.no_carry_operand:
+                moved = carry_operand(patch, plain_old, plain_new, [start_flops[name]["D"] for name in names], targets)
+            if moved:
+                patch.reconnected += moved
+                patch.endpoints += [(name, "D") for name in names]
+            else:
+                nets = increment(patch, [start_flops[name]["D"] for name in names], targets)
+                if not nets:
+                    raise SystemExit("the next state of %s is not the start's plus 1" % group)
+                for name, net in zip(names, nets):
+                    connect(name, net)
+                plain_old, plain_new = [start_flops[name]["D"] for name in names], nets
             done.update(names)
             hand[group] = len(patch.cells) - before
         for angle in range(16):
@@ -624,7 +764,7 @@ def main():
             if any(changed_values[changed_flops[name]["D"]] != target for name in names):
                 continue
             before = len(patch.cells)
-            net = estimate_top(patch, register_net, angle, target, target_of(names[0]), arguments.select_bit)
+            net = estimate_top(patch, register_net, angle, target, target_of(names[0]))
             if not net:
                 raise SystemExit("the hand-derived estimate bit 11 of angle %d differs" % angle)
             for name in names:
@@ -657,7 +797,7 @@ def main():
         if patch.values[cell["pins"]["D"]] != changed_values[changed_flops[cell["name"]]["D"]]:
             raise SystemExit("the patched next state of %s differs" % cell["name"])
     for name, pin, old, net in patch.reconnected:
-        if patch.values[net] != changed_values[changed_flops[name]["D"]]:
+        if pin == "D" and name in start_flops and patch.values[net] != changed_values[changed_flops[name]["D"]]:
             raise SystemExit("the patched next state of %s differs" % name)
 
     # scan chains of the start, traced from scan_in through buffers
@@ -697,23 +837,50 @@ def main():
     lengths = [len(chain) for chain in chains]
     before = list(lengths)
 
-    # each new flop goes into the nearest chain with room, ahead of a flop there
-    new_si = {}
-    insertions = []
+    # New flops go into the chains in runs, X -> new ... new -> Y, so that a run splits only
+    # the one scan net into Y. A run holds the flops of one clock domain (a queue entry's
+    # gated clock, or the cells' own), in order of place, and Y is a flop on the clock leaf
+    # of the run's first flop, in a chain that has room and takes no other run.
+    def distance(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    domains = collections.defaultdict(list)
     for name in added:
-        place = register_cell[name]["place"]
-        candidates = sorted(
-            (abs(places[flop][0] - place[0]) + abs(places[flop][1] - place[1]), flop)
-            for flop in start_flops if lengths[chain_of[flop]] < arguments.chain_max)
+        entry = re.match(r"^u_queue\.g_entry\[(\d+)\]\.", name)
+        domains[entry.group(1) if entry else "cells"].append(name)
+    runs = []
+    for domain, members in sorted(domains.items()):
+        count = -(-len(members) // arguments.run_max)
+        members = sorted(members, key=lambda name: register_cell[name]["place"])
+        size = -(-len(members) // count)
+        for first in range(0, len(members), size):
+            group = members[first:first + size]
+            order = [group.pop(0)]
+            while group:
+                here = register_cell[order[-1]]["place"]
+                group.sort(key=lambda name: (distance(register_cell[name]["place"], here), name))
+                order.append(group.pop(0))
+            runs.append(order)
+    insertions = []
+    taken = set()
+    for run in sorted(runs, key=len, reverse=True):
+        head = register_cell[run[0]]["place"]
+        tail = register_cell[run[-1]]["place"]
+        leaf = register_cell[run[0]]["pins"]["CLK"]
+        candidates = [flop for flop in start_flops if chain_of[flop] not in taken
+                      and lengths[chain_of[flop]] + len(run) <= arguments.chain_max]
         if not candidates:
-            raise SystemExit("no chain has room for %s" % name)
-        ahead = candidates[0][1]
-        register_cell[name]["pins"]["SI"] = new_si.get(ahead, start_flops[ahead]["SI"])
-        new_si[ahead] = patch.register_net[name]
-        lengths[chain_of[ahead]] += 1
-        insertions.append((name, chain_of[ahead], ahead))
-    for flop, net in new_si.items():
-        patch.reconnected.append((flop, "SI", start_flops[flop]["SI"], net))
+            raise SystemExit("no chain has room for a run of %d flops" % len(run))
+        ahead = min(candidates, key=lambda flop: (start_flops[flop]["CLK"] != leaf,
+                                                   distance(places[flop], head) + distance(places[flop], tail), flop))
+        taken.add(chain_of[ahead])
+        previous = start_flops[ahead]["SI"]
+        for name in run:
+            register_cell[name]["pins"]["SI"] = previous
+            previous = patch.register_net[name]
+            insertions.append((name, chain_of[ahead], ahead))
+        patch.reconnected.append((ahead, "SI", start_flops[ahead]["SI"], previous))
+        lengths[chain_of[ahead]] += len(run)
 
     # places of new gates, from what they join
     position = {cell["name"]: cell["place"] for cell in patch.cells if cell["place"]}
@@ -779,15 +946,16 @@ def main():
             and not any(old in cell["pins"].values() for cell in patch.cells)]
     report.append("start nets left without loads: %d %s" % (len(dead), " ".join(
         "%s (driven by %s)" % (net, start.drivers[net][0]) for net in dead)))
-    report.append("pins of start cells reconnected: %d (%d D, %d SI)" % (
+    report.append("pins of start cells reconnected: %d (%d D, %d SI, %d adder operands)" % (
         len(patch.reconnected), sum(1 for item in patch.reconnected if item[1] == "D"),
-        sum(1 for item in patch.reconnected if item[1] == "SI")))
+        sum(1 for item in patch.reconnected if item[1] == "SI"),
+        sum(1 for item in patch.reconnected if item[1] not in ("D", "SI"))))
     report.append("scan chains: %d to %d flops before, %d to %d after"
                   % (min(before), max(before), min(lengths), max(lengths)))
     report += ["  chain %d: %d -> %d" % (index, old, new)
                for index, (old, new) in enumerate(zip(before, lengths)) if old != new]
     report.append("new registers and their places (um):")
-    report += ["  %s at %.3f %.3f, chain %d ahead of %s" % (
+    report += ["  %s at %.3f %.3f, chain %d, run ahead of %s" % (
         name, register_cell[name]["place"][0] / 1000, register_cell[name]["place"][1] / 1000, chain, ahead)
         for name, chain, ahead in insertions]
     with open(arguments.report, "w") as handle:
@@ -807,6 +975,8 @@ def main():
                                                           cell["place"][1], pins))
         for flop, pin, old, net in patch.reconnected:
             handle.write("eco_connect {%s} %s {%s} {%s}\n" % (flop, pin, old, net))
+        for flop, pin in patch.endpoints:
+            handle.write("eco_endpoint {%s} %s\n" % (flop, pin))
 
 
 # a new register's neighbour: the register beside which it is placed and clocked
