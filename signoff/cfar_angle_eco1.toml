@@ -135,7 +135,7 @@ reason = "the ECO adds these 82 scan flops on the clock leaves of their neighbou
 
 [[goal]]
 figure = "cells_added"
-max = 322
+max = 280
 
 [[goal]]
 figure = "cells_removed"
@@ -147,7 +147,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 821
+max = 700
 
 # ECO: the patched bench's fault (function)
 
