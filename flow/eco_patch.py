@@ -838,9 +838,9 @@ def main():
     before = list(lengths)
 
     # New flops go into the chains in runs, X -> new ... new -> Y, so that a run splits only
-    # the one scan net into Y. A run holds the flops of one clock domain (a queue entry's
-    # gated clock, or the cells' own), in order of place, and Y is a flop on the clock leaf
-    # of the run's first flop, in a chain that has room and takes no other run.
+    # the one scan net into Y. A run holds flops of one group (a queue entry, whose flops
+    # share its gated clock, or the rest), in order of place, and Y is a flop on the clock
+    # leaf of the run's first flop, in a chain that has room and takes no other run.
     def distance(first, second):
         return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
