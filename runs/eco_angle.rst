@@ -100,14 +100,15 @@ complement of the selected bias bit 10, which lies off the late path.
 
 The new flops lie beside their neighbours (``floored_q[11]`` by the cell's
 ``floored_q[10]``, ``entry_estimate_top_q[e][a]`` by
-``entry_fields_q[e][25a+22]``), in x 18 to 79 um and y 20 to 52 um of the
-94.2 x 114.1 um die. They are stitched in 11 runs of up to 8 flops. Each run
-holds flops of one group (a queue entry, whose flops share its gated clock, or
+``entry_fields_q[e][25a+22]``), in x 18 to 79 um and y 20 to 52 um of the 94.2
+x 114.1 um die. They are stitched in 11 runs of up to 8 flops. Each run holds
+flops of one group (a queue entry, whose flops share its gated clock, or
 ``floored_q[11]`` with the two bias bits), in order of place. A run goes in
 ahead of a flop on the clock leaf of its first flop, in a chain that takes no
-other run, so that each run splits one scan net. Chains 3 to 12 and 14 grow, and the longest holds 391
-flops (limit 400). No start cell is removed, resized or moved. The gate
-``u_queue._4651_``, which drove bit 38's old D net, is left without loads.
+other run, so that each run splits one scan net. Chains 3 to 12 and 14 grow,
+and the longest holds 391 flops (limit 400). No start cell is removed, resized
+or moved. The gate ``u_queue._4651_``, which drove bit 38's old D net, is left
+without loads.
 
 Attempts
 ========
