@@ -177,25 +177,24 @@ not part of this record.
 Attempt 2 met timing with a carry select for estimate bit 11 (7 cells a cell,
 picked by the existing carry into bit 9), a copy of bit 37's logic for bit 38,
 and 15 repair buffers. Its worst endpoint before repair was
-``cut_bias_flagged_q[12]``, at -69.0 ps. Each new flop
-went ahead of its nearest flop, so it split 82 scan nets. With 322 cells and
-821 rerouted nets it missed both targets.
+``cut_bias_flagged_q[12]``, at -69.0 ps. Each new flop went ahead of its
+nearest flop, so it split 82 scan nets. With 322 cells and 821 rerouted nets it
+missed both targets.
 
 Attempt 3 keeps attempt 2's record bit 38 and copied cones. A first route of
 it, still with an incrementer on each bias, showed why the flagged one needed
-buffers. The plain incrementer's gates load plain bits that the flagged
-adder's ripple also reads, on weak FAx1 sum outputs, and the carry into bit 11
-came 42 ps later than in 1.0 (986 ps against 944 ps at SS) before the flagged
+buffers. The plain incrementer's gates load plain bits that the flagged adder's
+ripple also reads, on weak FAx1 sum outputs, and the carry into bit 11 came 42
+ps later than in 1.0 (986 ps against 944 ps at SS) before the flagged
 incrementer's own two gates. That route needed 14 buffers, for 289 cells.
 Feeding the flagged adder from plain's new bits removes those two gates and 18
-cells. The stitching in runs cut the
-split scan nets from 82 to 11. The 569 touched nets are 258 new ones, 49 clock
-leaves, 26 scan-enable nets, 11 scan nets, 15 old D nets and 210 logic nets
-that new cells read or whose adder pins moved. Of the 656 rerouted nets, 266
-are new (the patch's and the 8 buffers'). A comparison of the start's and the
-final DEF's wiring puts about 80 of the rest on nets that the patch does not
-touch, which the router moved to make way, mostly in ``u_queue`` and one of
-them a clock net of a queue entry.
+cells. The stitching in runs cut the split scan nets from 82 to 11. The 569
+touched nets are 258 new ones, 49 clock leaves, 26 scan-enable nets, 11 scan
+nets, 15 old D nets and 210 logic nets that new cells read or whose adder pins
+moved. Of the 656 rerouted nets, 266 are new (the patch's and the 8 buffers').
+A comparison of the start's and the final DEF's wiring puts about 80 of the
+rest on nets that the patch does not touch, which the router moved to make way,
+mostly in ``u_queue`` and one of them a clock net of a queue entry.
 
 Layout
 ======
@@ -304,18 +303,18 @@ Some of their lines:
 .. code-block:: text
 
    PASS  equiv        5 of 5 items passed, 73 s
-           registers: 7734 of 7734 registers' next states proved equal to the synthesised netlist
+           pass registers: 7734 of 7734 registers' next states proved equal to the synthesised netlist
    PASS  frozen       6 of 6 items passed, 76 s
            note: clock_tree: frozen.except allows 82 changes
    PASS  goals        4 of 4 items passed, 0 s
-           cells_added 265 (at most 280)
-           cells_removed 0 (at most 0)
-           cells_moved 0 (at most 0)
-           nets_rerouted 656 (at most 700)
+           pass cells_added: 265 (at most 280)
+           pass cells_removed: 0 (at most 0)
+           pass cells_moved: 0 (at most 0)
+           pass nets_rerouted: 656 (at most 700)
    PASS  slack        30 of 30 items passed, 83 s
-           setup/func/SS: 0.011253 ns (at least 0), training_log_q[0]$_DFF_P_/QN to cut_bias_flagged_q[13]$_DFF_P_/D
-           hold/func/FF: 0.008359 ns (at least 0), u_queue.g_entry[1].entry_fields_q[360]$_DFF_P_/QN to u_queue.g_entry[2].entry_fields_q[374]$_DFF_P_/SI
-           hold/shift/FF: 0.008359 ns (at least 0), u_queue.g_entry[1].entry_fields_q[360]$_DFF_P_/QN to u_queue.g_entry[2].entry_fields_q[374]$_DFF_P_/SI
+           pass setup/func/SS: 0.011253 ns (at least 0), training_log_q[0]$_DFF_P_/QN to cut_bias_flagged_q[13]$_DFF_P_/D
+           pass hold/func/FF: 0.008359 ns (at least 0), u_queue.g_entry[1].entry_fields_q[360]$_DFF_P_/QN to u_queue.g_entry[2].entry_fields_q[374]$_DFF_P_/SI
+           pass hold/shift/FF: 0.008359 ns (at least 0), u_queue.g_entry[1].entry_fields_q[360]$_DFF_P_/QN to u_queue.g_entry[2].entry_fields_q[374]$_DFF_P_/SI
    PASS  drc          3 of 3 items passed, 216 s
    PASS  gatesim      24 of 24 items passed, 137 s
            pass final/test=equality: passes from seed1, seed2, seed3, ones
@@ -340,11 +339,11 @@ lock,design`` 17 s, the scan check 10 s.
 Not run
 =======
 
-The groups ``bench``, ``coverage`` and ``mutants``, which judge the patched
-RTL rather than the layout, and the configuration's faults were not run, and no
-whole sign-off run was made. The ``rtl`` check rests on random
-runs for 170 of 23,250 compare points, as it printed. Attempt 2's layout was
-signed off by the same groups, but its goals were then its own figures (322
-cells, 821 nets), not the specification's. The top on the ECO'd partition is
-recorded on its own and was built on attempt 2's views, so it needs the top's
-rules run again on these.
+The groups ``bench``, ``coverage`` and ``mutants``, which judge the patched RTL
+rather than the layout, and the configuration's faults were not run, and no
+whole sign-off run was made. The ``rtl`` check rests on random runs for 170 of
+23,250 compare points, as it printed. Attempt 2's layout was signed off by the
+same groups, but its goals were then its own figures (322 cells, 821 nets), not
+the specification's. The top on the ECO'd partition is recorded on its own and
+was built on attempt 2's views, so the top's rules must run again on this
+layout's views.
