@@ -31,7 +31,7 @@ team the change shows in these places.
   and drops the rest. The summary counts both.
 - The angle partition is the ECO'd layout. Its abstract, pins and timing
   budgets are unchanged, its GDS, netlist, SPEF and Liberty views are new, and
-  the top's GDS is merged again. Its scan chains hold up to 394 flops.
+  the top's GDS is merged again. Its scan chains hold up to 391 flops.
 - The hand-off adds the top's own LEF abstract and Liberty views, since the
   SoC places two engines as blocks.
 

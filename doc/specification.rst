@@ -680,6 +680,16 @@ needs it, may add up to 30 buffers.
    * - nets rerouted
      - at most 700 (634 touched, the rest for repair)
 
+The first routed trial of this patch missed setup at SS by 214 ps, because the
+estimate's bit 11 and both incrementers sit behind carry chains that end with
+little slack. The built patch therefore takes the estimate's bit 11 from the
+carry into bit 10 that the existing sum bit 10 reads (5 cells for each angle
+cell), lets the flagged cut-bias adder read the plain incrementer's outputs so
+that it adds the 1 itself, and puts the new flops into 11 chains in runs of up to
+8, which splits 11 existing scan nets instead of 82. It adds 265 cells and
+reroutes 656 nets, within the targets above (run record ECO of cfar_angle for
+1.1).
+
 The new cells are placed in free sites beside the registers and nets that they
 join, in the region of the angle cells and the queue. Every other cell stays
 where it was, and the filler is placed again around the new cells. The clock
