@@ -363,10 +363,13 @@ budget, taken over all four.
 The tables give each budget before and after the rebudget, and the flat arrival
 and required time in each instance as arrival / required, in ps after the
 instance's mean clock arrival. A dash marks a port group that the instance ties
-off or leaves open. The flat figures are those of the layout with the
-partitions at 52% (``make flat-timing`` in the run record Partition outline at
-52%). Every arrival lies within its budget after the rebudget, in every
-instance, with the one constraint set.
+off or leaves open. The flat figures are those of release 1.1, the layout
+with the partitions at 52% and the ECO'd angle partition (``make
+flat-timing-eco``, func at SS, which ``make port-table-check-eco`` holds the
+table to). Against release 1.0 (run record Partition outline at 52%) only the
+arrival of ``rec_ready`` at ``u_angle`` moved, from 187 to 186 ps. Every
+arrival lies within its budget after the rebudget, in every instance, with the
+one constraint set.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +467,7 @@ instance, with the one constraint set.
      - in
      - 420
      - 300
-     - 187 / 406
+     - 186 / 406
 
 At the rebudget, the end lanes received the write bus about 310 ps later than
 the inner lanes, which set the budget of the north inputs, while the lanes' own
