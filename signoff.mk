@@ -48,6 +48,12 @@ signoff-cfar_top_eco1: signoff-final-top-eco | signoff-cfar_angle_eco1
 $(addprefix signoff-,$(filter-out xcheck-eco proof-lane-control,$(SIGNOFF_OWN))): signoff-final-top-eco | signoff-cfar_top_eco1
 signoff-xcheck-eco signoff-proof-lane-control: | signoff-cfar_top_eco1
 
+# The own checks of 1.1 remake the stamps of the views that they read, so they run one
+# at a time, and the port table is checked against the flat timing of the same run.
+signoff-port-table-check-eco: signoff-flat-timing-eco
+signoff_own_chain = $(if $(word 2,$(1)),$(eval signoff-$(word 2,$(1)): | signoff-$(word 1,$(1)))$(call signoff_own_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(call signoff_own_chain,$(SIGNOFF_OWN_ECO))
+
 # With make -n, each step prints its command instead of running it.
 SIGNOFF_TARGETS = $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
