@@ -289,7 +289,7 @@ runs of release 1.1.
      - The partition bench's ``equality`` run and the top bench's
        ``equality`` run, equivalence of the ECO's netlist with the patched
        RTL, the frozen check and the scan shift through every chain.
-     - 
+     - passed (equality runs, equivalence, frozen, 112 chains shift)
    * - E2
      - The partition bench tests ``cut_log > estimate + threshold`` itself.
        Its dense scenes meet equality, so the patched RTL sends records that
@@ -301,7 +301,7 @@ runs of release 1.1.
        threshold.
      - The partition bench on the patched RTL, and on release 1.0's RTL as a
        fault that must fail.
-     - 
+     - passed (bench, fault caught)
    * - E3
      - The ``targets`` case's zero-cell tile at threshold 0: Lc = 0, mean 0 and
        est = 0, so about 21,000 cells hit, the case generator stops (too dense
@@ -313,7 +313,7 @@ runs of release 1.1.
        they stay exact, and the ``dense`` case gets a zero tile at threshold
        0 that is checked with its drops.
      - The patched model tests and the rebuilt cases, in CI.
-     - 
+     - passed (model tests, cases exact)
    * - E4
      - The top's place, clock-tree, route and final stamps hold the checksums
        of the angle partition's Liberty, so views of the ECO written in its
@@ -324,7 +324,7 @@ runs of release 1.1.
        release 1.1 from the unchanged database of release 1.0, and the top's
        own views come from a stage of their own.
      - The top's frozen check with every kind kept.
-     - 
+     - passed (top frozen, 0 changes)
    * - E5
      - A configuration named for the ECO includes the locked limits of the
        angle partition.
@@ -332,7 +332,7 @@ runs of release 1.1.
      - None needed: the lock check passes such a configuration, and names a
        configuration that includes no locked limits in a note.
      - The lock check of the ECO's configuration, in CI.
-     - 
+     - passed (lock)
    * - E6
      - The case generator places each threshold target for the strict rule,
        and only prints a disagreement with the model. With the model at
@@ -342,7 +342,7 @@ runs of release 1.1.
        disagreement stops the generator.
      - The patched generator, which stops on the ``windows`` case (48 of 103
        targets) with release 1.0's model.
-     - 
+     - passed (generator stops)
    * - E7
      - No case of release 1.0 has a hit with est = 2,048, so an ECO that adds
        1 to the cut bias but no register (bit 38 left at 0) passes every run:
@@ -353,7 +353,7 @@ runs of release 1.1.
        the top bench's ``equality`` run, and through the noise path in the
        partition bench.
      - Both benches on the patched RTL, and on release 1.0's RTL as faults.
-     - 
+     - passed (benches, faults caught)
    * - E8
      - After the ECO, the hand-off, flat timing, scan shift, the chain-length
        check and the SLVT check would still read the folder of release 1.0's
@@ -363,7 +363,7 @@ runs of release 1.1.
        folder as a parameter of release 1.0's rules.
      - The own checks of release 1.1 in ``make signoff``, and the hand-off of
        release 1.1, whose angle GDS differs from release 1.0's.
-     - 
+     - passed (own checks of 1.1, hand-off)
    * - E9
      - The top-level bench reads ``tests/cases`` with the strict expectations.
        Every case has hits at equality, so the bench stops on the patched RTL
@@ -374,7 +374,7 @@ runs of release 1.1.
        generator writes. Release 1.0's configurations keep their own.
      - The ECO's configuration with ``--only design,bench``, and release
        1.0's on release 1.0.
-     - 
+     - passed (design, bench)
    * - E10
      - The interface still said that bit 38 of a hit record is always 0 and
        that est is at most 2,047 in a hit.
@@ -383,4 +383,4 @@ runs of release 1.1.
        hit, and when bit 38 is set. The integration notes tell software that
        reads 11 bits of the noise field.
      - The top bench's ``equality`` run.
-     - 
+     - passed (bench)

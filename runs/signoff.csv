@@ -12,6 +12,19 @@ cfar_angle,setup_slack_ns,0.021466
 cfar_angle,synth_cells,28437
 cfar_angle,timed_endpoints,38386
 cfar_angle,wire_length_um,181962
+cfar_angle_eco1,bench_tile_cycles,6171
+cfar_angle_eco1,cell_area_um2,5319.69
+cfar_angle_eco1,core_area_um2,10285.5
+cfar_angle_eco1,die_area_um2,10742.8
+cfar_angle_eco1,excepted_endpoints,40
+cfar_angle_eco1,exceptions,3
+cfar_angle_eco1,hold_slack_ns,0.008359
+cfar_angle_eco1,period_ns,0.937
+cfar_angle_eco1,power_mw,11.7182
+cfar_angle_eco1,setup_slack_ns,0.011253
+cfar_angle_eco1,synth_cells,28536
+cfar_angle_eco1,timed_endpoints,38796
+cfar_angle_eco1,wire_length_um,185085
 cfar_lane,bench_tile_cycles,6171
 cfar_lane,cell_area_um2,2556.4
 cfar_lane,core_area_um2,16793.8
@@ -39,3 +52,17 @@ cfar_top,setup_slack_ns,0.048887
 cfar_top,synth_cells,7732
 cfar_top,timed_endpoints,21128
 cfar_top,wire_length_um,216280
+cfar_top_eco1,bench_tile_cycles,6171
+cfar_top_eco1,cell_area_um2,2174.17
+cfar_top_eco1,core_area_um2,97085.9
+cfar_top_eco1,die_area_um2,97361.2
+cfar_top_eco1,excepted_endpoints,128
+cfar_top_eco1,exceptions,7
+cfar_top_eco1,hold_slack_ns,0.004179
+cfar_top_eco1,max_delays_ns,0.937
+cfar_top_eco1,period_ns,0.937
+cfar_top_eco1,power_mw,305.557
+cfar_top_eco1,setup_slack_ns,0.048887
+cfar_top_eco1,synth_cells,7732
+cfar_top_eco1,timed_endpoints,21128
+cfar_top_eco1,wire_length_um,216280
