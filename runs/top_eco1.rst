@@ -14,14 +14,12 @@ resolved on the ECO'd views. The ECO'd LEF must equal the abstract that the
 top was built on, and it did. ``signoff/cfar_top_eco1.toml`` includes the
 top's locked limits.
 
-All figures below come from commit c78d411 and the ECO'd partition's first
-finished views (``final_SS.lib`` with SHA-256 ffb42f10...). At commit 4f7f79f
-every target and sign-off group ran again on the ECO's views rebuilt from a
-clean folder, with the same Liberty and SPEF and another DEF, netlist and GDS,
-and gave the same figures. Before the ECO had
-finished, the same targets ran with release 1.0's angle views in place of the
-ECO's (``ECO_ANGLE_VIEWS=build/cfar_angle``), and every figure, the merged GDS
-and the hand-off equalled release 1.0's.
+The figures below come from ``make signoff`` in a clean checkout of commit
+ef74e24, on the release's ECO of the angle partition (attempt 3 of run record
+ECO of cfar_angle for 1.1). While the rules were written, the same targets ran
+first with release 1.0's angle views in place of the ECO's
+(``ECO_ANGLE_VIEWS=build/cfar_angle``), where every figure, the merged GDS and
+the hand-off equalled release 1.0's, and then on the ECO's second attempt.
 
 Frozen layout
 =============
@@ -29,21 +27,30 @@ Frozen layout
 The sign-off command refuses a frozen start that is the same file as the final
 layout, and its OpenROAD reads no database of the router's newer schema. The
 start is therefore release 1.0's final DEF written as a plain OpenROAD
-database (``build/cfar_top_eco1/start.odb``). ``--only logic`` kept ports,
+database (``build/cfar_top_eco1/start.odb``). The frozen check keeps ports,
 netlist, clock tree, logic, placement, base layers, pins, pin order, outline
 and every layer from M1 to M9::
 
-   PASS  frozen       26 of 26 items passed, 62 s
+   PASS  equiv        6 of 6 items passed, 56 s
+   PASS  frozen       26 of 26 items passed, 83 s
+   PASS  ir           2 of 2 items passed, 381 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
    figures: ... cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=0
+   SIGNOFF PASS cfar_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Equivalence, RTL, structure and crossings passed in the same run.
+The levels check reads the whole runs of ``cfar_lane`` and
+``cfar_angle_eco1``, which passed before it, and the drop (1.67% VDD at
+``u_lane3``, 2.07% VSS at ``u_lane2``) is release 1.0's, since the power of
+``u_angle`` moved from 11.69 to 11.72 mW.
 
 Top's timing
 ============
 
-``--only timing`` passed every check. The top is timed with the partitions'
-Liberty views, and its figures are those of release 1.0's views, because no
-path of the top enters ``u_angle`` beyond its registered ports::
+The whole sign-off run of ``cfar_top_eco1`` passed (30 checks). The top is
+timed with the partitions' Liberty views, and its figures are those of release
+1.0, because no path of the top enters ``u_angle`` beyond its registered
+ports::
 
    figures: ... setup_slack_ns=0.048887 hold_slack_ns=0.004179 ... clock_skew_ns=0.033655
 
@@ -52,7 +59,7 @@ Flat timing
 
 ``make flat-timing-eco`` links the top's netlist, the four lanes and the ECO'd
 angle partition with their parasitics, with the rules of ``make flat-timing``
-(``build/flat/eco1``, 16 s at ``-j2 THREADS=2``).
+(``build/flat/eco1``, 19 s in the sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -63,30 +70,31 @@ angle partition with their parasitics, with the rules of ``make flat-timing``
      - Release 1.1
    * - func SS
      - 15.9 / 29.7
-     - 7.7 / 29.7
+     - 6.1 / 29.7
    * - func FF
      - 213.7 / 9.9
-     - 214.1 / 8.9
+     - 213.4 / 8.9
    * - shift SS
      - 410.9 / 29.7
      - 411.2 / 29.7
    * - shift FF
      - 629.6 / 9.5
-     - 630.0 / 8.9
+     - 629.3 / 8.9
 
-Both worst figures of release 1.1 lie inside ``u_angle``. The top's and the
-lanes' registers keep their slack of release 1.0 (51.1 and 33.4 ps at SS).
+The worst setup path at SS is the ECO's, inside ``u_angle``
+(``training_log_q[0]`` to ``cut_bias_flagged_q[13]``, 6.1 ps), and the next
+ones outside the ECO are 1.0's angle-window paths (15.9 ps).
 
 The port table's flat columns had been compared by hand with the functional
-run at SS. ``make port-table-check-eco`` now compares every figure with the
-run to 0.5 ps, since the table rounds to 1 ps, and checks that each budget
-lies between its arrival and required time. 21 of the 23 figures agree. Two of
-``u_angle`` moved by less than 1 ps, and their budgets hold::
+run at SS. ``make port-table-check-eco`` compares every figure with the run to
+0.5 ps, since the table rounds to 1 ps, and checks that each budget lies
+between its arrival and required time. On release 1.1 one figure of
+``u_angle`` moved, and the table was brought to it::
 
-   FAIL  u_angle rst_n,cfg_*,stat_*: 324.5 / 737.6, budget 495: required 737 in the table, 737.6 in the run
    FAIL  u_angle rec_ready: 186.4 / 406.3, budget 300: arrival 187 in the table, 186.4 in the run
 
-The table keeps release 1.0's figures until the ECO's layout is final.
+In the sign-off run all 23 figures agreed. The check fails on the FF run given
+as the SS run (``make port-table-check-bad``).
 
 Own checks
 ==========
@@ -99,26 +107,23 @@ Own checks
      - Result
      - Time
    * - ``scan-chip-eco``
-     - 112 chains of 206 to 394 flops, 27,506 scan flops, shift at 10 ns
-     - 21 s
+     - 112 chains of 206 to 391 flops, 27,506 scan flops, shift at 10 ns
+     - 17 s
    * - ``xcheck-eco``
      - control outputs known from reset, P = 2 and 4, on the patched RTL
      - under 1 s
    * - ``check-floorplan-eco``
-     - all passed, ``u_angle`` at 52.19% (target 52% ± 1)
-     - 15 s
+     - all passed, ``u_angle`` at 52.13% (target 52% ± 1)
+     - 10 s
    * - ``slvt-share-eco``
      - 0.2, 0.9 and 0.9% of the top's, lane's and angle partition's final
        netlists
-     - 2 s
+     - 1 s
    * - ``top-views-check``
-     - 728 slacks at SS and FF within 0.55 ps
-     - 2 s
+     - 728 slacks at SS and FF within 1 ps of the top's own
+     - 6 s
 
-``make handoff-eco`` wrote 47 files in 72 s. Against release 1.0's hand-off,
-the angle partition's GDS, netlist, SPEF, Liberty and SDC and the top's GDS
-changed, the top's SDC, DEF, netlist and SPEF did not, and the top's LEF and
-three Liberty files were added.
+The hand-off of release 1.1 is recorded in run record Release 1.1.
 
 Build folder
 ============
@@ -134,13 +139,6 @@ copied again from the release build, and after every later change a make of
 Not run
 =======
 
-- ``--only layout``: placement, grid, routing and macros passed. Power and IR
-  did not run to a figure. With release 1.0's bench and model, which a
-  provisional design file first named, the workload failed on a record that
-  the model of release 1.0 did not expect. With the patched bench and the
-  design file of the ECO's patch, it passed (``FIGURE tile_cycles 6171``),
-  and both checks then stopped on the missing report of the ECO'd partition's
-  whole run, which loads ``u_angle`` with its power.
-- DRC, LVS, levels, goals and a whole run of ``cfar_top_eco1``.
-- The views of the ECO's release layout. Every figure above must be taken
-  again from them.
+- Any shift-mode timing view of the top, and the TT view's comparison with the
+  top's own timing.
+- A use of the top's LEF by a chip-level grid or router.
