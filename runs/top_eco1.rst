@@ -40,9 +40,9 @@ and every layer from M1 to M9::
    SIGNOFF PASS cfar_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The levels check reads the whole runs of ``cfar_lane`` and
-``cfar_angle_eco1``, which passed before it, and the drop (1.67% VDD at
-``u_lane3``, 2.07% VSS at ``u_lane2``) is release 1.0's, since the power of
-``u_angle`` moved from 11.69 to 11.72 mW.
+``cfar_angle_eco1``, which passed before it. The drop (1.67% VDD at
+``u_lane3``, 2.07% VSS at ``u_lane2``) equals release 1.0's, and the power of
+``u_angle`` moved only from 11.69 to 11.72 mW.
 
 Top's timing
 ============
