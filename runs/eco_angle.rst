@@ -336,14 +336,32 @@ included), ``--only logic,goals`` 175 s, ``--only timing`` 521 s, ``--only
 layout`` 221 s, ``--only decks`` 216 s, ``--only gatesim`` 137 s, ``--only
 lock,design`` 17 s, the scan check 10 s.
 
+Whole sign-off run
+==================
+
+``make signoff`` in a clean checkout of commit ef74e24 rebuilt release 1.0's
+layouts, ran the ECO on the rebuilt ``cfar_angle`` and then the whole sign-off
+run of ``cfar_angle_eco1``, with the same figures as above::
+
+   PASS  coverage     3 of 3 items passed, 160 s
+   PASS  mutants      2 of 2 items passed, 532 s
+           note: all: 100.0% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 177 s
+   figures: bench_tile_cycles=6171 ... power_mw=11.718 period_ns=0.937 setup_slack_ns=0.011253 hold_slack_ns=0.008359
+   SIGNOFF PASS cfar_angle_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+
+The faults are release 1.0's angle RTL in the patched copy, caught by the top
+bench's ``equality`` run and by the partition bench. Mutants: 30 of 30 and 20
+of 20 caught with the partition bench, 100% and 90% by the top-level bench
+alone.
+
 Not run
 =======
 
-The groups ``bench``, ``coverage`` and ``mutants``, which judge the patched RTL
-rather than the layout, and the configuration's faults were not run, and no
-whole sign-off run was made. The ``rtl`` check rests on random runs for 170 of
-23,250 compare points, as it printed. Attempt 2's layout was signed off by the
-same groups, but its goals were then its own figures (322 cells, 821 nets), not
-the specification's. The top on the ECO'd partition is recorded on its own and
-was built on attempt 2's views, so the top's rules must run again on this
-layout's views.
+The ``rtl`` check rests on random runs for 170 of 23,250 compare points, as it
+printed. Attempt 2's layout was signed off by the groups above except
+``bench``, ``coverage``, ``mutants`` and ``faults``, with goals that were then
+its own figures (322 cells, 821 nets), not the specification's. Attempt 1 was
+not signed off.
