@@ -17,6 +17,11 @@ run from a random start that failed on it (`Top power grid, FIFO clock and M7
 <top_power_grid.rst>`_). Synthesis removes its counter, and the netlists are
 unchanged.
 
+Release 1.1 leaves the RTL in ``rtl/`` as release 1.0 has it. Its change, a hit
+at equality, stands in patches in ``eco/``, which make applies to a copy, and
+the layout change is an ECO on release 1.0's routed angle partition (`ECO of
+cfar_angle for 1.1 <eco_angle.rst>`_).
+
 .. list-table::
    :header-rows: 1
    :widths: 16 10 14 8 8 8 12 8 10 10
@@ -371,3 +376,93 @@ unchanged.
      - n/a
      - n/a
      - 174a158
+   * - `ECO of cfar_angle for 1.1 <eco_angle.rst>`_, attempt 1
+     - ``cfar_angle``
+     - ECO route, setup missed
+     - -214
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 250 cells added
+     - 3034631
+   * - `ECO of cfar_angle for 1.1 <eco_angle.rst>`_, attempt 2
+     - ``cfar_angle``
+     - ``--only`` groups, goals missed (322 cells, 821 nets)
+     - +13.6
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 10,743 die
+     - 1ee0872
+   * - `ECO of cfar_angle for 1.1 <eco_angle.rst>`_, attempt 3
+     - ``cfar_angle``
+     - ``--only`` groups, goals met (265 cells, 656 nets)
+     - +11.3
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - 10,743 die
+     - eba633c
+   * - `Top of release 1.1 <top_eco1.rst>`_
+     - ``cfar_top``
+     - top reassembled, frozen 0 changes
+     - +48.9
+     - 0
+     - +4.2
+     - n/a
+     - 0
+     - 97,361 die
+     - ef74e24
+   * - `Abstract and timing views of the top <top_views.rst>`_
+     - ``cfar_top``
+     - LEF, Liberty SS/TT/FF, two-engine wrapper within 1 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3fee28c
+   * - `Release 1.1 <release_1_1.rst>`_
+     - ``cfar_lane``
+     - ``make signoff``, SIGNOFF PASS
+     - +37.7
+     - 0
+     - +7.7
+     - 2 edges, 2 tracks at global route
+     - 0
+     - 17,359 die
+     - ef74e24
+   * - `Release 1.1 <release_1_1.rst>`_
+     - ``cfar_angle_eco1``
+     - ``make signoff``, SIGNOFF PASS
+     - +11.3
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - 10,743 die
+     - ef74e24
+   * - `Release 1.1 <release_1_1.rst>`_
+     - ``cfar_top_eco1``
+     - ``make signoff``, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +4.2
+     - 7 edges, 7 tracks at global route
+     - 0
+     - 97,361 die
+     - ef74e24
+   * - `Release 1.1 <release_1_1.rst>`_
+     - all levels
+     - flat timing, SS and FF, both modes
+     - +6.1
+     - 0
+     - +8.9
+     - n/a
+     - n/a
+     - n/a
+     - ef74e24
