@@ -97,7 +97,10 @@ Closed:
 - CI (`make ci`, now with the patched copy, its model tests, the four-state
   check on it and the ECO's configuration with coverage and mutants): 25
   passed, 0 failed, from a fresh clone of b213fe3 with an empty HOME, one job
-  at a time beside the `make signoff` run, in 874 s.
+  at a time beside the `make signoff` run, in 874 s, and from a fresh clone of
+  7dfa066 in 419 s with three jobs. The commits after ef74e24 change the CI's
+  installs, documents and records, none of the layouts or scripts that build
+  them.
 
 Open, or known and not fixed:
 
