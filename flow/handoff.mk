@@ -26,10 +26,10 @@ $(foreach corner,$(wordlist 2,$(words $(HANDOFF_CORNERS)),$(HANDOFF_CORNERS)),$(
 handoff_block_lefs = $(if $(filter $(TOP),$(1)),$(TOP_BLOCK_LEFS))
 handoff_block_libs = $(if $(filter $(TOP),$(1)),$(foreach partition,$(TOP_PARTITIONS),$(BUILD)/$(partition)/final_$(2).lib))
 
-# stamp, files, settings file
+# stamp, files, settings file, settings arrays (design if none)
 define content_stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2) && tclsh flow/stamp.tcl $(3) design; } > $(1).new
+@{ sha256sum $(2) && tclsh flow/stamp.tcl $(3) "$(or $(4),design)"; } > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 

@@ -17,13 +17,6 @@ eco_block_libs = $(foreach partition,$(TOP_PARTITIONS),$(call eco_views,$(partit
 ECO_ANGLE_FILES = $(addprefix $(ECO_ANGLE_VIEWS)/,final.lef final.gds final.def final.v final.spef \
   $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).lib final_$(corner).spef))
 
-# stamp, files, settings arrays
-define top_eco_stamp
-@mkdir -p $(dir $(1))
-@{ sha256sum $(2) && tclsh flow/stamp.tcl flow/settings/$(TOP).tcl "$(3)"; } > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
-endef
-
 # The top was built on release 1.0's abstract of the angle partition, and the ECO must
 # leave it as it is.
 $(TOP_ECO_BUILD)/angle.stamp: $(TOP_BUILD)/abstracts/cfar_angle.lef FORCE
@@ -31,7 +24,7 @@ $(TOP_ECO_BUILD)/angle.stamp: $(TOP_BUILD)/abstracts/cfar_angle.lef FORCE
 	if [ -n "$$missing" ]; then echo "the ECO'd angle partition lacks:$$missing"; exit 1; fi
 	@cmp -s $(ECO_ANGLE_VIEWS)/final.lef $< || { \
 	  echo "$(ECO_ANGLE_VIEWS)/final.lef differs from $<, the abstract that $(TOP) was built on"; exit 1; }
-	$(call top_eco_stamp,$@,$(ECO_ANGLE_FILES),design)
+	$(call content_stamp,$@,$(ECO_ANGLE_FILES),flow/settings/$(TOP).tcl,design)
 
 # layout of the top, unchanged
 TOP_ECO_COPIES = final.def final.v final.spef $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef)
@@ -52,7 +45,7 @@ $(TOP_ECO_BUILD)/start.odb: $(TOP_BUILD)/final.def $(TOP_BLOCK_LEFS) flow/frozen
 # merged GDS with the ECO'd partition
 $(TOP_ECO_BUILD)/gds.stamp: $(TOP_BUILD)/final.def $(TOP_BLOCK_LEFS) \
   $(foreach partition,$(filter-out cfar_angle,$(TOP_PARTITIONS)),$(BUILD)/$(partition)/final.gds) $(TOP_ECO_BUILD)/angle.stamp FORCE
-	$(call top_eco_stamp,$@,$(filter-out FORCE,$^) flow/merge_gds.py,design finish)
+	$(call content_stamp,$@,$(filter-out FORCE,$^) flow/merge_gds.py,flow/settings/$(TOP).tcl,design finish)
 
 $(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/gds.stamp
 	$(LAYOUT_PYTHON) flow/merge_gds.py $(TOP) $(TOP_BUILD)/final.def $@ \
@@ -82,7 +75,7 @@ $(TOP_VIEWS)/views.sdc: constraints/$(TOP)/func.sdc
 
 $(TOP_VIEWS)/views.stamp: $(TOP_BUILD)/route.odb $(TOP_ECO_BUILD)/final.spef $(TOP_VIEWS)/views.sdc \
   $(foreach corner,$(TOP_ECO_VIEW_CORNERS),$(BUILD)/cfar_lane/final_$(corner).lib) $(TOP_ECO_BUILD)/angle.stamp FORCE
-	$(call top_eco_stamp,$@,$(filter-out FORCE,$^) $(SDC_HELPER) flow/platform.tcl flow/timing.tcl flow/top_views.tcl,design)
+	$(call content_stamp,$@,$(filter-out FORCE,$^) $(SDC_HELPER) flow/platform.tcl flow/timing.tcl flow/top_views.tcl,flow/settings/$(TOP).tcl,design)
 
 # view (abstract or a corner), output, port figures
 define top_view_session
