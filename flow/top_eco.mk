@@ -75,7 +75,7 @@ $(TOP_VIEWS)/views.sdc: constraints/$(TOP)/func.sdc
 
 $(TOP_VIEWS)/views.stamp: $(TOP_BUILD)/route.odb $(TOP_ECO_BUILD)/final.spef $(TOP_VIEWS)/views.sdc \
   $(foreach corner,$(TOP_ECO_VIEW_CORNERS),$(BUILD)/cfar_lane/final_$(corner).lib) $(TOP_ECO_BUILD)/angle.stamp FORCE
-	$(call content_stamp,$@,$(filter-out FORCE,$^) $(SDC_HELPER) flow/platform.tcl flow/timing.tcl flow/top_views.tcl,flow/settings/$(TOP).tcl,design)
+	$(call content_stamp,$@,$(filter-out FORCE,$^) $(SDC_HELPER) flow/platform.tcl flow/timing.tcl flow/top_views.tcl flow/slack_figure.tcl,flow/settings/$(TOP).tcl,design)
 
 # view (abstract or a corner), output, port figures
 define top_view_session
@@ -117,7 +117,8 @@ top_views_wrapper = TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef TOP_LE
 top_views_compare = $(PYTHON) scripts/views_compare.py $(2) $(3) --label $(1) \
   --tolerance $(TOP_VIEWS_TOLERANCE) $(addprefix --skip ,$(TOP_VIEWS_SKIP))
 
-$(TOP_VIEWS)/wrapper_%.tsv: $(TOP_VIEWS)/$(TOP)_%.lib $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/wrapper.v flow/top_views_check.tcl
+$(TOP_VIEWS)/wrapper_%.tsv: $(TOP_VIEWS)/$(TOP)_%.lib $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/wrapper.v flow/top_views_check.tcl \
+  flow/slack_figure.tcl
 	@$(call top_views_wrapper,$<,$@)
 
 .PHONY: top-views-check top-views-check-bad

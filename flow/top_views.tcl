@@ -55,12 +55,7 @@ if {$view eq "abstract"} {
   set_input_delay -clock $clock 0 $data_inputs
   set_output_delay -clock $clock 0 [all_outputs]
 
-  proc figure {value} {
-    if {![string is double -strict $value] || abs($value) > 1e9} {
-      return -
-    }
-    format %.2f $value
-  }
+  source [file join $flow_dir slack_figure.tcl]
 
   set table [open $::env(FIGURES) w]
   puts $table [join {port direction setup hold} \t]
@@ -68,8 +63,8 @@ if {$view eq "abstract"} {
   foreach port $ports {
     set pin [get_ports $port]
     set direction [get_property $pin direction]
-    set setup [figure [get_property $pin slack_max]]
-    set hold [figure [get_property $pin slack_min]]
+    set setup [slack_figure [get_property $pin slack_max]]
+    set hold [slack_figure [get_property $pin slack_min]]
     puts $table [join [list $port $direction $setup $hold] \t]
   }
   close $table

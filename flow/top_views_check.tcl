@@ -50,12 +50,7 @@ set clock [get_clocks clk]
 set_input_delay -clock $clock 0 [all_inputs -no_clocks]
 set_output_delay -clock $clock 0 [all_outputs]
 
-proc figure {value} {
-  if {![string is double -strict $value] || abs($value) > 1e9} {
-    return -
-  }
-  format %.2f $value
-}
+source [file join [file dirname [info script]] slack_figure.tcl]
 
 set table [open $::env(FIGURES) w]
 puts $table [join {engine port direction setup hold} \t]
@@ -69,8 +64,8 @@ foreach port $ports {
     set setup -
     set hold -
   } else {
-    set setup [figure [get_property $pin slack_max]]
-    set hold [figure [get_property $pin slack_min]]
+    set setup [slack_figure [get_property $pin slack_max]]
+    set hold [slack_figure [get_property $pin slack_min]]
   }
   regexp {^e(\d+)_(.*)$} $port -> engine name
   puts $table [join [list u_engine$engine $name $direction $setup $hold] \t]
