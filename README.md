@@ -97,8 +97,8 @@ Closed:
 - CI (`make ci`, now with the patched copy, its model tests, the four-state
   check on it and the ECO's configuration with coverage and mutants): 25
   passed, 0 failed, from a fresh clone of b213fe3 with an empty HOME, one job
-  at a time beside the `make signoff` run, in 874 s, and from a fresh clone of
-  7dfa066 in 419 s with three jobs. The commits after ef74e24 change the CI's
+  at a time beside the `make signoff` run, in 874 s, and from fresh clones of
+  7dfa066 (419 s) and 4917ef1 (401 s) with three jobs. The commits after ef74e24 change the CI's
   installs, documents and records, and two make and Tcl files of the top's
   views (a shared stamp macro and a shared slack format), whose outputs were
   rebuilt byte-identical to the release's; none of the layouts.
