@@ -6,13 +6,13 @@ module angle_cell (
   input  logic [12:0]        mean_bias,
   input  logic [14:0]        cut_bias_plain,
   input  logic [14:0]        cut_bias_flagged,
-  input  logic [10:0]        estimate_bias_plain,
-  input  logic [10:0]        estimate_bias_flagged,
+  input  logic [11:0]        estimate_bias_plain,
+  input  logic [11:0]        estimate_bias_flagged,
   output logic               hit,
   output logic               floor_bit,
   output logic               flag_bit,
   output logic [11:0]        cut_log,
-  output logic [10:0]        estimate
+  output logic [11:0]        estimate
 );
 
   // cell under test in log2, two cycles after the input register
@@ -48,9 +48,9 @@ module angle_cell (
   );
 
   // comparisons
-  // with C = L(N) - threshold - offset, the test Lc > max(L(noise) - L(N), mean) + offset + threshold
+  // with C = L(N) - threshold - offset + 1, the test Lc >= max(L(noise) - L(N), mean) + offset + threshold
   // becomes Lc + C > L(noise) and Lc + C > mean + L(N), so the estimate itself is only formed for
-  // the record, one stage later.
+  // the record, one stage later. The 1 in C makes the strict compare hold at equality.
   logic [14:0]        cut_bias;
   logic signed [15:0] biased_cut;
   logic signed [15:0] noise_signed;
@@ -63,19 +63,19 @@ module angle_cell (
   assign mean_signed = signed'({3'b000, mean_bias});
   assign below_mean = {1'b0, noise_log} < mean_bias;
 
-  logic [10:0] floored_q;
+  logic [11:0] floored_q;
 
   always_ff @(posedge clk) begin
     hit <= biased_cut > noise_signed && biased_cut > mean_signed;
     floor_bit <= below_mean;
-    floored_q <= below_mean ? mean_bias[10:0] : noise_log[10:0];
+    floored_q <= below_mean ? mean_bias[11:0] : noise_log[11:0];
     flag_bit <= row_flag;
     cut_log <= cut_log_5;
   end
 
   // estimate with offset
-  // a hit has estimate + threshold < Lc <= 2048, so its estimate is below 2048 and the low 11 bits,
-  // taken modulo 2^11, are the whole field. The record's limit of 4095 never applies.
+  // a hit has estimate + threshold <= Lc <= 2048, so its estimate is at most 2048 and the 12 bits,
+  // taken modulo 2^12, are the whole field. The record's limit of 4095 never applies.
   assign estimate = floored_q + (flag_bit ? estimate_bias_flagged : estimate_bias_plain);
 
 endmodule

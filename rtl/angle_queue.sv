@@ -6,6 +6,7 @@ module angle_queue (
   input  logic              write_last,
   input  logic [15:0]       write_mask,
   input  logic [15:0][24:0] write_fields,
+  input  logic [15:0]       write_estimate_top,
   input  logic [5:0]        write_range,
   input  logic [4:0]        write_row,
   input  logic [4:0]        sequence_number,
@@ -39,6 +40,7 @@ module angle_queue (
   // entry storage
   logic [DEPTH-1:0][15:0]       mask_q;
   logic [DEPTH-1:0][15:0][24:0] fields_q;
+  logic [DEPTH-1:0][15:0]       estimate_top_q;
   logic [DEPTH-1:0][5:0]        range_q;
   logic [DEPTH-1:0][4:0]        row_q;
 
@@ -53,16 +55,19 @@ module angle_queue (
     );
 
     logic [15:0][24:0] entry_fields_q;
+    logic [15:0]       entry_estimate_top_q;
     logic [5:0]        entry_range_q;
     logic [4:0]        entry_row_q;
 
     always_ff @(posedge entry_clock) begin
       entry_fields_q <= write_fields;
+      entry_estimate_top_q <= write_estimate_top;
       entry_range_q <= write_range;
       entry_row_q <= write_row;
     end
 
     assign fields_q[e] = entry_fields_q;
+    assign estimate_top_q[e] = entry_estimate_top_q;
     assign range_q[e] = entry_range_q;
     assign row_q[e] = entry_row_q;
   end
@@ -73,12 +78,14 @@ module angle_queue (
   logic [15:0]       head_rest;
   logic [15:0][24:0] head_fields;
   logic [24:0]       pick_fields;
+  logic              pick_estimate_top;
   logic [3:0]        pick_angle;
 
   assign head_mask = mask_q[read_pointer_q];
   assign head_pick = head_mask & (~head_mask + 16'd1);
   assign head_rest = head_mask & ~head_pick;
   assign head_fields = fields_q[read_pointer_q];
+  assign pick_estimate_top = |(head_pick & estimate_top_q[read_pointer_q]);
 
   always_comb begin
     pick_fields = '0;
@@ -186,7 +193,7 @@ module angle_queue (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      rec_data <= {sequence_number, pick_fields[24:23], 1'b0, pick_fields[22:0], pick_angle, row_q[read_pointer_q],
+      rec_data <= {sequence_number, pick_fields[24:23], pick_estimate_top, pick_fields[22:0], pick_angle, row_q[read_pointer_q],
                    range_q[read_pointer_q]};
     end else if (close) begin
       rec_data <= {9'd0, dropped_q, sent_q, sequence_number};

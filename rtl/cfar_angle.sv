@@ -211,8 +211,8 @@ module cfar_angle #(
   logic [15:0][12:0]        mean_bias_q;
   logic [14:0]              cut_bias_plain_q;
   logic [14:0]              cut_bias_flagged_q;
-  logic [10:0]              estimate_bias_plain_q;
-  logic [10:0]              estimate_bias_flagged_q;
+  logic [11:0]              estimate_bias_plain_q;
+  logic [11:0]              estimate_bias_flagged_q;
   logic [15:0]              angle_inside_q;
 
   always_ff @(posedge clk) begin
@@ -235,10 +235,10 @@ module cfar_angle #(
       mean_bias_q[a] <= 13'(plane_mean[a]) + 13'(training_log_q);
       angle_inside_q[a] <= a >= int'(angle_half_q) && a <= 15 - int'(angle_half_q);
     end
-    cut_bias_plain_q <= 15'(training_log_q) - 15'(threshold_q);
-    cut_bias_flagged_q <= 15'(training_log_q) - 15'(threshold_q) - 15'(offset_q);
-    estimate_bias_plain_q <= -training_log_q[10:0];
-    estimate_bias_flagged_q <= offset_q[10:0] - training_log_q[10:0];
+    cut_bias_plain_q <= 15'(training_log_q) - 15'(threshold_q) + 15'd1;
+    cut_bias_flagged_q <= 15'(training_log_q) - 15'(threshold_q) - 15'(offset_q) + 15'd1;
+    estimate_bias_plain_q <= -training_log_q;
+    estimate_bias_flagged_q <= offset_q - training_log_q;
   end
 
   // position pipeline
@@ -296,12 +296,13 @@ module cfar_angle #(
   // per-angle logs and comparisons
   logic [15:0]       cell_hit;
   logic [15:0][24:0] cell_fields;
+  logic [15:0]       cell_estimate_top;
 
   for (genvar a = 0; a < 16; a++) begin : g_cell
     logic        floor_bit;
     logic        flag_bit;
     logic [11:0] cut_log;
-    logic [10:0] estimate;
+    logic [11:0] estimate;
 
     angle_cell u_cell (
       .clk                   (clk),
@@ -320,7 +321,8 @@ module cfar_angle #(
       .estimate              (estimate)
     );
 
-    assign cell_fields[a] = {flag_bit, floor_bit, estimate, cut_log};
+    assign cell_fields[a] = {flag_bit, floor_bit, estimate[10:0], cut_log};
+    assign cell_estimate_top[a] = estimate[11];
   end
 
   // staging queue and record output
@@ -336,6 +338,7 @@ module cfar_angle #(
     .write_last      (stage_last_q[6]),
     .write_mask      (hit_mask),
     .write_fields    (cell_fields),
+    .write_estimate_top (cell_estimate_top),
     .write_range     (stage_range_q[6]),
     .write_row       (stage_row_q[6]),
     .sequence_number (sequence_q),

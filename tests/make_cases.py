@@ -152,11 +152,11 @@ def estimate(cells, cfg, a, d, r):
     return est + (db_to_log(cfg.offset) if flag else 0)
 
 
-def smallest_above(limit):
+def smallest_detected(limit):
     low, high = 0, 0x10000
     while low < high:
         middle = (low + high) // 2
-        if log2q(middle) > limit:
+        if log2q(middle) >= limit:
             high = middle
         else:
             low = middle + 1
@@ -176,6 +176,8 @@ class Program:
         self.edge_targets = []
         self.pairs = []
         self.waiting_pairs = []
+        self.ballast = []
+        self.required = set()
 
     def op(self, code, arg=0, data=0):
         assert 0 <= arg < (1 << 24) and 0 <= data < (1 << 128)
@@ -287,7 +289,7 @@ class Program:
         for _ in range(4):
             self.cells[index] = value
             limit = estimate(self.cells, cfg, a, d, r) + db_to_log(cfg.thr)
-            value = smallest_above(limit) - (0 if hit else 1)
+            value = smallest_detected(limit) - (0 if hit else 1)
             if not 0 <= value <= 0xFFFF:
                 break
         self.cells[index] = original
@@ -311,7 +313,7 @@ class Program:
         # each target moves the plane sums of the others, so repeat until no value changes
         chosen = {}
         for _ in range(8):
-            changed = False
+            changed = self.fill_ballast()
             for cfg, a, d, r, hit in self.waiting_pairs:
                 value = self.on_threshold(cfg, a, d, r, hit)
                 index = a * 2048 + d * 64 + r
@@ -327,6 +329,31 @@ class Program:
                 self.point(a, d, r, chosen[(a, d, r)])
                 self.pairs.append((len(self.segments) - 1, len(self.kinds[-1]), a, d, r, hit))
         self.waiting_pairs = []
+        for a, d, r in self.ballast:
+            if self.ballast_needed(a, d, r):
+                self.point(a, d, r, self.cells[a * 2048 + d * 64 + r])
+        self.ballast = []
+
+    def plane_floor(self, d, r):
+        # Under a hit at equality a zero cell with an estimate of 0 hits at threshold 0. A cell on
+        # the untested edge of each plane lifts the plane sum to 2,048 and the mean to 1.
+        self.ballast = [(a, d, r) for a in range(16)]
+        self.fill_ballast()
+
+    def ballast_needed(self, a, d, r):
+        return sum(self.cells[a * 2048:(a + 1) * 2048]) - self.cells[a * 2048 + d * 64 + r] < 2048
+
+    def fill_ballast(self):
+        changed = False
+        for a, d, r in self.ballast:
+            if not self.ballast_needed(a, d, r):
+                continue
+            index = a * 2048 + d * 64 + r
+            value = 2048 - sum(self.cells[a * 2048:(a + 1) * 2048]) + self.cells[index]
+            if self.cells[index] != value:
+                self.cells[index] = value
+                changed = True
+        return changed
 
     def targets(self, seed, count, low=20000, high=65535, region=None):
         a0, a1, d0, d1, r0, r1 = region or (0, 15, 0, 31, 0, 63)
@@ -475,12 +502,14 @@ def case_targets():
     prog.background(0, 110, CONST)
     prog.targets(111, 40, low=1, high=3)
     prog.targets(112, 6, low=4, high=300, region=(0, 15, 0, 31, 20, 40))
+    prog.plane_floor(0, 0)
     prog.send()
 
-    # plane means of 0 for the low powers, and below the estimates from bit 9 up for the high ones
+    # plane means of 1 for the low powers, and below the estimates from bit 9 up for the high ones
     prog.note("log ladder low")
     prog.config(LADDER)
     log_ladder(prog, range(0, 9))
+    prog.plane_floor(31, 63)
     prog.send()
     prog.note("log ladder high")
     log_ladder(prog, range(7, 16))
@@ -565,6 +594,11 @@ def case_dense():
     dense_band(prog, 320, rows=(4, 7), level=30000)
     prog.fill((8, 15), (0, 31), (0, 63), CONST, 0xFFFF)
     prog.fill((10, 10), (10, 12), (0, 63), UNIFORM, 32767, 321)
+    prog.send()
+    # every tested cell of a zero tile is at its estimate of 0, so at threshold 0 all of them hit
+    prog.note("zero tile thr 0")
+    prog.config(Config(thr=0, offset=0))
+    prog.background(0, 322, CONST)
     prog.send()
     prog.drain()
     prog.drops = False
@@ -788,6 +822,68 @@ def case_workload():
     return prog
 
 
+def saturated_plane(prog, a, spots):
+    # 65,279 is the largest value with L below 2,048, and eight cells of 65,535 lift the plane
+    # mean to exactly 2,048, so that only those cells reach their estimate
+    prog.fill((a, a), (0, 31), (0, 63), CONST, 65279)
+    for d, r in spots:
+        prog.point(a, d, r, 0xFFFF)
+
+
+def loud_neighbours(prog, candidates, value):
+    # a training cell two range bins up lifts the noise above the plane mean for every third target
+    for a, d, r in candidates[::3]:
+        prog.point(a, d, r + 2, value)
+
+
+def case_equality():
+    prog = Program("equality")
+    prog.note("full scale thr 0")
+    prog.config(Config(thr=0, offset=0))
+    prog.background(0, 1100, CONST)
+    saturated_plane(prog, 4, [(5, 9), (5, 33), (11, 51), (14, 20), (19, 41), (23, 7), (26, 28), (26, 55)])
+    saturated_plane(prog, 11, [(4, 14), (8, 44), (12, 25), (17, 8), (17, 56), (21, 33), (25, 18), (27, 47)])
+    prog.plane_floor(0, 0)
+    prog.required.add("full scale at threshold 0")
+    prog.send()
+
+    prog.note("flagged rows")
+    flagged = Config(gr=0, tr=3, gd=1, td=1, ga=1, ta=1, thr=40, rowflag=8, offset=24)
+    prog.config(flagged)
+    prog.background(150, 1101)
+    rows = [(2, 5, 768), (5, 20, 1024), (9, 12, 640), (11, 28, 2048), (14, 3, 520), (7, 9, 900), (12, 16, 700)]
+    for a, d, gain in rows:
+        prog.fill((a, a), (d, d), (0, 63), SCALE, gain)
+    candidates = [(a, d, r) for a, d, _ in rows for r in range(5, 60, 6)]
+    loud_neighbours(prog, candidates, 40000)
+    prog.threshold_pairs(flagged, candidates)
+    prog.required |= {"flagged", "flagged and not floored"}
+    prog.send()
+
+    prog.note("floored estimates")
+    floor = Config(thr=24)
+    prog.config(floor)
+    prog.background(3000, 1102)
+    prog.fill((2, 13), (6, 25), (8, 55), UNIFORM, 16, 1103)
+    candidates = [(a, d, r) for a in range(3, 13) for d in (8, 12, 16, 20, 23) for r in (12, 26, 40, 52)]
+    prog.threshold_pairs(floor, candidates[::3])
+    prog.required.add("floored")
+    prog.send()
+
+    prog.note("threshold 0")
+    zero = Config(gr=0, tr=2, gd=0, td=1, ga=0, ta=1, thr=0, offset=0)
+    prog.config(zero)
+    prog.background(0, 1104, CONST)
+    positions = [(d, r) for d in (3, 9, 15, 21, 27) for r in (6, 20, 34, 48)]
+    candidates = [(a, d, r) for index, (d, r) in enumerate(positions) for a in (1 + index % 7, 8 + index % 7)]
+    loud_neighbours(prog, candidates, 20000)
+    prog.plane_floor(31, 63)
+    prog.threshold_pairs(zero, candidates)
+    prog.required |= {"not floored", "threshold 0"}
+    prog.send()
+    return prog
+
+
 BUILDERS = {
     "targets": case_targets,
     "windows": case_windows,
@@ -799,6 +895,7 @@ BUILDERS = {
     "reset": case_reset,
     "mixed": case_mixed,
     "workload": case_workload,
+    "equality": case_equality,
 }
 
 
@@ -819,10 +916,29 @@ def tile_pressure(records):
     return peak, window
 
 
+def equality_kinds(config, record):
+    # what a hit at exactly est + conv(threshold) shows, or None for a hit above it
+    hit = cfar_model.decode_hit(record)
+    threshold = cfar_model.db_to_log2(config.threshold)
+    if hit["cell_log"] != hit["noise_log"] + threshold:
+        return None
+    kinds = {"at equality", "floored" if hit["floor"] else "not floored"}
+    if threshold == 0:
+        kinds.add("threshold 0")
+        if hit["cell_log"] == 2048 and hit["noise_log"] == 2048:
+            kinds.add("full scale at threshold 0")
+    if hit["row_flag"]:
+        kinds.add("flagged")
+        if not hit["floor"]:
+            kinds.add("flagged and not floored")
+    return kinds
+
+
 def expectations(prog):
     lines = []
     tiles = []
     for number, (beats, kinds) in enumerate(zip(prog.segments, prog.kinds)):
+        configs = [tile.config for tile in cfar_model.split_tiles(beats)]
         output = cfar_model.run_stream(beats, cells_per_cycle=4)
         summaries = [data for data, is_summary in output if is_summary]
         if len(summaries) != len(kinds):
@@ -842,7 +958,7 @@ def expectations(prog):
                     raise SystemExit("%s: tile %d is too dense for an exact check (%d at one position, %d in 32)"
                                      % (prog.name, data & 31, peak, window))
             lines.append(kind << 60 | data)
-            tiles.append((number, index, data, hits))
+            tiles.append((number, index, data, hits, configs[index]))
             index += 1
             hits = []
         lines.append((EXPECT_END if number == len(prog.segments) - 1 else SEGMENT_END) << 60)
@@ -852,7 +968,7 @@ def expectations(prog):
 def check_pairs(prog, tiles):
     # the threshold targets, as the generator placed them, against the model's verdict
     found = {(segment, index): (summary, {data & 0x7FFF for data in hits})
-             for segment, index, summary, hits in tiles}
+             for segment, index, summary, hits, _ in tiles}
     agree = 0
     disagree = []
     for segment, index, a, d, r, hit in prog.pairs:
@@ -882,11 +998,23 @@ def write_case(prog):
     hits = sum(len(tile[3]) for tile in tiles)
     flagged = sum(bool(tile[2] >> 37 & 7) for tile in tiles)
     agree, disagree = check_pairs(prog, tiles)
-    print("%-9s %3d ops %d segments %2d tiles (%d flagged) %5d hits, threshold targets %d agree %d differ, "
-          "watchdog %d cycles" % (prog.name, len(prog.ops), len(prog.segments), len(tiles), flagged, hits,
-                                  agree, disagree, prog.ops[0] & MASK32))
+    shown = {}
+    for tile in tiles:
+        for record in tile[3]:
+            for kind in equality_kinds(tile[4], record) or ():
+                shown[kind] = shown.get(kind, 0) + 1
+    print("%-9s %3d ops %d segments %2d tiles (%d flagged) %5d hits (%d at equality), threshold targets %d agree "
+          "%d differ, watchdog %d cycles" % (prog.name, len(prog.ops), len(prog.segments), len(tiles), flagged, hits,
+                                            shown.get("at equality", 0), agree, disagree, prog.ops[0] & MASK32))
+    missing = sorted(prog.required - set(shown))
+    if missing:
+        raise SystemExit("%s: no hit at equality %s" % (prog.name, ", ".join(missing)))
+    if prog.required:
+        print("          at equality: " + ", ".join("%s %d" % (kind, shown[kind]) for kind in sorted(shown)))
     if len(prog.ops) > 4096 or len(lines) > (1 << 17):
         raise SystemExit("%s: too large for the bench memories" % prog.name)
+    if disagree:
+        raise SystemExit("%s: %d threshold targets disagree with the model" % (prog.name, disagree))
 
 
 def main():

@@ -63,7 +63,7 @@ def slow_hits(cells, cfg, sequence):
                 noise_log = slow_log2(noise) - slow_log2(count)
                 estimate = max(noise_log, mean) + (offset if flag else 0)
                 cell_log = slow_log2(cell(cells, a, d, r))
-                if cell_log > estimate + threshold:
+                if cell_log >= estimate + threshold:
                     fields = [(r, 0), (d, 6), (a, 11), (cell_log, 15), (min(estimate, 4095), 27),
                               (int(noise_log < mean), 39), (int(flag), 40), (sequence, 41)]
                     records.append(sum(value << low for value, low in fields))
@@ -210,13 +210,14 @@ def test_only_interior_cells_tested():
     assert sorted((hit["angle"], hit["doppler"], hit["range"]) for hit in found) == inside
 
 
-def test_compare_is_strict():
+def test_compare_holds_at_equality():
     # one training cell sets the estimate, and the target sits exactly on the threshold
     cfg = model.Config(threshold=52, row_flag_level=255)
     limit = slow_log2(65535) - slow_log2(138) + ((52 * 10885 + 512) >> 10)
     on_limit = next(v for v in range(1 << 16) if slow_log2(v) == limit)
-    above = next(v for v in range(on_limit, 1 << 16) if slow_log2(v) > limit)
-    for value, expected in [(on_limit, []), (above, [(8, 16, 32)])]:
+    below = on_limit - 1
+    assert slow_log2(below) < limit
+    for value, expected in [(below, []), (on_limit, [(8, 16, 32)])]:
         cells = [0] * model.TILE_CELLS
         cells[8 * 2048 + 16 * 64 + 34] = 65535
         cells[8 * 2048 + 16 * 64 + 32] = value
@@ -239,7 +240,11 @@ def test_pair_cells_show_each_others_log():
                 pairs += [(a, d, 30, 1 << k, (2 << k) - 1), (a, d, 31, (2 << k) - 1, 1 << k)]
         found = {(h["angle"], h["doppler"], h["range"]): h
                  for h in map(model.decode_hit, model.tile_hits(cells, cfg))}
-        assert len(found) == len(pairs)
+        # the low powers leave a plane mean of 0, so every zero cell with an estimate of 0 hits too
+        others = [h for key, h in found.items() if key not in {pair[:3] for pair in pairs}]
+        assert all(h["cell_log"] == 0 and h["noise_log"] == 0 for h in others)
+        assert bool(others) == (powers[0] == 0)
+        assert len(found) == len(pairs) + len(others)
         for a, d, r, own, other in pairs:
             mean = max(slow_log2(sum(cells[a * 2048:(a + 1) * 2048])) - 1408, 0)
             noise_log = slow_log2(other) - slow_log2(8)
@@ -250,6 +255,115 @@ def test_pair_cells_show_each_others_log():
             if noise_log >= mean:
                 shown.add(other.bit_length() - 1)
     assert shown == set(range(3, 16))
+
+
+# a hit at equality
+
+def test_zero_background_hits_at_threshold_zero():
+    cells = [0] * model.TILE_CELLS
+    cfg = dataclasses.replace(MINIMUM, threshold=0, offset=0)
+    found = [model.decode_hit(record) for record in model.tile_hits(cells, cfg)]
+    assert len(found) == 16 * 30 * 62
+    assert all(h["cell_log"] == 0 and h["noise_log"] == 0 and h["floor"] for h in found)
+    assert model.tile_hits(cells, dataclasses.replace(cfg, threshold=1)) == []
+
+
+def test_full_scale_cell_at_estimates_0_and_2048():
+    # LN = 1,276, plane mean 0, threshold 0, an unflagged row and a cut of 0xFFFF
+    training_log = 1276
+    cell_log = slow_log2(0xFFFF)
+    assert slow_log2(1000) == training_log
+    records = []
+    for noise, estimate in [(1000, 0), (1000 << 16, 2048)]:
+        noise_log = slow_log2(noise) - training_log
+        assert model.detect(cell_log, noise_log, 0, False, 0, 0) == (True, estimate, False)
+        assert model.detect(cell_log, noise_log, 0, False, 2048 - estimate + 1, 0)[0] is False
+        records.append(model.hit_record(30, 16, 8, cell_log, estimate, False, False, 3))
+    low, high = records
+    assert (low >> 38) & 1 == 0 and (high >> 38) & 1 == 1
+    assert low ^ high == 1 << 38
+    assert model.decode_hit(high)["noise_log"] == 2048
+
+
+def test_saturated_plane_hits_at_estimate_2048():
+    # A plane of 65,279 with eight cells of 65,535 has a mean of exactly 2,048, and only the
+    # eight cells reach it. Each other plane holds one cell of 2,048 on an untested corner, so
+    # that its mean of 1 keeps its zero cells below their estimate at threshold 0.
+    cells = [0] * model.TILE_CELLS
+    cells[8 * 2048:9 * 2048] = [65279] * 2048
+    spots = [(6, 8), (6, 30), (6, 50), (14, 12), (14, 40), (22, 20), (22, 44), (25, 58)]
+    for d, r in spots:
+        cells[8 * 2048 + d * 64 + r] = 65535
+    for a in range(16):
+        if a != 8:
+            cells[a * 2048] = 2048
+    cfg = model.Config(threshold=0, offset=0)
+    assert model.plane_statistics(cells, cfg.row_flag_level)[0] == [1] * 8 + [2048] + [1] * 7
+    found = [model.decode_hit(record) for record in model.tile_hits(cells, cfg)]
+    assert sorted((h["doppler"], h["range"]) for h in found) == spots
+    assert all(h["angle"] == 8 and h["cell_log"] == 2048 and h["noise_log"] == 2048 and h["floor"]
+               for h in found)
+    assert all((record >> 38) & 1 for record in model.tile_hits(cells, cfg))
+    assert slow_hits(cells, cfg, 0) == model.tile_hits(cells, cfg)
+
+
+def slow_estimate(cells, cfg, a, d, r):
+    hr, hd, ha = cfg.range_half, cfg.doppler_half, cfg.angle_half
+    count = cfg.training_count()
+    plane_log = slow_log2(sum(cells[a * 2048:(a + 1) * 2048]))
+    mean = max(plane_log - 1408, 0)
+    row_log = slow_log2(sum(cell(cells, a, d, rr) for rr in range(64)))
+    flag = row_log + 640 > plane_log + ((cfg.row_flag_level * 10885 + 512) >> 10)
+    noise = slow_sum(cells, a, d, r, ha, hd, hr) - slow_sum(cells, a, d, r, cfg.angle_guard, cfg.doppler_guard,
+                                                            cfg.range_guard)
+    noise_log = slow_log2(noise) - slow_log2(count)
+    estimate = max(noise_log, mean) + (((cfg.offset * 10885 + 512) >> 10) if flag else 0)
+    return estimate, flag, noise_log < mean
+
+
+def place_at_equality(cells, cfg, a, d, r):
+    # the cell moves its own plane and row sums, so repeat until its value settles
+    threshold = (cfg.threshold * 10885 + 512) >> 10
+    index = a * 2048 + d * 64 + r
+    for _ in range(8):
+        limit = slow_estimate(cells, cfg, a, d, r)[0] + threshold
+        value = next((v for v in range(1 << 16) if slow_log2(v) == limit), None)
+        if value is None or value == cells[index]:
+            break
+        cells[index] = value
+    return value
+
+
+@pytest.mark.parametrize("kind", ["flagged", "floored"])
+def test_equality_at_flagged_row_and_floored_estimate(kind):
+    cells = scene(71)
+    cfg = model.Config(threshold=8)
+    threshold = (cfg.threshold * 10885 + 512) >> 10
+    rows = [(6, 17, r) for r in range(8, 56, 8)] if kind == "flagged" else [(9, 24, r) for r in range(8, 56, 8)]
+    placed = []
+    for a, d, r in rows:
+        saved = cells[a * 2048 + d * 64 + r]
+        value = place_at_equality(cells, cfg, a, d, r)
+        estimate, flag, floor = slow_estimate(cells, cfg, a, d, r)
+        if value is None or slow_log2(value) != estimate + threshold or (flag if kind == "flagged" else floor) is False:
+            cells[a * 2048 + d * 64 + r] = saved
+            continue
+        placed.append((a, d, r, value))
+    assert len(placed) >= 2
+    expected = slow_hits(cells, cfg, 0)
+    assert model.tile_hits(cells, cfg) == expected
+    found = {(h["angle"], h["doppler"], h["range"]): h for h in map(model.decode_hit, expected)}
+    for a, d, r, value in placed:
+        estimate, flag, floor = slow_estimate(cells, cfg, a, d, r)
+        hit = found[(a, d, r)]
+        assert hit["cell_log"] == estimate + threshold and hit["noise_log"] == estimate
+        assert (hit["row_flag"], hit["floor"]) == (int(flag), int(floor))
+    # one step below the threshold is a miss
+    a, d, r, value = placed[0]
+    cells[a * 2048 + d * 64 + r] = value - 1
+    assert slow_log2(value - 1) < slow_estimate(cells, cfg, a, d, r)[0] + threshold
+    keys = [(h["angle"], h["doppler"], h["range"]) for h in map(model.decode_hit, model.tile_hits(cells, cfg))]
+    assert (a, d, r) not in keys
 
 
 # framing
