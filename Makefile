@@ -1,10 +1,3 @@
-# The angle partition is release 1.1's, reused as it is: the top, its views, flat timing,
-# scan and the hand-off read it from the ECO's folder.
-ANGLE_VIEWS = $(BUILD)/cfar_angle_eco1
-level_views = $(if $(filter cfar_angle,$(1)),$(ANGLE_VIEWS),$(BUILD)/$(1))
-FLAT_VIEWS_cfar_angle = $(ANGLE_VIEWS)
-SCAN_VIEWS_cfar_angle = $(ANGLE_VIEWS)
-
 include tools/tools.mk
 include tools/xcheck.mk
 include tools/scan.mk
@@ -16,8 +9,6 @@ include flow/top_views.mk
 include flow/handoff.mk
 include steps.mk
 include ci.mk
-include eco/eco.mk
-include flow/eco.mk
 include signoff.mk
 include flow/figures.mk
 

@@ -10,9 +10,9 @@ ci_placed = $(foreach level,$(1),-o $(BUILD)/$(level)/place.odb)
 CI_TOP = TOP_ABSTRACT_STAGE=place
 
 # steps, in the order in which free job slots take them
-CI_STEPS = eco-tree place-cfar_lane signoff-cfar_top signoff-cfar_angle_eco1 place-cfar_angle synth-cfar_top place-top \
+CI_STEPS = place-cfar_lane signoff-cfar_top signoff-cfar_angle place-cfar_angle synth-cfar_top place-top \
   route-cfar_lane route-cfar_angle early-cfar_top check-floorplan slvt-share equivalence-place-cfar_lane early-cfar_lane early-cfar_angle \
-  signoff-cfar_lane signoff-cfar_angle xcheck xcheck-eco xcheck-bad model model-eco flow-checks-bad \
+  signoff-cfar_lane xcheck xcheck-bad model flow-checks-bad \
   check-floorplan-bad slvt-share-bad clock-figures-bad macro-duty macro-clocks-bad
 
 # function
@@ -21,16 +21,10 @@ ci_command_signoff-cfar_top = $(SIGNOFF) run signoff/cfar_top.toml --only lock,d
   -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_top
 ci_command_signoff-cfar_lane = $(SIGNOFF) run signoff/cfar_lane.toml --only lock,design,bench,coverage \
   -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_lane
-ci_command_signoff-cfar_angle = $(SIGNOFF) run signoff/cfar_angle.toml --only lock,design,bench,coverage \
+ci_command_signoff-cfar_angle = $(SIGNOFF) run signoff/cfar_angle.toml --only lock,design,bench,coverage,mutants \
   -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_angle
 ci_command_xcheck = $(MAKE) xcheck
 
-# release 1.1: the patched copy, its model tests and the ECO configuration's function checks
-ci_command_eco-tree = $(MAKE) eco-tree
-ci_command_model-eco = $(MAKE) model-eco
-ci_command_xcheck-eco = $(MAKE) xcheck-eco
-ci_command_signoff-cfar_angle_eco1 = $(SIGNOFF) run signoff/cfar_angle_eco1.toml \
-  --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_angle_eco1
 ci_command_xcheck-bad = $(MAKE) xcheck-bad
 
 # flow through placement, and the placed lane against its RTL
@@ -65,8 +59,6 @@ ci_command_macro-duty = $(MAKE) macro-duty
 ci_command_slvt-share-bad = $(MAKE) slvt-share-bad
 
 # order
-# the benches of the lane, the angle partition of release 1.1 and the top run on the patched copy
-ci-model-eco ci-xcheck-eco ci-signoff-cfar_angle_eco1 ci-signoff-cfar_lane ci-signoff-cfar_top ci-macro-duty: ci-eco-tree
 ci-place-top: ci-place-cfar_lane ci-place-cfar_angle ci-synth-cfar_top
 ci-equivalence-place-cfar_lane ci-early-cfar_lane: ci-place-cfar_lane
 ci-early-cfar_angle: ci-place-cfar_angle

@@ -1,6 +1,6 @@
-# The whole sign-off of release 1.2: the lanes, release 1.0's angle partition and the ECO
-# that makes release 1.1's from it, the top on them, the sign-off command on each level,
-# one run at a time with the partitions first, then the project's own checks.
+# The whole sign-off: the lanes, the angle partition and the top on them, the sign-off
+# command on each level, one run at a time with the partitions first, then the project's
+# own checks.
 SIGNOFF ?= signoff
 SIGNOFF_RUN_CORES ?= 8
 # Each whole run writes its figures to runs/signoff.csv.
@@ -8,26 +8,25 @@ SIGNOFF_FLAGS ?= --record
 # SIGNOFF_BUILD=true judges the layouts that the build folder holds, without a rebuild
 SIGNOFF_BUILD ?= $(MAKE)
 SIGNOFF_DIR = $(BUILD)/signoff/steps
-SIGNOFF_LEVELS = cfar_lane cfar_angle_eco1 cfar_top
-SIGNOFF_OWN = flat-timing port-table-check scan-chip xcheck xcheck-eco check-floorplan slvt-share \
-  top-views-check clock-figures macro-duty reused-angle-check reused-angle-check-bad proof-lane-control
+SIGNOFF_LEVELS = cfar_lane cfar_angle cfar_top
+SIGNOFF_OWN = flat-timing port-table-check scan-chip xcheck check-floorplan slvt-share \
+  top-views-check clock-figures macro-duty proof-lane-control
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 # steps, in the order in which free job slots take them
-SIGNOFF_STEPS = final-cfar_lane final-cfar_angle eco-final final-top $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
+SIGNOFF_STEPS = final-cfar_lane final-cfar_angle final-top $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
 
 # The steps after the layouts take them as those steps left them, so that no two steps
 # running side by side re-stamp the same stage.
 SIGNOFF_BUILT_LEVELS = cfar_lane cfar_angle cfar_top
 signoff_built = $(foreach level,$(SIGNOFF_BUILT_LEVELS),-o $(BUILD)/$(level)/place.odb -o $(BUILD)/$(level)/route.odb \
-  -o $(BUILD)/$(level)/final.def) -o $(ECO_ANGLE_BUILD)/route.odb -o $(ECO_ANGLE_BUILD)/final.def
+  -o $(BUILD)/$(level)/final.def)
 
 # layouts
 signoff_command_final-cfar_lane = $(SIGNOFF_BUILD) final-cfar_lane
 signoff_command_final-cfar_angle = $(SIGNOFF_BUILD) final-cfar_angle
-signoff_command_eco-final = $(SIGNOFF_BUILD) -o $(BUILD)/cfar_angle/route.odb -o $(BUILD)/cfar_angle/final.def eco-tree eco-final
 signoff_command_final-top = $(SIGNOFF_BUILD) $(foreach level,cfar_lane cfar_angle,-o $(BUILD)/$(level)/route.odb \
-  -o $(BUILD)/$(level)/final.def) -o $(ECO_ANGLE_BUILD)/route.odb -o $(ECO_ANGLE_BUILD)/final.def final-top
+  -o $(BUILD)/$(level)/final.def) final-top
 
 # sign-off runs
 $(foreach level,$(SIGNOFF_LEVELS),$(eval signoff_command_$(level) = $$(call signoff_run,$(level))))
@@ -37,12 +36,10 @@ $(foreach step,$(SIGNOFF_OWN),$(eval signoff_command_$(step) = $$(MAKE) $$(signo
 
 # A prerequisite before the bar must have passed, one after it only sets the order. The
 # sign-off runs go one at a time, and the top's run reads the partitions' runs.
-signoff-eco-final: signoff-final-cfar_angle
-signoff-final-top: signoff-final-cfar_lane signoff-eco-final
-# The lane's bench runs on the patched copy, which the ECO's step writes.
-signoff-cfar_lane: signoff-final-cfar_lane signoff-eco-final
-signoff-cfar_angle_eco1: signoff-eco-final | signoff-cfar_lane
-signoff-cfar_top: signoff-final-top | signoff-cfar_angle_eco1
+signoff-final-top: signoff-final-cfar_lane signoff-final-cfar_angle
+signoff-cfar_lane: signoff-final-cfar_lane
+signoff-cfar_angle: signoff-final-cfar_angle | signoff-cfar_lane
+signoff-cfar_top: signoff-final-top | signoff-cfar_angle
 $(addprefix signoff-,$(SIGNOFF_OWN)): signoff-final-top | signoff-cfar_top
 
 # The own checks remake the stamps of the views that they read, so they run one at a

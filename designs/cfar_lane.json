@@ -27,28 +27,28 @@
   "bench": {
     "top": "cfar_tb",
     "files": [
-      "build/eco1/rtl/cfar_top.sv",
-      "build/eco1/rtl/top_config.sv",
-      "build/eco1/rtl/top_input.sv",
-      "build/eco1/rtl/top_lane_port.sv",
-      "build/eco1/rtl/top_link_register.sv",
-      "build/eco1/rtl/top_record_fifo.sv",
-      "build/eco1/rtl/top_reset.sv",
-      "build/eco1/rtl/top_sequencer.sv",
-      "build/eco1/rtl/top_stats.sv",
-      "build/eco1/rtl/record_ram.sv",
-      "build/eco1/rtl/reset_sync.sv",
-      "build/eco1/rtl/cfar_angle.sv",
-      "build/eco1/rtl/angle_cell.sv",
-      "build/eco1/rtl/angle_queue.sv",
-      "build/eco1/rtl/angle_stats.sv",
-      "build/eco1/rtl/angle_window.sv",
-      "build/eco1/rtl/cfar_log2.sv",
-      "build/eco1/tb/cfar_tb.sv"
+      "rtl/cfar_top.sv",
+      "rtl/top_config.sv",
+      "rtl/top_input.sv",
+      "rtl/top_lane_port.sv",
+      "rtl/top_link_register.sv",
+      "rtl/top_record_fifo.sv",
+      "rtl/top_reset.sv",
+      "rtl/top_sequencer.sv",
+      "rtl/top_stats.sv",
+      "rtl/record_ram.sv",
+      "rtl/reset_sync.sv",
+      "rtl/cfar_angle.sv",
+      "rtl/angle_cell.sv",
+      "rtl/angle_queue.sv",
+      "rtl/angle_stats.sv",
+      "rtl/angle_window.sv",
+      "rtl/cfar_log2.sv",
+      "tb/cfar_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco1/tests/cases"
+      "tests/cases"
     ],
     "seconds": 8,
     "timescale": "1ns/1ps",
@@ -69,7 +69,7 @@
     "instance": "dut.u_lane0"
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco1/model/cfar_model.py",
+  "model": "model/cfar_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64"

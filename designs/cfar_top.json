@@ -1,32 +1,32 @@
 {
   "top": "cfar_top",
   "files": [
-    "build/eco1/rtl/cfar_sizing.sv",
-    "build/eco1/rtl/cfar_top.sv",
-    "build/eco1/rtl/top_config.sv",
-    "build/eco1/rtl/top_input.sv",
-    "build/eco1/rtl/top_lane_port.sv",
-    "build/eco1/rtl/top_link_register.sv",
-    "build/eco1/rtl/top_record_fifo.sv",
-    "build/eco1/rtl/top_reset.sv",
-    "build/eco1/rtl/top_sequencer.sv",
-    "build/eco1/rtl/top_stats.sv",
-    "build/eco1/rtl/record_ram.sv",
-    "build/eco1/rtl/reset_sync.sv",
-    "build/eco1/rtl/cfar_lane.sv",
-    "build/eco1/rtl/lane_banks.sv",
-    "build/eco1/rtl/lane_control.sv",
-    "build/eco1/rtl/lane_slot.sv",
-    "build/eco1/rtl/lane_streams.sv",
-    "build/eco1/rtl/cube_bank.sv",
-    "build/eco1/rtl/colsum_ram.sv",
-    "build/eco1/rtl/clock_gate.sv",
-    "build/eco1/rtl/cfar_angle.sv",
-    "build/eco1/rtl/angle_cell.sv",
-    "build/eco1/rtl/angle_queue.sv",
-    "build/eco1/rtl/angle_stats.sv",
-    "build/eco1/rtl/angle_window.sv",
-    "build/eco1/rtl/cfar_log2.sv"
+    "rtl/cfar_sizing.sv",
+    "rtl/cfar_top.sv",
+    "rtl/top_config.sv",
+    "rtl/top_input.sv",
+    "rtl/top_lane_port.sv",
+    "rtl/top_link_register.sv",
+    "rtl/top_record_fifo.sv",
+    "rtl/top_reset.sv",
+    "rtl/top_sequencer.sv",
+    "rtl/top_stats.sv",
+    "rtl/record_ram.sv",
+    "rtl/reset_sync.sv",
+    "rtl/cfar_lane.sv",
+    "rtl/lane_banks.sv",
+    "rtl/lane_control.sv",
+    "rtl/lane_slot.sv",
+    "rtl/lane_streams.sv",
+    "rtl/cube_bank.sv",
+    "rtl/colsum_ram.sv",
+    "rtl/clock_gate.sv",
+    "rtl/cfar_angle.sv",
+    "rtl/angle_cell.sv",
+    "rtl/angle_queue.sv",
+    "rtl/angle_stats.sv",
+    "rtl/angle_window.sv",
+    "rtl/cfar_log2.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,11 +44,11 @@
   "bench": {
     "top": "cfar_tb",
     "files": [
-      "build/eco1/tb/cfar_tb.sv"
+      "tb/cfar_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco1/tests/cases"
+      "tests/cases"
     ],
     "seconds": 8,
     "timescale": "1ns/1ps",
@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco1/model/cfar_model.py",
+  "model": "model/cfar_model.py",
   "macros": [
     "cfar_lane",
     "cfar_angle",

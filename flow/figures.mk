@@ -1,16 +1,16 @@
 # enable duty of every macro clock pin in the top-level workload
-# The run is the sign-off's power workload: the patched bench of release 1.1 on the
-# patched copy, in the simulator that the sign-off command runs it in.
+# The run is the sign-off's power workload: the top-level bench on the sources, in the
+# simulator that the sign-off command runs it in.
 DUTY_DIR = $(BUILD)/macro_duty
 DUTY_MONITOR = tests/macro_duty/macro_duty.sv
 DUTY_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/cfar_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 DUTY_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/cfar_top.json"))["clocks"][0]["period_ns"])')
 DUTY_PINS = fakeram_256x64=32 fakeregfile_64x64=16 fakeregfile_32x46=2
 
-$(DUTY_DIR)/obj/sim: $(ECO_TREE)/tree.done $(ECO_TREE)/cases.done $(DUTY_MONITOR)
+$(DUTY_DIR)/obj/sim: $(DUTY_SOURCES) $(UNIT_MODELS) $(DUTY_MONITOR)
 	@mkdir -p $(DUTY_DIR)
 	$(VERILATOR) --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module cfar_tb \
-	  --timescale 1ns/1ps -Mdir $(DUTY_DIR)/obj -o sim $(DUTY_SOURCES) $(ECO_UNIT_MODELS) $(DUTY_MONITOR) \
+	  --timescale 1ns/1ps -Mdir $(DUTY_DIR)/obj -o sim $(DUTY_SOURCES) $(UNIT_MODELS) $(DUTY_MONITOR) \
 	  > $(DUTY_DIR)/build.log 2>&1 || { tail -20 $(DUTY_DIR)/build.log; exit 1; }
 
 $(DUTY_DIR)/workload.log: $(DUTY_DIR)/obj/sim
@@ -31,8 +31,8 @@ CLOCK_GATES ?= required
 CLOCK_FIGURES_DIR = $(BUILD)/clock_figures/$(CLOCK_NAME)
 CLOCK_LEVEL_cfar_lane ?= $(BUILD)/cfar_lane
 CLOCK_LEVEL_cfar_top ?= $(BUILD)/cfar_top
-CLOCK_ANGLE_VIEWS ?= $(ANGLE_VIEWS)
-CLOCK_LIBS_cfar_top = $(foreach corner,SS FF,$(CLOCK_LEVEL_cfar_lane)/final_$(corner).lib $(CLOCK_ANGLE_VIEWS)/final_$(corner).lib)
+CLOCK_LEVEL_cfar_angle ?= $(BUILD)/cfar_angle
+CLOCK_LIBS_cfar_top = $(foreach corner,SS FF,$(CLOCK_LEVEL_cfar_lane)/final_$(corner).lib $(CLOCK_LEVEL_cfar_angle)/final_$(corner).lib)
 
 # level, database, parasitics, output folder, netlist, constraints
 define clock_figures_session

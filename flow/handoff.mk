@@ -51,8 +51,8 @@ $(5)/handoff_$(2)_$(3).sdc: $(5)/handoff_$(2)_$(3).stamp
 	@grep -h "reference pin" $(5)/handoff_$(2)_$(3).log
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner),$(call level_views,$(level)),$(call level_views,$(level)),\
-    $(call level_views,$(level))/final.v $(call level_views,$(level))/final_$(corner).spef $(call handoff_block_lefs,$(level)) \
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner),$(BUILD)/$(level),$(BUILD)/$(level),\
+    $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final_$(corner).spef $(call handoff_block_lefs,$(level)) \
     $(call handoff_block_libs,$(level),$(corner)),$(call handoff_block_libs,$(level),$(corner)))))))
 
 # delivered files, as NAME=BUILT
@@ -65,8 +65,8 @@ handoff_level_files = $(1)/$(1).gds=$(2)/final.gds $(1)/$(1).v=$(2)/final.v \
 handoff_partition_files = $(1)/$(1).lef=$(2) \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(3)/final_$(corner).lib)
 # The top also comes with its own abstract and timing views.
-HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level),$(call level_views,$(level)),$(call level_views,$(level)))) \
-  $(foreach partition,$(TOP_PARTITIONS),$(call handoff_partition_files,$(partition),$(TOP_BUILD)/abstracts/$(partition).lef,$(call level_views,$(partition)))) \
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level),$(BUILD)/$(level),$(BUILD)/$(level))) \
+  $(foreach partition,$(TOP_PARTITIONS),$(call handoff_partition_files,$(partition),$(TOP_BUILD)/abstracts/$(partition).lef,$(BUILD)/$(partition))) \
   $(TOP)/$(TOP).lef=$(TOP_VIEWS)/$(TOP).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/$(TOP)_$(corner).lib=$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
   $(TOP)/$(TOP).def=$(TOP_BUILD)/final.def port_table.rst=doc/port_table.rst

@@ -8,9 +8,7 @@ TOP_ABSTRACT_STAGE ?= final
 TOP_PARTITIONS = cfar_lane cfar_angle
 TOP_BLOCK_LEFS = $(foreach partition,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/$(partition).lef)
 
-# The angle partition's abstract equals release 1.0's, so a top on placed abstracts takes
-# release 1.0's placed one.
-top_views = $(if $(filter final,$(TOP_ABSTRACT_STAGE)),$(call level_views,$(1)),$(BUILD)/$(1))
+top_views = $(BUILD)/$(1)
 
 $(foreach partition,$(TOP_PARTITIONS),$(eval \
 $(TOP_BUILD)/abstracts/$(partition).lef: $(call top_views,$(partition))/$(TOP_ABSTRACT_STAGE).lef ; \
@@ -133,8 +131,7 @@ $(foreach stage,place route final,$(eval $(call top_picture,$(stage))))
 # own checks
 # The floorplan check reads the placed top and the routed partitions with their settings,
 # since a partition's utilization counts its clock tree and hold buffers. The SLVT check
-# reads every level's netlist, the final ones on the finished partitions, since the ECO'd
-# angle partition has no placed netlist.
+# reads every level's netlist, the final ones on the finished partitions.
 TOP_PARTITION_DEFS = $(foreach partition,$(TOP_PARTITIONS),$(partition)=$(call top_views,$(partition))/route.def,flow/settings/$(partition).tcl)
 TOP_NETLIST_STAGE = $(if $(filter final,$(TOP_ABSTRACT_STAGE)),final,place)
 TOP_LEVEL_NETLISTS = $(foreach level,$(TOP) $(TOP_PARTITIONS),$(level)=$(call top_views,$(level))/$(TOP_NETLIST_STAGE).v)

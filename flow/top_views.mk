@@ -3,7 +3,7 @@
 # arc, and from a session with one corner, so that each view has its own clock-to-output.
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_VIEW_CORNERS_ALL = SS TT FF
-top_block_libs = $(foreach partition,$(TOP_PARTITIONS),$(call level_views,$(partition))/final_$(1).lib)
+top_block_libs = $(foreach partition,$(TOP_PARTITIONS),$(BUILD)/$(partition)/final_$(1).lib)
 
 $(TOP_VIEWS)/views.sdc: constraints/$(TOP)/func.sdc
 	@mkdir -p $(@D)

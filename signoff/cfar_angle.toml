@@ -1,4 +1,5 @@
 include = "signoff/cfar_angle.limits.toml"
+# release 1.3: release 1.1's function laid out from the sources, with spare cells
 design = "designs/cfar_angle.json"
 
 [files]
@@ -112,7 +113,7 @@ model = ["rtl/models/fakeregfile_32x46.v"]
 top = "cfar_angle_tb"
 files = ["tb/cfar_angle_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=basic", "+test=dense", "+test=stalls +seed=1", "+test=gaps +seed=1", "+test=limits", "+test=reset"]
+plusargs = ["+test=basic", "+test=dense", "+test=stalls +seed=1", "+test=gaps +seed=1", "+test=limits", "+test=reset", "+test=equality +seed=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -124,3 +125,15 @@ reason = "scan flops are swapped in and the chains stitched by location after pl
 what = "unread_input"
 names = ["sum1_valid", "sum2_valid", "sum3_valid"]
 reason = "the four lanes start together over links of equal latency, so sum0_valid stands for all four; the other valid bits feed only the assertion that they agree, which synthesis does not keep"
+
+# release 1.0's partition RTL, with its strict compare and 11-bit estimate, must fail the
+# top-level bench's run at equality and the partition bench's
+[[fault]]
+patch = "tests/faults/angle_rtl_1_0.patch"
+fails = "bench:run/test=equality"
+
+[[fault]]
+name = "angle_rtl_1_0_partition_bench"
+patch = "tests/faults/angle_rtl_1_0.patch"
+command = "make unit-angle"
+says = "+test=equality +seed=1: FAIL"
