@@ -160,14 +160,28 @@ macro-clocks-bad: $(BUILD)/cfar_lane/cts.odb
 	if [ $$status -ne 0 ] || ! grep -q "^macro clocks bad: 4 of 4 faults found" $(BUILD)/macro_clocks_bad/run.log; then \
 	  echo "macro-clocks-bad: see $(BUILD)/macro_clocks_bad/run.log"; exit 1; fi
 
-# The lane's north pins and every pin of the top keep release 1.1's places, on which the
-# port table and the chip's floorplan are built. Both lists are written from the final DEFs
-# of release 1.1's build: make release-pins RELEASE_PINS_FROM=<that build folder>.
+# The partitions' north pins and every pin of the top keep release 1.1's places, on which
+# the port table and the chip's floorplan are built. The lists are written from the final
+# DEFs of release 1.1's build (the angle partition's from its ECO's folder there):
+# make release-pins RELEASE_PINS_FROM=<that build folder>.
 RELEASE_PINS_RELEASE = release 1.1 (commit ef74e24)
 .PHONY: release-pins
 release-pins:
 	$(if $(RELEASE_PINS_FROM),,$(error set RELEASE_PINS_FROM to the build folder of release 1.1))
 	$(PYTHON) scripts/release_pins.py $(RELEASE_PINS_FROM)/cfar_lane/final.def flow/settings/cfar_lane_north_pins.tcl \
 	  --north --exclude clk --exclude 'scan_in*' --exclude 'scan_out*' --release "$(RELEASE_PINS_RELEASE)"
+	$(PYTHON) scripts/release_pins.py $(RELEASE_PINS_FROM)/cfar_angle_eco1/final.def flow/settings/cfar_angle_north_pins.tcl \
+	  --north --exclude clk --exclude 'scan_in*' --exclude 'scan_out*' --release "$(RELEASE_PINS_RELEASE)"
 	$(PYTHON) scripts/release_pins.py $(RELEASE_PINS_FROM)/cfar_top/final.def flow/top_pins.tsv \
 	  --release "$(RELEASE_PINS_RELEASE)"
+
+# The spares' reach, from the slow corner's Liberty of the x1 kinds and the platform's wire
+# estimate, for the slack reserve that the specification sets (section Spare cells).
+SPARE_RESERVE_PS = 50
+SPARE_REACH_KINDS = INVx1 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1
+SPARE_REACH_LIBERTY = $(foreach group,SIMPLE INVBUF AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*))
+.PHONY: spare-reach
+spare-reach:
+	$(PYTHON) scripts/spare_reach.py $(addprefix --liberty ,$(SPARE_REACH_LIBERTY)) --rc $(PLATFORM_DIR)/setRC.tcl \
+	  $(foreach kind,$(SPARE_REACH_KINDS),--kind $(kind)_ASAP7_75t_R) --reserve $(SPARE_RESERVE_PS) > flow/spare_reach.txt
+	@cat flow/spare_reach.txt

@@ -26,8 +26,15 @@ if {[lindex [dict get $spans rec] 1] >= $floorplan(feedthrough_south)} {
 
 place_north_pin clk $floorplan(north_layer) [expr {$width / 2.0}]
 place_scan_pins $floorplan(north_layer) [list $margin [expr {$width - $margin}]] $design(scan_chains)
-place_north_groups $floorplan(north_layer) [list \
-  {cfg_* stat_* rst_n scan_en} [list $margin [expr {$width - $margin}]]]
+set height [microns [[[ord::get_db_block] getDieArea] yMax]]
+foreach {name x} $floorplan(north_pins) {
+  place_pin -pin_name $name -layer $floorplan(north_layer) -location [list $x $height] -force_to_die_boundary
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] eq "SIGNAL"} {
+    error "[$bterm getName] has no place among the north pins"
+  }
+}
 
 # scan flops
 source [file join $flow_dir scan_swap.tcl]

@@ -29,6 +29,10 @@ set floorplan(feedthrough_south) [expr {$lane(ft_out_south) - $floorplan(south_s
 set floorplan(sum_south) [expr {$lane(sum_south) - $floorplan(south_strip)}]
 set floorplan(record_south) 1.5
 set floorplan(north_layer) M5
+# The north pins keep the places of release 1.1's abstract (x of each pin's centre, in um),
+# on which the top and its port table are built, whatever netlist the partition is rebuilt
+# from.
+source [file join [file dirname [info script]] cfar_angle_north_pins.tcl]
 
 # power grid
 set floorplan(rail_width) $lane(rail_width)
