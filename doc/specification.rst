@@ -1133,12 +1133,13 @@ Release 1.1 makes a cell a hit at equality, Lc >= est + conv(threshold)
 routed ``cfar_angle`` of release 1.0. The top and the lanes keep their release
 1.0 layouts, and ``u_angle`` keeps its outline, pins and abstract.
 
-The RTL of release 1.0 stays in ``rtl/``, and the flow rebuilds release 1.0's
-databases from it. The change to the RTL, the model, the model tests, the case
-generator and both benches is a set of patches in ``eco/``, which make applies to
-a copy under the build folder. The ECO stage reads the routed database of
-release 1.0, writes into a folder of its own, and has its own sign-off
-configuration with the limits of release 1.0.
+In release 1.1 the RTL of release 1.0 stayed in ``rtl/``, and the change to the
+RTL, the model, the model tests, the case generator and both benches was a set of
+patches applied to a copy under the build folder. The ECO stage read the routed
+database of release 1.0, wrote into a folder of its own, and had its own sign-off
+configuration with the limits of release 1.0. From release 1.3 the change is
+part of the sources, and every level is laid out from them (section Spare
+cells). Release 1.1 and 1.2 build from their release commits.
 
 Logic change
 ------------
@@ -1244,3 +1245,211 @@ tree keeps its buffers and places and gains the 82 new sinks. The LEF abstract
 of the ECO'd partition must equal the one that the top was built on, so the top
 is reassembled from its release 1.0 database with the ECO'd partition's GDS,
 netlist and timing views.
+
+Spare cells
+===========
+
+From release 1.3 every level carries groups of spare cells, so that a fix found
+after the base layers are fixed can be made in metal alone. Release 1.3 folds
+release 1.1's change into the sources and lays out the lanes, ``u_angle`` and
+the top again with the spares. The function is release 1.1's, and each level
+keeps its outline, pins and constraints. Spares serve no function. Cell counts
+are given with and without them, and no size figure of the design rests on them.
+
+Group
+-----
+
+A group is one fixed mix of cells placed as a cluster on a grid point. Every
+instance name begins with ``spare_``, followed by the group and the kind
+(``spare_g07_nand2_1``, ``spare_g07_tielo``), so that an ECO's sign-off
+configuration can name the spares that it uses. All cells are RVT, and none is
+on the don't-use list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 14 44
+
+   * - Kind
+     - Cell
+     - Count
+     - Width (um)
+     - Use in an ECO
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - 0.162
+     - inversion, a short delay
+   * - ``nand2``
+     - ``NAND2x1``
+     - 1
+     - 0.324
+     - gating, a 2-input function
+   * - ``nor2``
+     - ``NOR2x1``
+     - 1
+     - 0.324
+     - gating, a 2-input function
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 1
+     - 0.540
+     - a 2-to-1 multiplexer with an inverter
+   * - ``oai22``
+     - ``OAI22x1``
+     - 1
+     - 0.540
+     - the dual of the AOI22
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - 0.648
+     - compare, parity, a conditional inversion
+   * - ``buf``
+     - ``BUFx4f``
+     - 1
+     - 0.432
+     - a load split, a repeater on a long net
+   * - ``dff``
+     - ``SDFHx1``
+     - 1
+     - 1.350
+     - a register, clocked and in a scan chain
+   * - ``tielo``
+     - ``TIELOx1``
+     - 1
+     - 0.162
+     - ties the group's inputs
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - 1
+     - 0.162
+     - a constant 1 for an ECO
+
+A group is 4.806 um of row, or 1.298 um2. Every input of a gate and the flop's D
+is tied to the group's ``TIELOx1``, and every output is left unconnected. The
+gates and tie cells are don't-touch and fixed in place, so that no repair
+resizes, buffers, moves or removes them. The flop is left free, because the tree
+builder stops on a don't-touch flop. Its clock is on the level's register tree
+and its scan pins are in the chains, so that an ECO never rewires a clock or a
+chain, and the project's spare check holds its master, place, clock and chain.
+A chain still holds at most 400 flops.
+
+Reach and pitch
+---------------
+
+A spare wired into a path costs a detour. With the spare d um from the driver of
+a net, the driver takes d um more wire and the spare drives d um back to the
+load, so the path gains
+
+.. math::
+
+   \Delta(d) = t_S(C_B + c\,d) - t_S(C_B) + R_A\,c\,d + r\,c\,d^2
+
+over a new cell placed at the driver, where t_S is the spare's delay from its
+slow-corner Liberty table (worst arc and edge, 40 ps input slew), R_A the slope
+of an x1 driver, C_B one x1 input, and r and c the platform's signal wire
+estimate (0.0323 kOhm/um, 0.173 fF/um). The reach is the largest d at which the
+detour stays within the slack reserve. A whole cycle would allow about 400 um of
+wire and cover a partition from one group, so the reserve is set from the slack
+that the paths away from the worst ones keep.
+
+The reserve is 50 ps at SS. On the routed lane of release 1.2 no endpoint of
+9,443 keeps less, and on ``u_angle`` laid out from the folded sources before the
+spares were added (commit 3ffc3a0) 42 of 15,492 endpoints (0.27%) do (make
+endpoint-slack-cfar_lane and endpoint-slack-cfar_angle). A change on one of
+those paths takes a spare nearer than the reach. ``scripts/spare_reach.py``
+derives the reach from the Liberty files and the wire estimate (make
+spare-reach, which writes ``flow/spare_reach.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind at x1
+     - Slope (kOhm)
+     - Detour at 20 um (ps)
+     - Reach (um)
+   * - ``INVx1``
+     - 6.72
+     - 51.0
+     - 19.5
+   * - ``NAND2x1``
+     - 6.49
+     - 47.8
+     - 20.8
+   * - ``NOR2x1``
+     - 6.38
+     - 46.7
+     - 21.3
+   * - ``AOI22x1``
+     - 6.37
+     - 46.6
+     - 21.4
+   * - ``OAI22x1``
+     - 6.37
+     - 46.8
+     - 21.3
+   * - ``XOR2x1``
+     - 5.84
+     - 39.2
+     - 24.5
+
+The inverter binds, so the reach of every kind is 19.5 um. With a grid of pitch
+p along x and y, no point lies further than p from a grid point, measured along
+x plus y. A kind's cell lies up to 2.4 um from its group's centre, and
+legalization moves the cells around the group by up to a site or two, so the
+pitch is 16 um.
+
+Placement
+---------
+
+Grid points lie on a regular grid of 16 um over each level's core, starting 8 um
+from its lower-left corner. A point keeps its group only where the cluster fits
+clear of macros, their halos, partition blocks, placement blockages and pin
+channels; other points are dropped, not moved. The top's groups therefore stand
+in the north strip, the channels, the end strips and the south strip. The groups
+are created after global placement and before the scan chains are stitched,
+around the taps that the floorplan placed, and legalized with the design before
+the tree and fill.
+
+The number of groups follows from the pitch and each level's free area: about
+one group for each 256 um2 of standard-cell area. The counts, the spares' share
+of the standard-cell area and the utilization with and without spares are given
+in the results below and in the run record of release 1.3. The floorplan
+check's band of 51% to 53% stands for every partition.
+
+Metal-only ECO
+--------------
+
+An ECO that uses a spare disconnects the spare's inputs from the tie net,
+connects them and the spare's output to the nets of the change, and routes those
+nets. Cells, taps and fill stay, so the change touches the metal and via layers
+of the partition (M1 to M6) or of the top (M1 to M7) near the spare, and no base
+layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Kind
+     - Pins an ECO reconnects
+   * - gates
+     - every input from ``spare_gNN_tielo`` to a signal or to ``spare_gNN_tiehi``,
+       the output to its loads
+   * - ``dff``
+     - D from the tie net to the new next state, QN to its loads besides the
+       chain's next SI; CLK, SE and SI stay
+   * - ``tielo``, ``tiehi``
+     - a constant to an input that the change ties
+
+An ECO lists the spares that it uses in its sign-off configuration's
+``[frozen]`` table, under ``except``, and the spare check judges the rest.
+
+Spare check
+-----------
+
+The project's spare check reads each final layout, and the placed partitions in
+continuous integration. It fails when a group or a kind of the mix is missing or
+off its grid point, when an unused spare is connected on an output or untied on
+an input, when a spare flop has lost its master, clock or chain, or when the
+largest distance from a standard cell to the nearest unused spare of any kind
+exceeds the reach. It is seen to fail once on each of these (``tests/cases``).
