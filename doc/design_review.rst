@@ -391,7 +391,7 @@ Change after release 1.1: macro clock gating and clock-tree repair
 Release 1.2 gates each SRAM clock with its access enable and repairs the lane's
 and the top's clock trees, in new layouts of the lanes and the top on the angle
 partition of release 1.1. Its review worked concrete cases through the change
-with the requirements and the released project (P1 to P4). P5 to P8 were found
+with the requirements and the released project (P1 to P4). P5 to P7 were found
 while the change was built. The last column gives each finding's state in the
 runs of release 1.2.
 
@@ -511,3 +511,81 @@ runs of release 1.2.
        as the flat run.
      - ``make flat-timing-bad``.
      - passed (both bad cases stop with their messages)
+
+Change after release 1.2: spare cells
+=====================================
+
+Release 1.3 folds release 1.1's change into the sources and lays out every level
+again with spare cells for metal-only ECOs. Its review worked cases through the
+change with the requirements, the plan and the released project (S1 to S6). The
+last column gives each finding's state in the runs of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 20 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - At release 1.3
+   * - S1
+     - The lock held release 1.0's sources and the ECO's patches. After the
+       fold every configuration's lock, design and bench checks fail, and the
+       patched testbench reads its include and programs from the patched
+       copy's folder, which no longer exists.
+     - high
+     - The patches are applied to the sources, the testbench's paths return to
+       the sources' own (``tb/cfar_tb.sv`` equals release 1.2's), the bench
+       programs are regenerated (``equality`` added), and the lock holds the
+       folded files. The ECO's flow, patches and configuration leave.
+     - The lock check in continuous integration and in every sign-off run.
+     - open
+   * - S2
+     - The plan made every spare don't-touch and put the spare flop on the
+       register tree. The tree builder stops on a don't-touch flop, so every
+       tree stage stops at the first group.
+     - high
+     - Gates and tie cells are don't-touch and fixed. Flops are free and held
+       by the spare check (master, place, clock and chain).
+     - The tree stages of every level, the spare check's bad cases for a flop
+       swapped, unclocked or out of its chain.
+     - open
+   * - S3
+     - An x1 spare drives about 400 um of wire in one cycle at SS, more than a
+       partition's size, so a reach of one cycle gives one group and a reach
+       test that can never fail.
+     - medium
+     - The reach is the detour that an x1 spare adds for a 50 ps slack
+       reserve (19.5 um), the pitch (16 um) follows from the reach and the
+       count from the pitch (specification, section Spare cells).
+     - The spare check's reach figure on each final layout, its bad case with
+       a group removed.
+     - open
+   * - S4
+     - The check fails on a spare connected on an output, so the first
+       metal-only ECO that wires a spare in fails ``make signoff``.
+     - medium
+     - An ECO lists the spares that it uses under its ``[frozen]`` table's
+       ``except``, and the check judges only the others and gives the reach
+       over them.
+     - The spare check's bad case with one spare connected and not listed,
+       and the same spare listed.
+     - open
+   * - S5
+     - Taps are placed by the floorplan stage before global placement, so
+       spares created after it cannot come first, and moving taps would change
+       what the placement check judges.
+     - low
+     - The groups are created around the taps that the floorplan placed.
+     - The placement check at every level.
+     - open
+   * - S6
+     - Probed with no fault: utilization, chain lengths, tie fanout, power,
+       the pin lists and the regenerated bench programs.
+     - none
+     - None needed. The results of release 1.3 give each figure.
+     - The floorplan check, the scan shift, the sign-off power goals, the
+       abstracts against the released ones, the lock.
+     - open
