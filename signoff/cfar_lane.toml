@@ -1,4 +1,5 @@
 include = "signoff/cfar_lane.limits.toml"
+# release 1.3: the lane laid out again with spare cells, on release 1.1's function
 design = "designs/cfar_lane.json"
 
 [files]
