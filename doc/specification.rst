@@ -1405,7 +1405,7 @@ Placement
 Grid points lie on a regular grid of 16 um over each level's core, starting 8 um
 from its lower-left corner. A point keeps its group only where the cluster fits
 clear of macros, their halos, partition blocks, placement blockages and pin
-channels; other points are dropped, not moved. The top's groups therefore stand
+channels. Other points are dropped, not moved. The top's groups therefore stand
 in the north strip, the channels, the end strips and the south strip. The groups
 are created after global placement and before the scan chains are stitched,
 around the taps that the floorplan placed, and legalized with the design before
