@@ -342,34 +342,6 @@ if {$pads == 0} {
   error "u_angle's registers meet the lanes' without delay buffers, so its pin needs a branch of its own"
 }
 
-# sizes of delay buffers from the list that land an arrival nearest its target, one
-# buffer at a time, twice over
-proc land_buffers {buffers master_names arrival target} {
-  set best_gap [expr {abs([uplevel #0 $arrival] - [uplevel #0 $target])}]
-  foreach pass {1 2} {
-    foreach buffer $buffers {
-      set best [$buffer getMaster]
-      foreach name $master_names {
-        $buffer swapMaster [[ord::get_db] findMaster $name]
-        estimate_parasitics -placement
-        set gap [expr {abs([uplevel #0 $arrival] - [uplevel #0 $target])}]
-        if {$gap < $best_gap - 0.05} {
-          set best [$buffer getMaster]
-          set best_gap $gap
-        }
-      }
-      $buffer swapMaster $best
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set sizes {}
-  foreach buffer $buffers {
-    lappend sizes [[$buffer getMaster] getName]
-  }
-  puts [format "cts: %s take %s, %.1f ps from their target" [lmap buffer $buffers {$buffer getName}] $sizes $best_gap]
-}
-
 set angle_pads {}
 for {set index [expr {max(1, $pads - $cts(pads_landed) + 1)}]} {$index <= $pads} {incr index} {
   lappend angle_pads [$block findInst clkbuf_angle_$index]

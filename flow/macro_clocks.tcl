@@ -152,6 +152,34 @@ proc land_macro_clocks {buffers master_names clock corner} {
   }
 }
 
+# sizes of delay buffers from the list that land an arrival nearest its target, one
+# buffer at a time, twice over
+proc land_buffers {buffers master_names arrival target} {
+  set best_gap [expr {abs([uplevel #0 $arrival] - [uplevel #0 $target])}]
+  foreach pass {1 2} {
+    foreach buffer $buffers {
+      set best [$buffer getMaster]
+      foreach name $master_names {
+        $buffer swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -placement
+        set gap [expr {abs([uplevel #0 $arrival] - [uplevel #0 $target])}]
+        if {$gap < $best_gap - 0.05} {
+          set best [$buffer getMaster]
+          set best_gap $gap
+        }
+      }
+      $buffer swapMaster $best
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set sizes {}
+  foreach buffer $buffers {
+    lappend sizes [[$buffer getMaster] getName]
+  }
+  puts [format "cts: %s take %s, %.1f ps from their target" [lmap buffer $buffers {$buffer getName}] $sizes $best_gap]
+}
+
 # Once legal, each own buffer and its gate are fixed in place, since a move of a few um
 # by later repair shifts the pin by about as much as the register skew leaves.
 proc fix_macro_clock_cells {buffers} {
