@@ -160,27 +160,7 @@ insert_buffer -buffer_cell $cts(delay_buffer) -load_pins $gate_clocks \
 detailed_placement
 estimate_parasitics -placement
 set fifo_delay [[[[$block findITerm [get_full_name [lindex $gate_clocks 0]]] getNet] getFirstOutput] getInst]
-
-proc fifo_gap {pins target} {
-  tcl::mathfunc::max {*}[lmap pin $pins {expr {abs([get_property $pin arrival_max_rise] - $target)}}]
-}
-
-set register_mean [mean [arrivals $register_pins]]
-set best [$fifo_delay getMaster]
-set best_gap [fifo_gap $fifo_pins $register_mean]
-foreach name $cts(pad_buffers) {
-  $fifo_delay swapMaster [[ord::get_db] findMaster $name]
-  set gap [fifo_gap $fifo_pins $register_mean]
-  if {$gap < $best_gap - 0.05} {
-    set best [$fifo_delay getMaster]
-    set best_gap $gap
-  }
-}
-$fifo_delay swapMaster $best
-detailed_placement
-estimate_parasitics -placement
-puts [format "cts: %s takes %s, the FIFO's pins at most %.1f ps from the registers' mean" \
-  [$fifo_delay getName] [$best getName] [fifo_gap $fifo_pins $register_mean]]
+land_buffers [list $fifo_delay] $cts(pad_buffers) {arrivals $fifo_pins} {mean [arrivals $register_pins]}
 
 # partition tree
 # Built by hand on the north strip. A chain of repeaters runs from the port to the point

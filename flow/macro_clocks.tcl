@@ -152,17 +152,26 @@ proc land_macro_clocks {buffers master_names clock corner} {
   }
 }
 
+# largest distance of the arrivals that a script gives from its target
+proc arrival_gap {arrival target} {
+  set values [uplevel #0 $arrival]
+  set goal [uplevel #0 $target]
+  tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $goal)}}]
+}
+
 # sizes of delay buffers from the list that land an arrival nearest its target, one
 # buffer at a time, twice over
+# An arrival script may give several arrivals behind the same buffers, such as the
+# record FIFO's two clock pins, and the one farthest from the target then counts.
 proc land_buffers {buffers master_names arrival target} {
-  set best_gap [expr {abs([uplevel #0 $arrival] - [uplevel #0 $target])}]
+  set best_gap [arrival_gap $arrival $target]
   foreach pass {1 2} {
     foreach buffer $buffers {
       set best [$buffer getMaster]
       foreach name $master_names {
         $buffer swapMaster [[ord::get_db] findMaster $name]
         estimate_parasitics -placement
-        set gap [expr {abs([uplevel #0 $arrival] - [uplevel #0 $target])}]
+        set gap [arrival_gap $arrival $target]
         if {$gap < $best_gap - 0.05} {
           set best [$buffer getMaster]
           set best_gap $gap
@@ -177,7 +186,8 @@ proc land_buffers {buffers master_names arrival target} {
   foreach buffer $buffers {
     lappend sizes [[$buffer getMaster] getName]
   }
-  puts [format "cts: %s take %s, %.1f ps from their target" [lmap buffer $buffers {$buffer getName}] $sizes $best_gap]
+  set verb [expr {[llength $buffers] == 1 ? "takes" : "take"}]
+  puts [format "cts: %s %s %s, %.1f ps from the target" [lmap buffer $buffers {$buffer getName}] $verb $sizes $best_gap]
 }
 
 # Once legal, each own buffer and its gate are fixed in place, since a move of a few um

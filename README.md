@@ -134,10 +134,6 @@ Open, or known and not fixed:
   smaller buffers that the branch sizing picks, and the top's hold repair
   keeps 10.2 ps where the other levels keep 10 ps, because at 10 ps its worst
   flow hold came to +10.0 ps and the lanes' pins routed 3.7 ps apart.
-- The top's tree stage sizes the record FIFO's delay buffer by a loop of the
-  same shape as its other landing steps (one pass, without a new estimate
-  after each size); folding it into them would change the top's layout after
-  the release.
 - The landing step can only make a macro pin earlier. The macro check runs in
   the tree stages and, on the final parasitics, in `make clock-figures`; the
   router is not stopped by it.
