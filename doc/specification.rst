@@ -826,7 +826,11 @@ take it. The skew of a level is the spread of its registers' arrivals. A hold
 buffer is a buffer named ``hold<N>``, the name that the hold repair gives every
 buffer it inserts. The check fails where a macro clock pin lies outside its
 level's register arrivals, or is not driven through its own wrapper's gate
-(``CLOCK_GATES=report`` lists the gates without requiring them).
+(``CLOCK_GATES=report`` lists the gates without requiring them). It also fails
+on a copy of a tree buffer, which is a buffer named ``clkbuf_macro_<N>`` that
+no clock gate drives. The angle partition has no macros, so its figures cover
+its registers, its hold buffers and such copies, and state that it has no macro
+clock pins.
 
 Release 1.1
 -----------

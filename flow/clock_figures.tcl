@@ -80,6 +80,7 @@ if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
   error "$design(top) has no clock port clk on a net"
 }
 set buffers 0
+set buffer_insts {}
 set gates 0
 set registers {}
 set macro_pins {}
@@ -110,6 +111,7 @@ while {[llength $frontier] > 0} {
       lappend frontier [list [output_net $inst] [expr {$depth + 1}]]
     } elseif {[is_clock_buffer $inst]} {
       incr buffers
+      lappend buffer_insts $inst
       lappend frontier [list [output_net $inst] [expr {$depth + 1}]]
     } else {
       lappend registers $iterm
@@ -130,6 +132,27 @@ set summary [format "clock figures %s: %d registers at %.1f to %.1f ps (mean %.1
 puts $summary
 set lines [list $summary]
 
+# copied tree buffers
+# The tree stages name every buffer that they add for a macro clkbuf_macro_<N>. One that
+# no clock gate drives is a copy of a tree buffer, on that buffer's input net.
+set copies {}
+foreach inst $buffer_insts {
+  if {[string match clkbuf_macro_* [$inst getName]]} {
+    set source [[input_net $inst] getFirstOutput]
+    if {$source eq "NULL" || ![is_clock_gate [$source getInst]]} {
+      lappend copies [plain [$inst getName]]
+    }
+  }
+}
+if {[llength $copies] == 0} {
+  set line "clock figures $label: no copied tree buffer"
+} else {
+  set line [format "clock figures %s: %d copied tree %s (%s)" $label [llength $copies] \
+    [expr {[llength $copies] == 1 ? "buffer" : "buffers"}] [join $copies {, }]]
+}
+puts $line
+lappend lines $line
+
 # macro clock pins
 # Each pin is traced back through buffers to the first other cell, which must be the
 # gate of its own wrapper.
@@ -139,8 +162,14 @@ set enable_names {clk ce_in wclk wen_in rclk ren_in}
 set table [open [file join $output macro_pins.tsv] w]
 puts $table [join {level macro pin arrival_ps slew_ps within_skew buffers_after_gate driver own_gate enable enable_setup_slack_ps} \t]
 set outside {}
-foreach iterm [lsort -command {apply {{a b} {string compare [macro_pin_name $a] [macro_pin_name $b]}}} \
-  [macro_clock_pins $block $pin_names]] {
+set level_pins [macro_clock_pins $block $pin_names]
+set no_macros [expr {[llength $level_pins] == 0 && [llength $design(macros)] == 0}]
+if {$no_macros} {
+  set line "clock figures $label: no macro clock pins, $design(top) has no macros"
+  puts $line
+  lappend lines $line
+}
+foreach iterm [lsort -command {apply {{a b} {string compare [macro_pin_name $a] [macro_pin_name $b]}}} $level_pins] {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
   set name [plain [$inst getName]]
@@ -351,8 +380,12 @@ puts $report [join $lines \n]
 close $report
 
 # The tree stages' check stops on a pin that is not behind its own gate or lies outside
-# the registers' arrivals. Without gates only the arrivals are held.
-if {$require_gates} {
+# the registers' arrivals. Without gates only the arrivals are held, and copies of tree
+# buffers are only reported. A level without macros is held to its copies alone.
+if {$require_gates && [llength $copies] > 0} {
+  puts "clock figures $label failed: copied tree buffers [join $copies {, }]"
+}
+if {$require_gates && !$no_macros} {
   check_macro_clocks $block $pin_names $gate_paths clk SS [file join $output figures.txt]
 } elseif {[llength $outside] > 0} {
   foreach failure $outside {
@@ -360,4 +393,11 @@ if {$require_gates} {
   }
   error "[llength $outside] macro clock pins of $label lie outside the register skew"
 }
-puts "clock figures $label: every macro clock pin passes[expr {$require_gates ? {} : {, gates reported and not required}}]"
+if {$require_gates && [llength $copies] > 0} {
+  error "[llength $copies] copied tree buffers in $label"
+}
+if {$no_macros} {
+  puts "clock figures $label: passes, no macro clock pins to check"
+} else {
+  puts "clock figures $label: every macro clock pin passes[expr {$require_gates ? {} : {, gates reported and not required}}]"
+}

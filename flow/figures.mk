@@ -43,10 +43,11 @@ CLOCK_FIGURES=$(4) CLOCK_LABEL=$(1) CLOCK_GATES=$(CLOCK_GATES) CLOCK_NETLIST=$(5
 $(PNR) flow/clock_figures.tcl > $(4)/clock_figures.log 2>&1
 endef
 
-.PHONY: clock-figures clock-figures-cfar_lane clock-figures-cfar_top clock-figures-bad
-clock-figures: clock-figures-cfar_lane clock-figures-cfar_top
+.PHONY: clock-figures clock-figures-cfar_lane clock-figures-cfar_angle clock-figures-cfar_top clock-figures-bad \
+  clock-figures-angle-bad
+clock-figures: clock-figures-cfar_lane clock-figures-cfar_angle clock-figures-cfar_top
 
-clock-figures-cfar_lane clock-figures-cfar_top: clock-figures-%:
+clock-figures-cfar_lane clock-figures-cfar_angle clock-figures-cfar_top: clock-figures-%:
 	@echo "clock figures of $* from $(CLOCK_LEVEL_$*), gates $(CLOCK_GATES)"
 	$(call clock_figures_session,$*,$(CLOCK_LEVEL_$*)/route.odb,$(CLOCK_LEVEL_$*)/final.spef,$(CLOCK_FIGURES_DIR)/$*); \
 	status=$$?; grep -h "^clock figures\|^macro clocks\|^Error" $(CLOCK_FIGURES_DIR)/$*/clock_figures.log; exit $$status
@@ -61,3 +62,15 @@ clock-figures-bad:
 	[ $$status != 0 ] \
 	  && grep -qF "fault: u_banks.g_bank[1].u_bank.u_ram/clk is driven from u_banks.g_bank[0].u_bank.u_clock_gate.u_icg" $(CLOCK_BAD_LOG) \
 	  && grep -F "fault: u_banks.g_bank[2].u_bank.u_ram/clk arrives at" $(CLOCK_BAD_LOG) | grep -q "outside the registers'"
+
+# A small angle partition, which has no macros, with a register leaf clocked through a
+# copy of a tree buffer. The check must name the copy and still say that the level has
+# no macro clock pins.
+CLOCK_ANGLE_BAD = tests/cases/clock_figures_angle_bad
+CLOCK_ANGLE_BAD_LOG = $(BUILD)/clock_figures/angle_bad/clock_figures.log
+clock-figures-angle-bad:
+	$(call clock_figures_session,cfar_angle,,,$(BUILD)/clock_figures/angle_bad,$(CLOCK_ANGLE_BAD)/angle.v,$(CLOCK_ANGLE_BAD)/angle.sdc); \
+	status=$$?; grep -h "^clock figures" $(CLOCK_ANGLE_BAD_LOG); \
+	[ $$status != 0 ] \
+	  && grep -qF "clock figures cfar_angle: no macro clock pins" $(CLOCK_ANGLE_BAD_LOG) \
+	  && grep -qF "clock figures cfar_angle failed: copied tree buffers clkbuf_macro_0" $(CLOCK_ANGLE_BAD_LOG)

@@ -313,7 +313,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 | `make final-top` | the top to GDS on the lanes and the ECO'd angle partition |
 | `make top-views`, `make top-views-check` | the top's LEF and Liberty, and a wrapper of two engines timed from them against the top's own slacks |
 | `make flat-timing`, `make port-table-check`, `make port-table-update` | the three levels timed flat at SS and FF in both modes, the port table against that run, and the run's figures written into the port table |
-| `make clock-figures`, `make macro-duty` | clock figures and the macro clock check of the lane and the top, and each macro's enable duty in the workload |
+| `make clock-figures`, `make macro-duty` | clock figures of every level and the macro clock check of the lane and the top, and each macro's enable duty in the workload |
 | `make reused-angle-check` | the rebuilt angle partition against release 1.1's build, by checksum |
 | `make handoff` | every level's views of release 1.2 for chip integration in `build/handoff`, with the top's LEF and Liberty, stand-alone SDC and a list of SHA-256 checksums |
 | `make handoff-sdc-check` | each delivered SDC timed against the project's own, both modes at SS, TT and FF |
