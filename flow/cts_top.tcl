@@ -160,27 +160,7 @@ insert_buffer -buffer_cell $cts(delay_buffer) -load_pins $gate_clocks \
 detailed_placement
 estimate_parasitics -placement
 set fifo_delay [[[[$block findITerm [get_full_name [lindex $gate_clocks 0]]] getNet] getFirstOutput] getInst]
-
-proc fifo_gap {pins target} {
-  tcl::mathfunc::max {*}[lmap pin $pins {expr {abs([get_property $pin arrival_max_rise] - $target)}}]
-}
-
-set register_mean [mean [arrivals $register_pins]]
-set best [$fifo_delay getMaster]
-set best_gap [fifo_gap $fifo_pins $register_mean]
-foreach name $cts(pad_buffers) {
-  $fifo_delay swapMaster [[ord::get_db] findMaster $name]
-  set gap [fifo_gap $fifo_pins $register_mean]
-  if {$gap < $best_gap - 0.05} {
-    set best [$fifo_delay getMaster]
-    set best_gap $gap
-  }
-}
-$fifo_delay swapMaster $best
-detailed_placement
-estimate_parasitics -placement
-puts [format "cts: %s takes %s, the FIFO's pins at most %.1f ps from the registers' mean" \
-  [$fifo_delay getName] [$best getName] [fifo_gap $fifo_pins $register_mean]]
+land_buffers [list $fifo_delay] $cts(pad_buffers) {arrivals $fifo_pins} {mean [arrivals $register_pins]}
 
 # partition tree
 # Built by hand on the north strip. A chain of repeaters runs from the port to the point
@@ -340,34 +320,6 @@ while {[partition_arrival $angle_pin] < $lane_mean - $cts(delay_tolerance)} {
 }
 if {$pads == 0} {
   error "u_angle's registers meet the lanes' without delay buffers, so its pin needs a branch of its own"
-}
-
-# sizes of delay buffers from the list that land an arrival nearest its target, one
-# buffer at a time, twice over
-proc land_buffers {buffers master_names arrival target} {
-  set best_gap [expr {abs([uplevel #0 $arrival] - [uplevel #0 $target])}]
-  foreach pass {1 2} {
-    foreach buffer $buffers {
-      set best [$buffer getMaster]
-      foreach name $master_names {
-        $buffer swapMaster [[ord::get_db] findMaster $name]
-        estimate_parasitics -placement
-        set gap [expr {abs([uplevel #0 $arrival] - [uplevel #0 $target])}]
-        if {$gap < $best_gap - 0.05} {
-          set best [$buffer getMaster]
-          set best_gap $gap
-        }
-      }
-      $buffer swapMaster $best
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set sizes {}
-  foreach buffer $buffers {
-    lappend sizes [[$buffer getMaster] getName]
-  }
-  puts [format "cts: %s take %s, %.1f ps from their target" [lmap buffer $buffers {$buffer getName}] $sizes $best_gap]
 }
 
 set angle_pads {}
