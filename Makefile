@@ -54,8 +54,8 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 
 # placement: global placement, scan chains, repair, legal placement, abstract
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
-	$(call stamp,place,design place,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/checks.tcl \
-	  flow/place.tcl flow/scan_stitch.tcl)
+	$(call stamp,place,design place spares,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/checks.tcl \
+	  flow/place.tcl flow/spares.tcl flow/spare_grid.tcl flow/spare_reach.txt flow/scan_stitch.tcl)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	$(call run_stage,place,place)

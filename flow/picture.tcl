@@ -10,5 +10,10 @@ foreach macro $design(macros) {
 }
 read_def $::env(PICTURE_DEF)
 
-# supply straps off, so that the cells show
-save_image -resolution 0.08 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# spare cells highlighted, supply straps off, so that the cells show
+# Selection needs the viewer, which is opened unseen for the picture.
+gui::show {
+  select -type Inst -name spare_* -highlight 3
+  gui::clear_selections
+  save_image -resolution 0.08 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+} false

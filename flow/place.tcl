@@ -22,6 +22,9 @@ dict for {master_name pin} $tie_masters {
 # global placement
 global_placement -timing_driven -density $place(density)
 
+# spare groups
+source [file join $flow_dir spares.tcl]
+
 # scan chains
 source [file join $flow_dir scan_stitch.tcl]
 check_constrained_endpoints [file join $results place_constraints.rpt]

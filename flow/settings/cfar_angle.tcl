@@ -47,6 +47,7 @@ set floorplan(m6_offset) $lane(m6_offset)
 
 # placement
 set place(density) 0.55
+set spares(pitch) 16.0
 
 # routing
 set route(max_layer) M6

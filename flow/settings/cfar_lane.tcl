@@ -52,16 +52,22 @@ set floorplan(macro_m5_offset) 1.0
 
 # placement
 set place(density) 0.50
+set spares(pitch) 16.0
+# The short rows between the bank pairs and beside the outer pair are their pin channels.
+set spares(pin_channel) $floorplan(bank_channel)
 
 # clock tree
 # Every macro clock pin is gated in its wrapper, by the gate named here for the pin.
 set cts(macro_clock_gates) {clk u_clock_gate.u_icg wclk u_write_clock_gate.u_icg rclk u_read_clock_gate.u_icg}
 set cts(macro_gate_enables) {*clock_gate.u_icg/ENA}
-# The tree is built with the smallest of the macro buffers, which gives the lowest
-# insertion, and a pin may then take a larger one to land earlier. All of them keep the
-# pin's slew far below the macros' 227 ps.
+# The tree is built with BUFx4f, and a pin may then take another size to land nearer
+# the registers' mean. All of them keep the pin's slew far below the macros' 227 ps.
+# BUFx4 and BUFx5 fill the step of about 9.5 ps from BUFx4f to BUFx6f, which is wider
+# than the registers' spread: with the spare flops on the tree, three pins fell outside
+# it on either side of that step.
 set cts(macro_buffer) BUFx4f_ASAP7_75t_L
-set cts(macro_buffers) {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(macro_buffers) {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L}
 
 # routing
 set route(max_layer) M6

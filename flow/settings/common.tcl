@@ -13,6 +13,23 @@ set floorplan(scan_swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # placement
 set place(synchronizer_pattern) {*sync*}
 
+# spare cells
+# One group: kind, master and count, in placement order. The reach comes from make
+# spare-reach, and a level's grid pitch must not pass it.
+set spares(mix) {
+  inv INVx1_ASAP7_75t_R 2
+  nand2 NAND2x1_ASAP7_75t_R 1
+  nor2 NOR2x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  buf BUFx4f_ASAP7_75t_R 1
+  dff SDFHx1_ASAP7_75t_R 1
+  tielo TIELOx1_ASAP7_75t_R 1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+}
+set spares(reach_file) spare_reach.txt
+
 # clock tree
 # Times in ps, the cluster diameter in um.
 set cts(buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
