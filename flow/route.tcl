@@ -19,7 +19,9 @@ read_constraints $::env(SDC)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+with_spare_flops_held {
+  repair_timing -setup
+}
 with_shift_paths {
   repair_timing -hold -hold_margin $cts(hold_margin) -hold_missed_only
 }

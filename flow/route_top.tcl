@@ -30,7 +30,9 @@ read_constraints $::env(SDC)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+with_spare_flops_held {
+  repair_timing -setup
+}
 
 # detailed route, repair and fill
 source [file join $flow_dir route_detail.tcl]

@@ -86,6 +86,25 @@ proc with_shift_paths {body} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Setup repair also sizes cells on paths that meet, spare flops among them, and these must
+# keep their master. They are held only while it runs, since a dont_touch flop stops the
+# tree builder and hold repair may need to pad their scan inputs.
+proc with_spare_flops_held {body} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend flops [$inst getName]
+    }
+  }
+  if {[llength $flops] > 0} {
+    set_dont_touch [get_cells $flops]
+  }
+  uplevel 1 $body
+  if {[llength $flops] > 0} {
+    unset_dont_touch [get_cells $flops]
+  }
+}
+
 proc report_stage {stage} {
   global results
   set path [file join $results $stage.rpt]
