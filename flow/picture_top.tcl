@@ -21,4 +21,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.25 $::env(PICTURE)
+
+# spare cells highlighted
+# Selection needs the viewer, which is opened unseen for the picture.
+gui::show {
+  select -type Inst -name spare_* -highlight 3
+  gui::clear_selections
+  save_image -resolution 0.25 $::env(PICTURE)
+} false

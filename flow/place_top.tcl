@@ -22,6 +22,9 @@ set dbu [$block getDbUnitsPerMicron]
 # global placement
 global_placement -density $place(density) -timing_driven
 
+# spare groups
+source [file join $flow_dir spares.tcl]
+
 # scan chains
 # The top's own flops are cut into chains along x, snaking up and down in slices one
 # channel wide, so the west chains start at the west scan ports and the east chains at

@@ -20,9 +20,11 @@ proc spare_name {group groups kind index master} {
 # Grid points in DB units, row by row from the south. The grid has the pitch
 # spares(pitch) along x and y and starts at spares(origin), by default half a pitch from
 # the core's lower-left corner. With spares(regions) set to strips, it is replaced by one
-# line of points along the middle of every free strip around the partition blocks:
-# a column in each channel and end strip, a row in the strip above the blocks and in any
-# strip under one.
+# line of points along the middle of the free strips around the partition blocks: a
+# column in each channel between two blocks and a row in the strip above them. The end
+# strips and the strip under u_angle get none, since their flops stretch the top's
+# register tree: with both it came 110 ps later, with the strip under u_angle alone
+# 66 ps, and the record FIFO's clock pins then fell outside the registers' arrivals.
 proc spare_points {block} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -64,32 +66,18 @@ proc spare_points {block} {
   set partitions [lsort -integer -index 0 $partitions]
   set north [tcl::mathfunc::max {*}[lmap box $partitions {lindex $box 3}]]
 
-  # channels between the blocks and beside the outer ones, one column each
-  set west [$core xMin]
-  foreach box [concat $partitions [list [list [$core xMax] 0 0 0]]] {
-    set east [lindex $box 0]
-    if {$east > $west} {
-      set x [expr {($west + $east) / 2}]
-      for {set y [expr {[$core yMin] + $origin_y}]} {$y < $north} {incr y $pitch} {
-        lappend points [list $x $y]
-      }
+  # a column in each channel between neighbouring blocks
+  foreach west_box [lrange $partitions 0 end-1] east_box [lrange $partitions 1 end] {
+    set x [expr {([lindex $west_box 2] + [lindex $east_box 0]) / 2}]
+    for {set y [expr {[$core yMin] + $origin_y}]} {$y < $north} {incr y $pitch} {
+      lappend points [list $x $y]
     }
-    set west [expr {max($west, [lindex $box 2])}]
   }
 
-  # the strip above the blocks, and any strip under a block, one row each
+  # a row in the strip above the blocks
   set y [expr {($north + [$core yMax]) / 2}]
   for {set x [expr {[$core xMin] + $origin_x}]} {$x < [$core xMax]} {incr x $pitch} {
     lappend points [list $x $y]
-  }
-  foreach box $partitions {
-    lassign $box west south east
-    if {$south > [$core yMin]} {
-      set y [expr {([$core yMin] + $south) / 2}]
-      for {set x [expr {$west + $origin_x}]} {$x < $east} {incr x $pitch} {
-        lappend points [list $x $y]
-      }
-    }
   }
   return [lsort -integer -index 1 [lsort -integer -index 0 $points]]
 }

@@ -71,8 +71,9 @@ power-sources: $(TOP_BUILD)/power_sources.toml flow/power_sources.py
 
 # placement: global placement, scan chains, repair, legal placement, timing at SS
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.odb FORCE
-	$(call top_stamp,place,design floorplan pdn place route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/func.sdc \
-	  flow/platform.tcl flow/timing.tcl flow/checks.tcl flow/place_top.tcl)
+	$(call top_stamp,place,design floorplan pdn place spares route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/func.sdc \
+	  flow/platform.tcl flow/timing.tcl flow/checks.tcl flow/place_top.tcl flow/spares.tcl flow/spare_grid.tcl \
+	  flow/spare_reach.txt)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	$(call top_stage,place_top,place)
