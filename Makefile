@@ -11,6 +11,7 @@ include steps.mk
 include ci.mk
 include signoff.mk
 include flow/figures.mk
+include flow/spares.mk
 
 PARTITIONS = cfar_lane cfar_angle
 THREADS := 4
