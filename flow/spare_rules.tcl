@@ -1,31 +1,13 @@
 source [file join [file dirname [file normalize [info script]]] spare_grid.tcl]
 
-# A gate or tie cell may lie this far (um, Manhattan, centre to grid point) from its
-# group's grid point: the cluster's half width and row, with room for legalization.
-set spare_tolerance 4.0
+# A gate or tie cell may lie this far (um, Manhattan) from the place that the stage's
+# layout gives it. The stage places them FIRM, so nothing later should move them at all.
+set spare_tolerance 0.5
 
 # Faults are lists of {rule subject message}. The subject is the instance, the group
 # (g07) or the kind, so that a bad case can tell each fault by its rule and place.
 proc spare_fault {rule subject message} {
   return [list $rule $subject $message]
-}
-
-# the mix as {kind master count ...}, from the settings
-proc spare_mix {} {
-  global spares
-  set mix {}
-  foreach {kind cell number} $spares(mix) {
-    if {![string match *_ASAP7_* $cell]} {
-      set cell ${cell}_ASAP7_75t_R
-    }
-    lappend mix $kind $cell $number
-  }
-  return $mix
-}
-
-# the clock port of every level (the plan's names)
-proc spare_clock_port {} {
-  return clk
 }
 
 proc spare_plain {name} {
@@ -48,34 +30,6 @@ proc spare_is_used {name used} {
     }
   }
   return 0
-}
-
-# spare_g<NN>_<kind>_<k>, or spare_g<NN>_<kind> for the tie cells
-proc spare_parse {name} {
-  if {[regexp {^spare_g([0-9]+)_([a-z0-9]+)(?:_([0-9]+))?$} $name -> group kind index]} {
-    return [list [scan $group %d] $kind [expr {$index eq "" ? 0 : $index}]]
-  }
-  return ""
-}
-
-proc spare_group_label {group count} {
-  format "g%0*d" [expr {$count >= 100 ? 3 : 2}] $group
-}
-
-proc spare_is_tie {kind} {
-  expr {$kind in {tielo tiehi}}
-}
-
-proc spare_names {group count kind number} {
-  set label [spare_group_label $group $count]
-  if {[spare_is_tie $kind]} {
-    return [list spare_${label}_$kind]
-  }
-  set names {}
-  for {set k 1} {$k <= $number} {incr k} {
-    lappend names spare_${label}_${kind}_$k
-  }
-  return $names
 }
 
 proc spare_net_name {net} {
@@ -304,103 +258,127 @@ proc spare_read_reach {path} {
   return $reach
 }
 
+# group label of a spare's name (g07)
+proc spare_group_label {name} {
+  regexp {^spare_(g[0-9]+)_} $name -> label
+  return $label
+}
+
 # Every fault of the level's spares, the used ones left out but for their presence.
-# Returns {faults figures spares}: figures are lines to print, spares the rows of the
-# spare list.
+# Returns {faults figures rows}: figures are lines to print, rows those of the spare list.
 proc spare_check {block used reach} {
   global spare_tolerance
+  set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set tolerance [expr {round($spare_tolerance * $dbu)}]
-  set mix [spare_mix]
-  set points [spare_grid_points $block]
-  set count [llength $points]
+  set layout [spare_layout $block]
   set faults {}
   set figures {}
 
-  # spares by group
+  # the layout by group, and the spares in the database
+  set groups [dict create]
+  set kinds {}
+  foreach cell $layout {
+    lassign $cell group kind name
+    dict lappend groups $group $cell
+    if {$kind ni $kinds} {
+      lappend kinds $kind
+    }
+  }
   set spares [dict create]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match spare_* $name]} {
-      continue
+    if {[string match spare_* [$inst getName]]} {
+      dict set spares [$inst getName] $inst
     }
-    set parsed [spare_parse $name]
-    if {$parsed eq "" || [lindex $parsed 0] >= $count} {
-      lappend faults [spare_fault stray $name "$name belongs to no group of the $count grid points"]
-      continue
-    }
-    dict set spares $name $inst
+  }
+  foreach cell $layout {
+    dict unset spares [lindex $cell 2]
+  }
+  foreach name [lsort -dictionary [dict keys $spares]] {
+    lappend faults [spare_fault stray $name "$name is in no group of the layout"]
   }
 
-  # groups and their mix
   set rows {}
   set missing_groups 0
   set unused [dict create]
-  for {set group 0} {$group < $count} {incr group} {
-    lassign [lindex $points $group] point_x point_y
-    set label [spare_group_label $group $count]
-    set expected {}
-    foreach {kind master number} $mix {
-      foreach name [spare_names $group $count $kind $number] {
-        lappend expected $name $kind $master
+  set flop_offset 0
+  set flop_offset_name ""
+  dict for {group cells} $groups {
+    set label [spare_group_label [lindex $cells 0 2]]
+    set present {}
+    foreach cell $cells {
+      set inst [$block findInst [lindex $cell 2]]
+      if {$inst ne "NULL"} {
+        lappend present $inst
       }
     }
-    set present 0
-    foreach {name kind master} $expected {
-      if {[dict exists $spares $name]} {
-        incr present
-      }
-    }
-    if {$present == 0} {
+    if {[llength $present] == 0} {
+      lassign [lindex $cells 0] - - - - x y
       lappend faults [spare_fault group_missing $label [format "group %s at %s %s is missing" \
-        $label [spare_microns $block $point_x] [spare_microns $block $point_y]]]
+        $label [spare_microns $block $x] [spare_microns $block $y]]]
       incr missing_groups
       continue
     }
 
+    # the group's low tie net
+    set tie_name ""
     set tie_net NULL
-    set tie_name spare_${label}_tielo
-    if {[dict exists $spares $tie_name]} {
-      set tie_net [spare_output_net [dict get $spares $tie_name]]
+    foreach cell $cells {
+      lassign $cell - kind name master_name
+      if {[[$db findMaster $master_name] getType] eq "CORE_TIELOW"} {
+        set tie_name $name
+        set tie_inst [$block findInst $name]
+        if {$tie_inst ne "NULL"} {
+          set tie_net [spare_output_net $tie_inst]
+        }
+      }
     }
-    foreach {name kind master} $expected {
-      if {![dict exists $spares $name]} {
+
+    foreach cell $cells {
+      lassign $cell - kind name master_name x y orient fixed
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
         lappend faults [spare_fault kind_missing $name "group $label lacks $kind: no $name"]
         continue
       }
-      set inst [dict get $spares $name]
-      lassign [spare_center $inst] x y
+      lassign [spare_center $inst] center_x center_y
       set is_used [spare_is_used $name $used]
-      lappend rows [list $name [[$inst getMaster] getName] [spare_microns $block $x] [spare_microns $block $y] \
-        [expr {$is_used ? "used" : "unused"}]]
+      lappend rows [list $name [[$inst getMaster] getName] [spare_microns $block $center_x] \
+        [spare_microns $block $center_y] [expr {$is_used ? "used" : "unused"}]]
       if {$is_used} {
         continue
       }
-      dict lappend unused $kind $x $y $inst
+      dict lappend unused $kind $center_x $center_y $inst
+      lassign [$inst getLocation] inst_x inst_y
+      set offset [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      set is_flop [[$db findMaster $master_name] isSequential]
 
-      if {$kind eq "dff"} {
-        lappend faults {*}[spare_flop_faults $inst $master [spare_clock_port]]
-      } else {
-        if {[[$inst getMaster] getName] ne $master} {
-          lappend faults [spare_fault kind_missing $name \
-            "group $label lacks $kind: $name is [[$inst getMaster] getName], not $master"]
+      if {$is_flop} {
+        lappend faults {*}[spare_flop_faults $inst $master_name clk]
+        if {$offset > $flop_offset} {
+          set flop_offset $offset
+          set flop_offset_name $name
         }
-        set offset [expr {abs($x - $point_x) + abs($y - $point_y)}]
+      } else {
+        if {[[$inst getMaster] getName] ne $master_name} {
+          lappend faults [spare_fault kind_missing $name \
+            "group $label lacks $kind: $name is [[$inst getMaster] getName], not $master_name"]
+        }
         if {$offset > $tolerance} {
-          lappend faults [spare_fault off_grid $name [format "%s is %s um from its grid point %s %s (tolerance %s um)" \
-            $name [spare_microns $block $offset] [spare_microns $block $point_x] [spare_microns $block $point_y] \
-            $spare_tolerance]]
+          lappend faults [spare_fault off_grid $name [format "%s is at %s %s, %s um from its place %s %s in the group (tolerance %s um)" \
+            $name [spare_microns $block $inst_x] [spare_microns $block $inst_y] [spare_microns $block $offset] \
+            [spare_microns $block $x] [spare_microns $block $y] $spare_tolerance]]
         }
       }
 
-      # outputs unconnected, but the tie cell's, which feeds its own group only
+      # outputs unconnected, but the low tie cell's, which feeds its own group only
       foreach iterm [spare_pins $inst output] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
-        if {$net eq "NULL" || $kind eq "dff"} {
+        if {$net eq "NULL" || $is_flop} {
           continue
         }
-        if {$kind ne "tielo"} {
+        if {$name ne $tie_name} {
           lappend faults [spare_fault output_connected $name "$name/$pin is on [spare_net_name $net]"]
           continue
         }
@@ -420,8 +398,8 @@ proc spare_check {block used reach} {
         }
       }
 
-      # inputs on the group's tie net: every input of a gate, the flop's D
-      set inputs [expr {$kind eq "dff" ? [list [$inst findITerm D]] : [spare_pins $inst input]}]
+      # inputs on the group's low tie net: every input of a gate, the flop's D
+      set inputs [expr {$is_flop ? [list [$inst findITerm D]] : [spare_pins $inst input]}]
       foreach iterm $inputs {
         if {$iterm eq "NULL"} {
           continue
@@ -434,12 +412,16 @@ proc spare_check {block used reach} {
       }
     }
   }
-  lappend figures "groups: [expr {$count - $missing_groups}] of $count grid points ([llength [dict keys $spares]] spares, [llength $used] names listed as used)"
+  set count [dict size $groups]
+  lappend figures "groups: [expr {$count - $missing_groups}] of $count in the layout, [llength $layout] spares, [llength $used] names listed as used"
+  if {$flop_offset_name ne ""} {
+    lappend figures "flops: the furthest from its place in the group is $flop_offset_name, [spare_microns $block $flop_offset] um"
+  }
 
   # reach of each kind over the unused spares
   set cells [spare_logic_cells $block]
   set reach_dbu [expr {round($reach * $dbu)}]
-  foreach {kind master number} $mix {
+  foreach kind $kinds {
     if {![dict exists $unused $kind]} {
       lappend faults [spare_fault reach $kind "no unused spare of kind $kind"]
       continue

@@ -7,8 +7,22 @@ read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reach [spare_read_reach $::env(SPARE_REACH)]
-set points [spare_grid_points $block]
-set count [llength $points]
+
+# the stage's layout: names by group, kind and index, and each group's first cell
+set names [dict create]
+set points [dict create]
+foreach cell [spare_layout $block] {
+  lassign $cell group kind name master x y
+  set index 1
+  while {[dict exists $names "$group $kind $index"]} {
+    incr index
+  }
+  dict set names "$group $kind $index" $name
+  if {![dict exists $points $group]} {
+    dict set points $group [list $x $y]
+  }
+}
+set count [dict size $points]
 
 proc run_check {used} {
   lassign [spare_check $::block $used $::reach] faults figures
@@ -16,7 +30,7 @@ proc run_check {used} {
 }
 
 proc spare {group kind {index 1}} {
-  set name [lindex [spare_names $group $::count $kind $index] end]
+  set name [dict get $::names "$group $kind $index"]
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
     error "spare check bad: no $name in the database"
@@ -36,12 +50,11 @@ puts "spare check bad: the lane as built passes ($count groups)"
 # reach fails. The single faults go to the groups whose loss matters least, so that they
 # leave the reach alone, and each to a group of its own.
 set cells [spare_logic_cells $block]
-set nearest_cost [lrepeat $count 0]
+set nearest_cost [dict create]
 foreach {x y inst} $cells {
   set first ""
   set second ""
-  set group 0
-  foreach point $points {
+  dict for {group point} $points {
     lassign $point px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$first eq "" || $distance < [lindex $first 0]} {
@@ -50,21 +63,21 @@ foreach {x y inst} $cells {
     } elseif {$second eq "" || $distance < [lindex $second 0]} {
       set second [list $distance $group]
     }
-    incr group
   }
   set owner [lindex $first 1]
-  if {[lindex $second 0] > [lindex $nearest_cost $owner]} {
-    lset nearest_cost $owner [lindex $second 0]
+  if {![dict exists $nearest_cost $owner] || [lindex $second 0] > [dict get $nearest_cost $owner]} {
+    dict set nearest_cost $owner [lindex $second 0]
   }
 }
 set ranked {}
-for {set group 0} {$group < $count} {incr group} {
-  lappend ranked [list $group [lindex $nearest_cost $group]]
+dict for {group point} $points {
+  lappend ranked [list $group [expr {[dict exists $nearest_cost $group] ? [dict get $nearest_cost $group] : 0}]]
 }
 set ranked [lsort -integer -index 1 $ranked]
 set removed [lindex $ranked end 0]
-puts [format "spare check bad: without group %s a cell lies %s um from the next group's point (reach %s um)" \
-  [spare_group_label $removed $count] [spare_microns $block [lindex $ranked end 1]] $reach]
+set group_label [spare_group_label [dict get $names "$removed inv 1"]]
+puts [format "spare check bad: without group %s a cell lies %s um from the next group (reach %s um)" \
+  $group_label [spare_microns $block [lindex $ranked end 1]] $reach]
 
 # A flop whose scan input comes from a spare flop would take that flop's chain along.
 proc chain_neighbour_is_spare {inst} {
@@ -94,12 +107,12 @@ lassign $victims kind_group moved_group output_group input_group listed_group ma
 set expected {}
 
 odb::dbInst_destroy [spare $kind_group xor2]
-lappend expected [list kind_missing [lindex [spare_names $kind_group $count xor2 1] 0] "one kind removed from a group"]
+lappend expected [list kind_missing [dict get $names "$kind_group xor2 1"] "one kind removed from a group"]
 
 set moved [spare $moved_group nand2]
 lassign [$moved getLocation] x y
 $moved setPlacementStatus PLACED
-$moved setLocation [expr {$x + round(2.5 * $spare_tolerance * [$block getDbUnitsPerMicron])}] $y
+$moved setLocation [expr {$x + round(5.0 * [$block getDbUnitsPerMicron])}] $y
 $moved setPlacementStatus FIRM
 lappend expected [list off_grid [$moved getName] "a gate moved off its grid point"]
 
@@ -196,9 +209,8 @@ if {[judge $faults $remaining 1] != [llength $remaining]} {
 incr unexpected [strays $faults $remaining]
 
 # a whole group removed, which also takes the reach over
-set group_label [spare_group_label $removed $count]
-foreach {kind master number} [spare_mix] {
-  foreach name [spare_names $removed $count $kind $number] {
+dict for {key name} $names {
+  if {[lindex $key 0] == $removed} {
     odb::dbInst_destroy [$block findInst $name]
   }
 }
@@ -209,7 +221,7 @@ incr total
 set over [lmap fault [lsearch -all -inline -exact -index 0 $faults reach] {lindex $fault 1}]
 incr total
 if {[llength $over] > 0} {
-  puts "spare check bad: found: the reach fails without group $group_label for [llength $over] of [expr {[llength [spare_mix]] / 3}] kinds ([join $over {, }])"
+  puts "spare check bad: found: the reach fails without group $group_label for [llength $over] of [llength [spare_mix]] kinds ([join $over {, }])"
   foreach fault [lsearch -all -inline -exact -index 0 $faults reach] {
     puts "spare check bad:   [lindex $fault 2]"
   }
