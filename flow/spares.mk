@@ -29,13 +29,15 @@ $(addprefix spare-check-placed-,$(SPARE_PLACED_LEVELS)): spare-check-placed-%:
 	$(call spare_check_session,$*,$(BUILD)/$*/place.odb,$(BUILD)/$*/spare_check_placed.log,$(BUILD)/$*/spares_placed.tsv)
 
 # Each fault is made in memory on the lane's routed database, and the check must find
-# every one for its own rule, after it passed the database as built.
-SPARE_BAD_DB ?= $(BUILD)/cfar_lane/route.odb
-SPARE_BAD_DIR = $(BUILD)/spare_check_bad
+# every one for its own rule, after it passed the database as built. SPARE_BAD_LEVEL
+# names another partition.
+SPARE_BAD_LEVEL ?= cfar_lane
+SPARE_BAD_DB ?= $(BUILD)/$(SPARE_BAD_LEVEL)/route.odb
+SPARE_BAD_DIR = $(BUILD)/spare_check_bad/$(SPARE_BAD_LEVEL)
 spare-check-bad:
 	$(if $(PNR),,$(error PNR, the place-and-route command, is not set))
 	@mkdir -p $(SPARE_BAD_DIR)
-	@DESIGN=cfar_lane SPARE_DB=$(SPARE_BAD_DB) SPARE_REACH=$(SPARE_REACH_FILE) \
+	@DESIGN=$(SPARE_BAD_LEVEL) SPARE_DB=$(SPARE_BAD_DB) SPARE_REACH=$(SPARE_REACH_FILE) \
 	$(PNR) tests/cases/spare_check_bad/run.tcl > $(SPARE_BAD_DIR)/run.log 2>&1; \
 	status=$$?; grep -h "^spare check bad\|^Error" $(SPARE_BAD_DIR)/run.log; \
 	if [ $$status -ne 0 ] || ! tail -1 $(SPARE_BAD_DIR)/run.log | grep -q "^spare check bad: \([0-9]*\) of \1 faults found"; then \

@@ -29,21 +29,29 @@ proc run_check {used} {
   return $faults
 }
 
+# The stage keeps the gates and tie cells from edits, so each fault lifts that first,
+# from the cell and its nets.
 proc spare {group kind {index 1}} {
   set name [dict get $::names "$group $kind $index"]
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
     error "spare check bad: no $name in the database"
   }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
   return $inst
 }
 
-# the lane as built
+# the database as built
 set faults [run_check {}]
 if {[llength $faults] > 0} {
-  error "spare check bad: the lane as built fails the check: [join [lmap fault $faults {lindex $fault 2}] {; }]"
+  error "spare check bad: the database as built fails the check: [join [lmap fault $faults {lindex $fault 2}] {; }]"
 }
-puts "spare check bad: the lane as built passes ($count groups)"
+puts "spare check bad: the database as built passes ($count groups)"
 
 # Groups for the faults
 # The group whose loss leaves some cell furthest from the rest goes whole, so that the
@@ -99,7 +107,7 @@ foreach entry $ranked {
   }
 }
 if {[llength $victims] < 8} {
-  error "spare check bad: the lane has too few groups for the faults"
+  error "spare check bad: the level has too few groups for the faults"
 }
 lassign $victims kind_group moved_group output_group input_group listed_group master_group clock_group chain_group
 
@@ -211,7 +219,7 @@ incr unexpected [strays $faults $remaining]
 # a whole group removed, which also takes the reach over
 dict for {key name} $names {
   if {[lindex $key 0] == $removed} {
-    odb::dbInst_destroy [$block findInst $name]
+    odb::dbInst_destroy [spare {*}$key]
   }
 }
 set faults [run_check [list $listed_name]]
