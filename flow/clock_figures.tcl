@@ -132,6 +132,25 @@ set summary [format "clock figures %s: %d registers at %.1f to %.1f ps (mean %.1
 puts $summary
 set lines [list $summary]
 
+# spare flops, which the register figures leave out
+set spare_arrivals {}
+foreach iterm $registers {
+  set inst [$iterm getInst]
+  if {[string match spare_* [$inst getName]]} {
+    set arrival [clock_pin_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] clk SS]
+    if {$arrival eq ""} {
+      error "spare flop [$inst getName] has no clock arrival"
+    }
+    lappend spare_arrivals $arrival
+  }
+}
+if {[llength $spare_arrivals] > 0} {
+  set line [format "clock figures %s: %d spare flops at %.1f to %.1f ps" $label [llength $spare_arrivals] \
+    [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals]]
+  puts $line
+  lappend lines $line
+}
+
 # copied tree buffers
 # The tree stages name every buffer that they add for a macro clkbuf_macro_<N>. One that
 # no clock gate drives is a copy of a tree buffer, on that buffer's input net.

@@ -41,6 +41,23 @@ foreach inst [$block getInsts] {
 if {[llength $partition_pins] != 5} {
   error "found [llength $partition_pins] partition clock pins on the clock net"
 }
+
+# spare flops
+# They leave the clock net before the register tree is built and join the leaf net of
+# their nearest register afterwards. The groups in the end strips and under u_angle lie
+# far from any register, and the tree builder balanced every register to them, which
+# made the whole tree 66 to 110 ps later.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne $clock_net} {
+      error "[$inst getName]/CLK is not on the clock net"
+    }
+    lappend spare_clocks $iterm
+    $iterm disconnect
+  }
+}
 global_connect
 detailed_placement
 
@@ -48,10 +65,32 @@ detailed_placement
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -max_skew $cts(max_skew) -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) -apply_ndr $cts(register_ndr)
+
 set register_roots {}
 foreach iterm [$clock_net getITerms] {
   lappend register_roots $iterm
 }
+
+# spare flop tree
+# The spare flops get a tree of their own from a buffer on the clock net, which is
+# hung later where the spares meet the registers.
+lassign [[[lindex [$clock_net getITerms] 0] getInst] getLocation] root_x root_y
+set spare_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(root_buffer)] clkbuf_spare_root]
+set spare_net [odb::dbNet_create $block clknet_spare_root]
+$spare_net setSigType CLOCK
+$spare_root setLocation $root_x $root_y
+$spare_root setPlacementStatus PLACED
+[$spare_root findITerm A] connect $clock_net
+[$spare_root findITerm Y] connect $spare_net
+foreach iterm $spare_clocks {
+  $iterm connect $spare_net
+}
+global_connect
+detailed_placement
+clock_tree_synthesis -clk_nets [$spare_net getName] -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+  -max_skew $cts(max_skew) -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_max_diameter $cts(cluster_diameter) -apply_ndr $cts(register_ndr)
+
 
 # register tree branches
 # The tree builder keeps back more for routing than its skew limit allows, and leaves
@@ -61,7 +100,8 @@ estimate_parasitics -placement
 set register_pins {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {![get_property $cell is_memory] && ![get_property $cell is_macro] && ![get_property $cell is_clock_gate]} {
+  if {![get_property $cell is_memory] && ![get_property $cell is_macro] && ![get_property $cell is_clock_gate]
+      && ![string match spare_* [get_full_name $cell]]} {
     lappend register_pins $pin
   }
 }
@@ -143,9 +183,10 @@ puts [format "cts: register tree from %.1f to %.1f ps, mean %.1f ps, after landi
   [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals] [mean $all_arrivals]]
 
 # record fifo gates
-# The tree builder hangs both gates on the tree's first level, where their pins come
-# before the landed registers. A delay buffer in front of the gates takes the size that
-# lands the pins nearest the registers' mean.
+# The tree builder hangs both gates on the tree's first level, where their pins mostly
+# come before the landed registers. A delay buffer in front of the gates then takes the
+# size that lands the pins nearest the registers' mean. Pins that already come after the
+# mean get no delay buffer.
 set fifo_pins {}
 set gate_clocks {}
 foreach buffer $fifo_buffers {
@@ -153,14 +194,19 @@ foreach buffer $fifo_buffers {
   set gate [[[[buffer_input $buffer] getNet] getFirstOutput] getInst]
   lappend gate_clocks [get_pins [$gate getName]/CLK]
 }
-lassign [[[lindex $fifo_buffers 0] getFirstOutput] getAvgXY] found gate_x gate_y
-insert_buffer -buffer_cell $cts(delay_buffer) -load_pins $gate_clocks \
-  -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
-  -buffer_name clkdelay_fifo -net_name clkdelay_fifo
-detailed_placement
 estimate_parasitics -placement
-set fifo_delay [[[[$block findITerm [get_full_name [lindex $gate_clocks 0]]] getNet] getFirstOutput] getInst]
-land_buffers [list $fifo_delay] $cts(pad_buffers) {arrivals $fifo_pins} {mean [arrivals $register_pins]}
+set fifo_early [expr {[mean [arrivals $register_pins]] - [tcl::mathfunc::max {*}[arrivals $fifo_pins]]}]
+puts [format "cts: the FIFO's pins come %.1f ps before the registers' mean without a delay buffer" $fifo_early]
+if {$fifo_early > 0} {
+  lassign [[[lindex $fifo_buffers 0] getFirstOutput] getAvgXY] found gate_x gate_y
+  insert_buffer -buffer_cell $cts(delay_buffer) -load_pins $gate_clocks \
+    -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+    -buffer_name clkdelay_fifo -net_name clkdelay_fifo
+  detailed_placement
+  estimate_parasitics -placement
+  set fifo_delay [[[[$block findITerm [get_full_name [lindex $gate_clocks 0]]] getNet] getFirstOutput] getInst]
+  land_buffers [list $fifo_delay] $cts(pad_buffers) {arrivals $fifo_pins} {mean [arrivals $register_pins]}
+}
 
 # partition tree
 # Built by hand on the north strip. A chain of repeaters runs from the port to the point
@@ -279,7 +325,7 @@ proc mean_register_arrival {} {
   set sum 0.0
   set count 0
   foreach inst [$::block getInsts] {
-    if {[$inst findITerm SI] ne "NULL" && ![[$inst getMaster] isBlock]} {
+    if {[$inst findITerm SI] ne "NULL" && ![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
       set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
       incr count
     }
@@ -398,6 +444,43 @@ if {$delay_buffers > 0} {
 
 # The register tree loads the angle partition's delay buffers, so they are landed again.
 land_buffers $angle_pads $cts(pad_buffers) $angle_arrival $lane_arrival
+
+# spare flop tree on the net between the port and the register tree where the spares'
+# mean arrival comes nearest the registers'
+proc mean_spare_arrival {} {
+  mean [lmap pin [get_pins spare_*/CLK] {get_property $pin arrival_max_rise}]
+}
+set spare_nets {}
+set net [[lindex $register_roots 0] getNet]
+while {$net ne "NULL"} {
+  lappend spare_nets $net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    break
+  }
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+set register_mean [mean_register_arrival]
+set best ""
+foreach net $spare_nets {
+  [$spare_root findITerm A] connect $net
+  estimate_parasitics -placement
+  set gap [expr {abs([mean_spare_arrival] - $register_mean)}]
+  if {$best eq "" || $gap < [lindex $best 0]} {
+    set best [list $gap $net]
+  }
+}
+[$spare_root findITerm A] connect [lindex $best 1]
+estimate_parasitics -placement
+puts [format "cts: spare flops on %s at %.1f ps, the registers at %.1f ps (means at SS)" \
+  [[lindex $best 1] getName] [mean_spare_arrival] $register_mean]
+
+# The spare tree loads the trunk, so the delay buffers are landed once more.
+if {$delay_buffers > 0} {
+  land_buffers $delay_cells $cts(pad_buffers) mean_register_arrival {mean_partition_arrival $partition_pins}
+}
+land_buffers $angle_pads $cts(pad_buffers) $angle_arrival $lane_arrival
+set register_mean [mean_register_arrival]
 foreach iterm $partition_pins {
   set pin [get_pins [[$iterm getInst] getName]/clk]
   puts [format "cts: %s registers at %.1f ps, its pin at %.1f ps with a slew of %.1f ps" [[$iterm getInst] getName] \

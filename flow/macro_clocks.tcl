@@ -106,12 +106,16 @@ proc clock_pin_arrival {pin clock corner} {
   return ""
 }
 
-# register clock pins, without macros and clock gates
+# register clock pins, without macros, clock gates and spares
 proc register_clock_arrivals {clock corner} {
   set arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_memory] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    # spare flops serve no function and must not widen the window
+    if {[string match spare_* [get_full_name $cell]]} {
       continue
     }
     set arrival [clock_pin_arrival $pin $clock $corner]

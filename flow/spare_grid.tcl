@@ -17,11 +17,19 @@ proc spare_name {group groups kind index master} {
   return $name
 }
 
+# offset of the first of the fewest points at the pitch that cover a length, with equal
+# margins at both ends
+proc spare_centred {length pitch} {
+  set count [expr {int(ceil(double($length) / $pitch))}]
+  return [expr {($length - $pitch * ($count - 1)) / 2}]
+}
+
 # Grid points in DB units, row by row from the south. The grid has the pitch
-# spares(pitch) along x and y and starts at spares(origin), by default half a pitch from
-# the core's lower-left corner. With spares(regions) set to strips, it is replaced by one
+# spares(pitch) along x and y and starts at spares(origin) from the core's lower-left
+# corner, by default centred on the core. With spares(regions) set to strips, it is replaced by one
 # line of points along the middle of the free strips around the partition blocks: a
-# column in each channel between two blocks and a row in the strip above them. The end
+# column in each channel between two blocks and in each end strip, a row in the strip
+# above them and a row in a strip under a block that stands above the core's edge. The end
 # strips and the strip under u_angle get none, since their flops stretch the top's
 # register tree: with both it came 110 ps later, with the strip under u_angle alone
 # 66 ps, and the record FIFO's clock pins then fell outside the registers' arrivals.
@@ -34,8 +42,8 @@ proc spare_points {block} {
     set origin_x [expr {round($origin_x * $dbu)}]
     set origin_y [expr {round($origin_y * $dbu)}]
   } else {
-    set origin_x [expr {$pitch / 2}]
-    set origin_y [expr {$pitch / 2}]
+    set origin_x [spare_centred [expr {[$core xMax] - [$core xMin]}] $pitch]
+    set origin_y [spare_centred [expr {[$core yMax] - [$core yMin]}] $pitch]
   }
 
   set points {}
@@ -45,7 +53,10 @@ proc spare_points {block} {
         lappend points [list $x $y]
       }
     }
-    return $points
+    if {[info exists ::spares(channel_columns)]} {
+      set points [concat $points [spare_channel_points $block $pitch]]
+    }
+    return [lsort -integer -index 1 [lsort -integer -index 0 $points]]
   }
   if {$::spares(regions) ne "strips"} {
     error "spares(regions) is $::spares(regions), expected core or strips"
@@ -66,10 +77,30 @@ proc spare_points {block} {
   set partitions [lsort -integer -index 0 $partitions]
   set north [tcl::mathfunc::max {*}[lmap box $partitions {lindex $box 3}]]
 
-  # a column in each channel between neighbouring blocks
-  foreach west_box [lrange $partitions 0 end-1] east_box [lrange $partitions 1 end] {
-    set x [expr {([lindex $west_box 2] + [lindex $east_box 0]) / 2}]
+  # a column in each channel between neighbouring blocks and in the end strips
+  set edges [list [$core xMin]]
+  foreach box $partitions {
+    lappend edges [lindex $box 0] [lindex $box 2]
+  }
+  lappend edges [$core xMax]
+  foreach {west east} $edges {
+    if {$east - $west < $pitch / 4} {
+      continue
+    }
+    set x [expr {($west + $east) / 2}]
     for {set y [expr {[$core yMin] + $origin_y}]} {$y < $north} {incr y $pitch} {
+      lappend points [list $x $y]
+    }
+  }
+
+  # a row in the strip under a block that stands above the core's south edge
+  foreach box $partitions {
+    lassign $box west south east
+    if {$south - [$core yMin] < $pitch / 4} {
+      continue
+    }
+    set y [expr {([$core yMin] + $south) / 2}]
+    for {set x [expr {$west + $origin_x}]} {$x < $east} {incr x $pitch} {
       lappend points [list $x $y]
     }
   }
@@ -80,6 +111,47 @@ proc spare_points {block} {
     lappend points [list $x $y]
   }
   return [lsort -integer -index 1 [lsort -integer -index 0 $points]]
+}
+
+# The placer fills the pin channels between macros with logic, which grid points in
+# the macros leave out of reach. A column of points runs along the middle of every gap
+# of at most spares(channel_columns) um between two macros side by side.
+proc spare_channel_points {block pitch} {
+  set dbu [$block getDbUnitsPerMicron]
+  set widest [expr {round($::spares(channel_columns) * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set points {}
+  foreach west $macros {
+    lassign $west - west_south west_east west_north
+    set nearest ""
+    foreach east $macros {
+      lassign $east east_west east_south - east_north
+      set gap [expr {$east_west - $west_east}]
+      if {$gap <= 0 || $gap > $widest || $east_south >= $west_north || $west_south >= $east_north} {
+        continue
+      }
+      if {$nearest eq "" || $east_west < [lindex $nearest 0]} {
+        set nearest $east
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    lassign $nearest east_west east_south - east_north
+    set x [expr {($west_east + $east_west) / 2}]
+    set south [expr {max($west_south, $east_south)}]
+    set north [expr {min($west_north, $east_north)}]
+    for {set y [expr {$south + $pitch / 2}]} {$y < $north} {incr y $pitch} {
+      lappend points [list $x $y]
+    }
+  }
+  return [lsort -unique $points]
 }
 
 proc spare_overlaps {box others} {
@@ -93,11 +165,12 @@ proc spare_overlaps {box others} {
   return 0
 }
 
-# Each group's gates and tie cells stand side by side in the row that holds the grid
-# point, centred on it and moved off a tap beside them. The point is dropped when they
-# leave the row, meet a macro, a partition block, a placement blockage or another tap,
-# or when the row is a piece shorter than spares(pin_channel), which the macros' keep-outs
-# cut out of a pin channel. Returns {x y orient} of each kept group's first cell.
+# Each group's gates and tie cells stand side by side in a row at the grid point's
+# height, centred on it where they fit. Where a tap, a macro, a partition block or a
+# blockage is in the way, they move to the nearest place that fits, along the row or to
+# a row above or below, by at most half a pitch along x plus y, and the point is dropped
+# when no place within that distance fits. Returns {x y orient} of each kept group's
+# first cell.
 proc spare_sites {block width} {
   set keepouts {}
   set taps [dict create]
@@ -116,46 +189,51 @@ proc spare_sites {block width} {
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set dbu [$block getDbUnitsPerMicron]
-  set channel 0
-  if {[info exists ::spares(pin_channel)]} {
-    set channel [expr {round($::spares(pin_channel) * $dbu)}]
-  }
+  set reach [expr {round([expr {[info exists ::spares(shift)] ? $::spares(shift) : $::spares(pitch) / 2.0}] * $dbu)}]
 
   set sites {}
   foreach point [spare_points $block] {
     lassign $point x y
-    set row ""
-    foreach candidate [$block getRows] {
-      set box [$candidate getBBox]
-      if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
-        set row $candidate
-        break
+    set best ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] row_west row_south row_east row_north
+      set rise [expr {$y < $row_south ? $row_south - $y : ($y >= $row_north ? $y - $row_north + 1 : 0)}]
+      if {$rise > $reach || $row_west > $x + $reach || $row_east < $x - $reach} {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      set row_taps [expr {[dict exists $taps $row_south] ? [dict get $taps $row_south] : {}}]
+      set blockers [concat $row_taps $keepouts]
+
+      # centred, then against each side of whatever is in the way
+      set centred [expr {$x - $width / 2}]
+      set candidates [list $centred]
+      foreach blocker $blockers {
+        lassign $blocker blocker_west blocker_south blocker_east blocker_north
+        if {$blocker_south < $row_north && $row_south < $blocker_north} {
+          lappend candidates [expr {$blocker_west - $width}] $blocker_east
+        }
+      }
+      lappend candidates $row_west [expr {$row_east - $width}]
+      foreach raw $candidates {
+        foreach west [list [expr {$row_west + int(floor(($raw - $row_west) / double($site))) * $site}] \
+                           [expr {$row_west + int(ceil(($raw - $row_west) / double($site))) * $site}]] {
+          set shift [expr {abs($west - $centred) + $rise}]
+          set cluster [list $west $row_south [expr {$west + $width}] $row_north]
+          if {$shift > $reach || $west < $row_west || $west + $width > $row_east ||
+              [spare_overlaps $cluster $blockers]} {
+            continue
+          }
+          if {$best eq "" || $shift < [lindex $best 0]} {
+            set best [list $shift $west $row_south [$row getOrient]]
+          }
+        }
       }
     }
-    if {$row eq ""} {
-      continue
+    if {$best ne ""} {
+      lappend sites [lrange $best 1 end]
     }
-    set box [$row getBBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] row_west row_south row_east row_north
-    if {$row_east - $row_west < $channel} {
-      continue
-    }
-    set site [[$row getSite] getWidth]
-    set west [expr {$row_west + round(($x - $width / 2.0 - $row_west) / double($site)) * $site}]
-    set row_taps [expr {[dict exists $taps $row_south] ? [dict get $taps $row_south] : {}}]
-    foreach tap $row_taps {
-      lassign $tap tap_west - tap_east
-      if {$tap_west < $west + $width && $west < $tap_east} {
-        set west [expr {($tap_west + $tap_east) / 2 >= $x ? $tap_west - $width : $tap_east}]
-        break
-      }
-    }
-    set cluster [list $west $row_south [expr {$west + $width}] $row_north]
-    if {$west < $row_west || $west + $width > $row_east ||
-        [spare_overlaps $cluster $row_taps] || [spare_overlaps $cluster $keepouts]} {
-      continue
-    }
-    lappend sites [list $west $row_south [$row getOrient]]
   }
   return $sites
 }

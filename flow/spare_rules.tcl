@@ -62,16 +62,18 @@ proc spare_output_net {inst} {
 }
 
 # Follows a net back to its source through cells whose master matches one of the
-# patterns, each entered by the named input. Returns {port NAME}, {cell INST PIN},
-# {open} for no net or no driver, or {loop}.
+# patterns, each entered by the named input. Inverters (INV*) count as a pass where the
+# patterns name them, and an odd number of them makes the source {inverted ...}.
+# Returns {port NAME}, {cell INST PIN}, {open} for no net or no driver, or {loop}.
 proc spare_trace_back {net passes} {
+  set inversions 0
   for {set step 0} {$step < 256} {incr step} {
     if {$net eq "NULL"} {
       return open
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
+        return [spare_source $inversions [list port [$bterm getName]]]
       }
     }
     set driver ""
@@ -94,11 +96,21 @@ proc spare_trace_back {net passes} {
       }
     }
     if {$through eq ""} {
-      return [list cell $inst [[$driver getMTerm] getName]]
+      return [spare_source $inversions [list cell $inst [[$driver getMTerm] getName]]]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
     }
     set net [spare_input_net $inst $through]
   }
   return loop
+}
+
+proc spare_source {inversions source} {
+  if {$inversions % 2} {
+    return [concat inverted $source]
+  }
+  return $source
 }
 
 proc spare_is_scan_flop {inst} {
@@ -128,7 +140,7 @@ proc spare_chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" && [spare_is_scan_flop $inst]} {
         lappend chain "[spare_plain [$inst getName]]/SI"
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} {
         set next [spare_output_net $inst]
         if {$next ne "NULL"} {
           lappend nets $next
@@ -157,14 +169,14 @@ proc spare_flop_faults {inst master clock_port} {
       "$name/CLK is not on the clock tree of port $clock_port: [spare_source_text $source]"]
   }
 
-  # scan enable from its port through buffers
-  set source [spare_trace_back [spare_input_net $inst SE] {BUF* A}]
+  # scan enable from its port through buffers and inverter pairs
+  set source [spare_trace_back [spare_input_net $inst SE] {BUF* A INV* A}]
   if {$source ne {port scan_en}} {
     lappend faults [spare_fault flop_chain $name "$name/SE is not on scan_en: [spare_source_text $source]"]
   }
 
   # scan input from a scan_in port or the QN of a scan flop
-  set source [spare_trace_back [spare_input_net $inst SI] {BUF* A}]
+  set source [spare_trace_back [spare_input_net $inst SI] {BUF* A INV* A}]
   lassign $source type object pin
   set chained [expr {($type eq "port" && [string match scan_in* $object]) \
     || ($type eq "cell" && $pin eq "QN" && [spare_is_scan_flop $object])}]
@@ -191,6 +203,9 @@ proc spare_flop_faults {inst master clock_port} {
 }
 
 proc spare_source_text {source} {
+  if {[lindex $source 0] eq "inverted"} {
+    return "inverted, [spare_source_text [lrange $source 1 end]]"
+  }
   lassign $source type object pin
   switch -- $type {
     port { return "driven from port $object" }

@@ -53,8 +53,12 @@ set floorplan(macro_m5_offset) 1.0
 # placement
 set place(density) 0.50
 set spares(pitch) 16.0
-# The short rows between the bank pairs and beside the outer pair are their pin channels.
-set spares(pin_channel) $floorplan(bank_channel)
+# The placer puts logic into the pin channels between the bank pairs, so a column of
+# groups runs along each of them.
+set spares(channel_columns) [expr {$floorplan(bank_channel) + 2.0}]
+# The grid is centred on the core along x, and a row of groups stands just above the
+# bank block, where the band's logic begins.
+set spares(origin) {3.6 8.0}
 
 # clock tree
 # Every macro clock pin is gated in its wrapper, by the gate named here for the pin.

@@ -84,8 +84,8 @@ set pdn(source_step) 2.0
 set place(density) 0.60
 set place(scan_chain_max) 400
 set place(scan_port_first) 100
-# Most of the top's logic lies in the north strip and the channels between the
-# partitions, so its spare groups stand in one line along the middle of each.
+# The top's logic lies in the strips and channels around the partitions, so its spare
+# groups stand in one line along the middle of each.
 set spares(pitch) 16.0
 set spares(regions) strips
 
