@@ -13,7 +13,8 @@ CI_TOP = TOP_ABSTRACT_STAGE=place
 CI_STEPS = place-cfar_lane signoff-cfar_top signoff-cfar_angle place-cfar_angle synth-cfar_top place-top \
   route-cfar_lane route-cfar_angle early-cfar_top check-floorplan slvt-share equivalence-place-cfar_lane early-cfar_lane early-cfar_angle \
   signoff-cfar_lane xcheck xcheck-bad model flow-checks-bad \
-  check-floorplan-bad slvt-share-bad clock-figures-bad clock-figures-angle-bad macro-duty macro-clocks-bad
+  check-floorplan-bad slvt-share-bad clock-figures-bad clock-figures-angle-bad macro-duty macro-clocks-bad \
+  spare-check-placed spare-check-bad
 
 # function
 ci_command_model = $(PYTHON) -m pytest -q tests/test_model.py
@@ -58,6 +59,8 @@ ci_command_clock-figures-angle-bad = $(MAKE) clock-figures-angle-bad
 ci_command_macro-clocks-bad = $(MAKE) $(call ci_placed,cfar_lane) -o $(BUILD)/cfar_lane/cts.odb macro-clocks-bad
 ci_command_macro-duty = $(MAKE) macro-duty
 ci_command_slvt-share-bad = $(MAKE) slvt-share-bad
+ci_command_spare-check-placed = $(MAKE) $(call ci_placed,cfar_lane cfar_angle) spare-check-placed
+ci_command_spare-check-bad = $(MAKE) $(call ci_routed,cfar_lane) spare-check-bad
 
 # order
 ci-place-top: ci-place-cfar_lane ci-place-cfar_angle ci-synth-cfar_top
@@ -65,6 +68,8 @@ ci-equivalence-place-cfar_lane ci-early-cfar_lane: ci-place-cfar_lane
 ci-early-cfar_angle: ci-place-cfar_angle
 ci-route-cfar_lane: ci-place-cfar_lane
 ci-macro-clocks-bad: ci-route-cfar_lane
+ci-spare-check-placed: ci-place-cfar_lane ci-place-cfar_angle
+ci-spare-check-bad: ci-route-cfar_lane
 ci-route-cfar_angle: ci-place-cfar_angle
 ci-early-cfar_top ci-check-floorplan ci-slvt-share: ci-place-top
 ci-check-floorplan: ci-route-cfar_lane ci-route-cfar_angle

@@ -10,7 +10,8 @@ SIGNOFF_BUILD ?= $(MAKE)
 SIGNOFF_DIR = $(BUILD)/signoff/steps
 SIGNOFF_LEVELS = cfar_lane cfar_angle cfar_top
 SIGNOFF_OWN = flat-timing port-table-check scan-chip xcheck check-floorplan slvt-share \
-  top-views-check clock-figures macro-duty proof-lane-control
+  top-views-check clock-figures macro-duty spare-check spare-check-bad abstract-check abstract-check-bad \
+  proof-lane-control
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 # steps, in the order in which free job slots take them

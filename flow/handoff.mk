@@ -58,7 +58,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # delivered files, as NAME=BUILT
 # The partitions' LEF is the abstract that the top was built on.
 # level, folder of its views, folder of its SDC
-handoff_level_files = $(1)/$(1).gds=$(2)/final.gds $(1)/$(1).v=$(2)/final.v \
+handoff_level_files = $(1)/$(1).gds=$(2)/final.gds $(1)/$(1).v=$(2)/final.v $(1)/$(1)_spares.tsv=$(2)/spares.tsv \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(2)/final_$(corner).spef \
     $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode)_$(corner).sdc=$(3)/handoff_$(mode)_$(corner).sdc))
 # level, abstract, folder of its timing views

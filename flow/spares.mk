@@ -42,3 +42,8 @@ spare-check-bad:
 	status=$$?; grep -h "^spare check bad\|^Error" $(SPARE_BAD_DIR)/run.log; \
 	if [ $$status -ne 0 ] || ! tail -1 $(SPARE_BAD_DIR)/run.log | grep -q "^spare check bad: \([0-9]*\) of \1 faults found"; then \
 	  echo "spare-check-bad: see $(SPARE_BAD_DIR)/run.log"; exit 1; fi
+
+# each level's spare list for the hand-off, from its routed database
+$(BUILD)/%/spares.tsv: $(BUILD)/%/route.odb flow/spare_check.tcl flow/spare_rules.tcl flow/spare_grid.tcl $(SPARE_REACH_FILE) \
+  signoff/%.toml scripts/spare_used.py
+	$(call spare_check_session,$*,$<,$(BUILD)/$*/spare_check.log,$@)
