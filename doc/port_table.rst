@@ -363,10 +363,10 @@ budget, taken over all four.
 The tables give each budget before and after the rebudget, and the flat arrival
 and required time in each instance as arrival / required, in ps after the
 instance's mean clock arrival. A dash marks a port group that the instance ties
-off or leaves open. The flat figures are those of release 1.2, the new lanes and
-top on release 1.1's angle partition (``make flat-timing``, func at SS, of
-release 1.2's layouts, written by ``make port-table-update`` and held to that
-run by ``make port-table-check``). The budgets are release 1.0's. Every arrival
+off or leaves open. The flat figures are those of release 1.3, every level laid out
+with spare cells (``make flat-timing``, func at SS, of release 1.3's layouts,
+written by ``make port-table-update`` and held to that run by ``make
+port-table-check``). The budgets are release 1.0's. Every arrival
 lies within its budget after the rebudget, in every instance, with the one
 constraint set.
 
@@ -386,41 +386,41 @@ constraint set.
      - in
      - 560
      - 635
-     - 506 / 743
-     - 194 / 740
-     - 187 / 739
-     - 502 / 740
+     - 490 / 691
+     - 208 / 702
+     - 211 / 700
+     - 522 / 695
    * - ``ctl_done``
      - out
      - 495
      - 510
-     - 206 / 566
-     - 185 / 636
-     - 185 / 837
-     - 202 / 605
+     - 206 / 590
+     - 190 / 611
+     - 189 / 837
+     - 201 / 597
    * - ``sum_valid``, ``sum_data``
      - out
      - 725
      - 390
-     - 331 / 758
-     - 327 / 836
-     - 332 / 826
-     - 332 / 759
+     - 333 / 737
+     - 329 / 839
+     - 330 / 827
+     - 333 / 736
    * - ``ft_in_valid``, ``ft_in_data``
      - in
      - 270
      - 535
      - \-
-     - 331 / 764
-     - 332 / 764
+     - 332 / 741
+     - 333 / 741
      - \-
    * - ``ft_out_valid``, ``ft_out_data``
      - out
      - 475
      - 355
      - \-
-     - 364 / 766
-     - 366 / 786
+     - 367 / 773
+     - 369 / 792
      - \-
 
 .. list-table::
@@ -436,37 +436,37 @@ constraint set.
      - in
      - 520
      - 550
-     - 357 / 765
+     - 356 / 768
    * - ``sum1_*``
      - in
      - 520
      - 550
-     - 163 / 801
+     - 160 / 792
    * - ``sum2_*``
      - in
      - 520
      - 550
-     - 172 / 772
+     - 169 / 766
    * - ``sum3_*``
      - in
      - 520
      - 550
-     - 359 / 778
+     - 358 / 782
    * - ``rst_n``, ``cfg_*``, ``stat_*``
      - in
      - 560
      - 495
-     - 319 / 736
+     - 290 / 743
    * - ``rec_valid``, ``rec_data``, ``rec_last``
      - out
      - 460
      - 610
-     - 213 / 418
+     - 208 / 387
    * - ``rec_ready``
      - in
      - 420
      - 300
-     - 161 / 409
+     - 166 / 423
 
 At the rebudget, the end lanes received the write bus about 310 ps later than
 the inner lanes, which set the budget of the north inputs, while the lanes' own
