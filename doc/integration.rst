@@ -13,6 +13,26 @@ the specification (Naseberry-CFAR specification) and the interface
 specification (Naseberry-CFAR interface). These notes cover what the chip team
 needs to take the block over.
 
+Changes in release 1.3
+======================
+
+Release 1.3 lays out the lanes, the angle partition and the top again with
+spare cells for metal-only ECOs. The function is release 1.1's, now built from
+the sources, and the ports, the outline of every level, every pin, the bump
+positions, the die area, the reset and scan rules and the port budgets are
+those of release 1.2. Both partitions' abstracts equal the released ones (the
+lane's of release 1.2, the angle partition's of release 1.1). For the chip team
+the change shows in these places.
+
+- Every view of every level is new: GDS, netlists, SPEF, Liberty, the top's
+  DEF and its own abstract and timing views.
+- Each level carries groups of spare cells, named ``spare_*``, listed in the
+  hand-off (see Metal-only ECOs). They serve no function, but their leakage and
+  the spare flops' clock pins are in the power figures.
+- The angle partition is laid out from the sources instead of release 1.1's
+  ECO, so its scan chains are stitched afresh (388 to 389 flops).
+- The spare flops are on every level's clock tree and in its scan chains.
+
 Changes in release 1.2
 ======================
 
@@ -494,6 +514,57 @@ because the hand-off is complete only when flat timing across both levels
 passes at SS and FF with the one rebudgeted set. The top's own port budgets
 toward the fabric and the DSP cluster are given in the specification's section
 Budgets.
+
+Metal-only ECOs
+===============
+
+Every level carries groups of spare cells on a regular grid, so that a change
+found after the base layers are fixed can be made in metal alone (Naseberry-CFAR
+specification, section Spare cells). Each group holds two inverters, a NAND2,
+a NOR2, an AOI22, an OAI22, an XOR2, a BUFx4f, a scan flop and one TIELO and
+one TIEHI, all RVT, and every standard cell of a level lies within 19.5 um of a
+cell of each kind. ``make handoff`` delivers each level's list of spares as
+``LEVEL/LEVEL_spares.tsv`` (instance, cell, centre x and y in um in the level's
+own coordinates, and whether an ECO uses it). The list is written by the spare
+check from the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Where
+   * - ``cfar_lane`` (each)
+     - 60
+     - 660
+     - on the grid over the logic column and the band, and along the pin
+       channels between the bank pairs
+   * - ``cfar_angle``
+     - 42
+     - 462
+     - on the grid over the whole core
+   * - ``cfar_top``
+     - 98
+     - 1,078
+     - along the north strip, the four channels, the end strips and the south
+       strip
+
+A gate's inputs and the flop's D are tied to its group's ``TIELOx1``, and
+every output is open. The gates and tie cells are fixed and don't-touch. A
+spare flop is clocked from its level's tree and sits in a scan chain, so an
+ECO that uses it reconnects only D and the loads of QN, and never a clock or a
+chain. A metal-only change disconnects a spare's inputs from the tie net,
+connects them and its output to the nets of the change, and reroutes those
+nets on M1 to M6 in a partition or M1 to M7 at the top. No cell, tap or filler
+moves, so the base layers stay as released.
+
+The next ECO's sign-off configuration names the spares that it uses in the
+``except`` list of its ``[frozen]`` table, for example
+``except = ["spare_g07_nand2_1", "spare_g07_inv_1"]``. The project's spare
+check (``make spare-check``) reads that list, judges only the other spares,
+and gives the reach over the spares that remain. A spare used from a partition
+changes that partition's GDS, netlist, SPEF and Liberty, not its abstract.
 
 What was not run or not checked
 ===============================

@@ -1406,20 +1406,28 @@ pitch is 16 um.
 Placement
 ---------
 
-Grid points lie on a regular grid of 16 um over each level's core, starting 8 um
-from its lower-left corner. A point keeps its group only where the cluster fits
-clear of macros, their halos, partition blocks, placement blockages and pin
-channels. Other points are dropped, not moved. The top's groups therefore stand
-in the north strip, the channels, the end strips and the south strip. The groups
-are created after global placement and before the scan chains are stitched,
-around the taps that the floorplan placed, and legalized with the design before
-the tree and fill.
+Grid points lie on a regular grid of 16 um, centred on each level's core. In
+the lane the first row of points lies 8 um above the core's edge, so that a row
+stands just above the bank block where the band's logic begins. A group is
+centred on its point where it fits. Where a tap, a macro, a partition block or a
+blockage is in the way, it moves to the nearest place that fits, along the row
+or to a row above or below, by at most half a pitch along x plus y, and the
+point is dropped where nothing within that distance fits. The placer fills the
+lane's pin channels between bank pairs with logic, so a column of points runs
+along the middle of each of them. The top's points lie on one line along the
+middle of each strip and channel around the partitions: the north strip, the
+four channels, both end strips and the south strip under ``u_angle``. The same
+procedure gives the stage and the spare check their points.
 
-The number of groups follows from the pitch and each level's free area: about
-one group for each 256 um2 of standard-cell area. The counts, the spares' share
-of the standard-cell area and the utilization with and without spares are given
-in the results below and in the run record of release 1.3. The floorplan
-check's band of 51% to 53% stands for every partition.
+The groups are created after global placement and before the scan chains are
+stitched, around the taps that the floorplan placed, and legalized with the
+design before the tree and fill. In the partitions the tree builder takes the
+spare flops with the registers. At the top the groups in the end strips lie
+more than 100 um from any register, and the tree builder balanced every
+register to them, 66 to 110 ps later than without. The top's spare flops
+therefore get a tree of their own, from a buffer that the tree stage hangs on
+the net of the clock trunk where their mean arrival comes nearest the
+registers'.
 
 Metal-only ECO
 --------------

@@ -79,6 +79,17 @@ proc output_net {inst} {
 
 for {set chain 0} {$chain < $design(scan_chains)} {incr chain} {
   set members [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  # A chain must not start on a spare flop. Its scan port's hold is repaired by the flow
+  # alone, and the spares' own tree comes later than the registers' at FF, so the first
+  # other flop moves to the front.
+  if {[string match spare_* [lindex $members 0 3]]} {
+    set position 0
+    while {[incr position] < [llength $members] && [string match spare_* [lindex $members $position 3]]} {}
+    if {$position == [llength $members]} {
+      error "scan chain $chain holds spare flops only"
+    }
+    set members [concat [list [lindex $members $position]] [lreplace $members $position $position]]
+  }
   # a chain must not end on a synchronizer, so the last other flop moves to the end
   if {[string match $place(synchronizer_pattern) [lindex $members end 3]]} {
     set position [llength $members]

@@ -1,17 +1,17 @@
 name,figure,value
 cfar_angle,bench_tile_cycles,6171
-cfar_angle,cell_area_um2,5266.88
+cfar_angle,cell_area_um2,5375.43
 cfar_angle,core_area_um2,10285.5
 cfar_angle,die_area_um2,10742.8
 cfar_angle,excepted_endpoints,40
 cfar_angle,exceptions,3
-cfar_angle,hold_slack_ns,0.008961
+cfar_angle,hold_slack_ns,0.009182
 cfar_angle,period_ns,0.937
-cfar_angle,power_mw,11.6935
-cfar_angle,setup_slack_ns,0.021466
-cfar_angle,synth_cells,28437
-cfar_angle,timed_endpoints,38386
-cfar_angle,wire_length_um,181962
+cfar_angle,power_mw,11.6022
+cfar_angle,setup_slack_ns,0.033447
+cfar_angle,synth_cells,28536
+cfar_angle,timed_endpoints,38922
+cfar_angle,wire_length_um,182844
 cfar_angle_eco1,bench_tile_cycles,6171
 cfar_angle_eco1,cell_area_um2,5319.69
 cfar_angle_eco1,core_area_um2,10285.5
@@ -26,29 +26,29 @@ cfar_angle_eco1,synth_cells,28536
 cfar_angle_eco1,timed_endpoints,38796
 cfar_angle_eco1,wire_length_um,185085
 cfar_lane,bench_tile_cycles,6171
-cfar_lane,cell_area_um2,2542.15
+cfar_lane,cell_area_um2,2629.88
 cfar_lane,core_area_um2,16793.8
 cfar_lane,die_area_um2,17358.8
 cfar_lane,excepted_endpoints,40
 cfar_lane,exceptions,3
-cfar_lane,hold_slack_ns,0.00862
+cfar_lane,hold_slack_ns,0.008034
 cfar_lane,period_ns,0.937
-cfar_lane,power_mw,44.8849
-cfar_lane,setup_slack_ns,0.047184
+cfar_lane,power_mw,45.0835
+cfar_lane,setup_slack_ns,0.041756
 cfar_lane,synth_cells,12209
-cfar_lane,timed_endpoints,23066
-cfar_lane,wire_length_um,189367
+cfar_lane,timed_endpoints,23246
+cfar_lane,wire_length_um,191944
 cfar_top,bench_tile_cycles,6171
-cfar_top,cell_area_um2,2112.96
+cfar_top,cell_area_um2,2257
 cfar_top,core_area_um2,97085.9
 cfar_top,die_area_um2,97361.2
 cfar_top,excepted_endpoints,128
 cfar_top,exceptions,7
-cfar_top,hold_slack_ns,0.009161
+cfar_top,hold_slack_ns,-0.002338
 cfar_top,max_delays_ns,0.937
 cfar_top,period_ns,0.937
-cfar_top,power_mw,197.693
-cfar_top,setup_slack_ns,0.052879
+cfar_top,power_mw,199.007
+cfar_top,setup_slack_ns,0.037241
 cfar_top,synth_cells,7722
-cfar_top,timed_endpoints,21134
-cfar_top,wire_length_um,213539
+cfar_top,timed_endpoints,21428
+cfar_top,wire_length_um,221126
