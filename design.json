@@ -63,7 +63,8 @@
       "+test=misframe",
       "+test=reset",
       "+test=mixed +seed=4",
-      "+test=workload"
+      "+test=workload",
+      "+test=equality"
     ]
   },
   "spec": "doc/interface.rst",
