@@ -321,7 +321,8 @@ has written it.
 Test
 ----
 
-Scan is full, with clock gating, and a chain holds at most 400 flops. Each
+Scan is full, with clock gating, and a chain holds at most 400 flops. The
+chains of release 1.3, given below, include the spare flops. Each
 partition declares its scan ports in its RTL and has its chains stitched by
 location after a first placement. Each chain has its own top-level port pair.
 
@@ -333,13 +334,13 @@ location after a first placement. Each chain has its own top-level port pair.
      - Flops in a chain
    * - ``cfar_lane`` (each)
      - 20
-     - 206 to 207
+     - 208 to 209
    * - ``cfar_angle``
      - 20
-     - 382 to 383
+     - 388 to 389
    * - ``cfar_top`` logic
      - 12
-     - 273
+     - 271 to 282
 
 The modes are ``func`` (937 ps, ``scan_en`` held low) and ``shift`` (10 ns,
 ``scan_en`` free).
@@ -1428,6 +1429,55 @@ register to them, 66 to 110 ps later than without. The top's spare flops
 therefore get a tree of their own, from a buffer that the tree stage hangs on
 the net of the clock trunk where their mean arrival comes nearest the
 registers'.
+
+Count and area
+--------------
+
+The counts follow from the pitch and each level's free area, and the grid
+leaves out the bank block, the column-sum RAMs, the partitions and the record
+FIFO. The figures are those of release 1.3 (placement logs, the sign-off
+command's cell area and ``make check-floorplan`` on the routed partitions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 14 14 12 12
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of cell area
+     - Utilization
+     - Without spares
+   * - ``cfar_lane`` (each)
+     - 60
+     - 660
+     - 77.9
+     - 2.96%
+     - 52.37%
+     - 51.91%
+   * - ``cfar_angle``
+     - 42
+     - 462
+     - 54.5
+     - 1.01%
+     - 52.67%
+     - 52.14%
+   * - ``cfar_top``
+     - 98
+     - 1,078
+     - 127.2
+     - 5.6%
+     - n/a
+     - n/a
+
+The lane's share is about three times the angle partition's, because its
+standard cells stand in a column and a band around the macros, where the grid
+and the pin channels need more groups than the cell area alone would. The top's
+logic is spread along its strips and channels, which a line of groups must
+follow over 703 um. The largest distance from a standard cell to the nearest
+spare of any kind is 19.2 um in the lane, 16.1 um in ``u_angle`` and 17.6 um at
+the top, against the reach of 19.5 um (``make spare-check``).
 
 Metal-only ECO
 --------------
