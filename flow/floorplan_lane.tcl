@@ -87,15 +87,7 @@ puts [format "pins: sum_* and ft_in_* %.3f to %.3f um, ft_out_* %.3f to %.3f um"
 # read and sum logic beside it.
 place_north_pin clk $floorplan(north_layer) [expr {$width / 2.0}]
 place_scan_pins $floorplan(north_layer) [list $margin [expr {$width - $margin}]] $design(scan_chains)
-set height [microns [[[ord::get_db_block] getDieArea] yMax]]
-foreach {name x} $floorplan(north_pins) {
-  place_pin -pin_name $name -layer $floorplan(north_layer) -location [list $x $height] -force_to_die_boundary
-}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] eq "SIGNAL"} {
-    error "[$bterm getName] has no place among the north pins"
-  }
-}
+place_listed_north_pins $floorplan(north_layer) $floorplan(north_pins)
 
 # scan flops
 source [file join $flow_dir scan_swap.tcl]

@@ -116,6 +116,20 @@ proc place_scan_pins {layer_name span chains} {
   }
 }
 
+# the north pins at released places ({name x ...}), with every other signal pin placed
+# before
+proc place_listed_north_pins {layer_name pins} {
+  set height [microns [[[ord::get_db_block] getDieArea] yMax]]
+  foreach {name x} $pins {
+    place_pin -pin_name $name -layer $layer_name -location [list $x $height] -force_to_die_boundary
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] eq "SIGNAL"} {
+      error "[$bterm getName] has no place among the north pins"
+    }
+  }
+}
+
 # the remaining north pins, kept off the supply straps
 proc place_north_groups {layer_name groups} {
   set block [ord::get_db_block]

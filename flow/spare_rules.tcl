@@ -4,6 +4,10 @@ source [file join [file dirname [file normalize [info script]]] spare_grid.tcl]
 # layout gives it. The stage places them FIRM, so nothing later should move them at all.
 set spare_tolerance 0.5
 
+# A spare flop is free, so legalization and repair may shift it a little, but it must
+# stay with its group.
+set spare_flop_tolerance 5.0
+
 # Faults are lists of {rule subject message}. The subject is the instance, the group
 # (g07) or the kind, so that a bad case can tell each fault by its rule and place.
 proc spare_fault {rule subject message} {
@@ -282,10 +286,11 @@ proc spare_group_label {name} {
 # Every fault of the level's spares, the used ones left out but for their presence.
 # Returns {faults figures rows}: figures are lines to print, rows those of the spare list.
 proc spare_check {block used reach} {
-  global spare_tolerance
+  global spare_tolerance spare_flop_tolerance
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set tolerance [expr {round($spare_tolerance * $dbu)}]
+  set flop_tolerance [expr {round($spare_flop_tolerance * $dbu)}]
   set layout [spare_layout $block]
   set faults {}
   set figures {}
@@ -373,6 +378,11 @@ proc spare_check {block used reach} {
         if {$offset > $flop_offset} {
           set flop_offset $offset
           set flop_offset_name $name
+        }
+        if {$offset > $flop_tolerance} {
+          lappend faults [spare_fault flop_place $name [format "%s is at %s %s, %s um from its place %s %s in the group (tolerance %s um)" \
+            $name [spare_microns $block $inst_x] [spare_microns $block $inst_y] [spare_microns $block $offset] \
+            [spare_microns $block $x] [spare_microns $block $y] $spare_flop_tolerance]]
         }
       } else {
         if {[[$inst getMaster] getName] ne $master_name} {

@@ -102,14 +102,15 @@ foreach entry $ranked {
     continue
   }
   lappend victims $group
-  if {[llength $victims] == 8} {
+  if {[llength $victims] == 9} {
     break
   }
 }
-if {[llength $victims] < 8} {
+if {[llength $victims] < 9} {
   error "spare check bad: the level has too few groups for the faults"
 }
-lassign $victims kind_group moved_group output_group input_group listed_group master_group clock_group chain_group
+lassign $victims kind_group moved_group output_group input_group listed_group master_group clock_group chain_group \
+  flop_moved_group
 
 # faults
 set expected {}
@@ -150,6 +151,11 @@ lappend expected [list flop_clock [$unclocked getName] "the flop's clock disconn
 set unchained [spare $chain_group dff]
 [$unchained findITerm SI] disconnect
 lappend expected [list flop_chain [$unchained getName] "the flop's SI disconnected"]
+
+set wandered [spare $flop_moved_group dff]
+lassign [$wandered getLocation] x y
+$wandered setLocation [expr {$x + round(20.0 * [$block getDbUnitsPerMicron])}] $y
+lappend expected [list flop_place [$wandered getName] "a flop moved away from its group"]
 
 # Each expected fault must be found for its own rule and instance, and nothing else but
 # what the list allows.
