@@ -1512,6 +1512,6 @@ Spare check
 The project's spare check reads each final layout, and the placed partitions in
 continuous integration. It fails when a group or a kind of the mix is missing or
 off its grid point, when an unused spare is connected on an output or untied on
-an input, when a spare flop has lost its master, clock or chain, or when the
+an input, when a spare flop has lost its master, place, clock or chain, or when the
 largest distance from a standard cell to the nearest unused spare of any kind
 exceeds the reach. It is seen to fail once on each of these (``tests/cases``).
