@@ -386,41 +386,41 @@ constraint set.
      - in
      - 560
      - 635
-     - 490 / 691
-     - 208 / 702
-     - 211 / 700
-     - 522 / 695
+     - 516 / 688
+     - 214 / 702
+     - 200 / 700
+     - 509 / 689
    * - ``ctl_done``
      - out
      - 495
      - 510
-     - 206 / 590
-     - 190 / 611
-     - 189 / 837
-     - 201 / 597
+     - 201 / 493
+     - 190 / 683
+     - 188 / 839
+     - 205 / 610
    * - ``sum_valid``, ``sum_data``
      - out
      - 725
      - 390
-     - 333 / 737
-     - 329 / 839
-     - 330 / 827
-     - 333 / 736
+     - 332 / 734
+     - 329 / 845
+     - 329 / 829
+     - 332 / 735
    * - ``ft_in_valid``, ``ft_in_data``
      - in
      - 270
      - 535
      - \-
-     - 332 / 741
-     - 333 / 741
+     - 334 / 741
+     - 334 / 741
      - \-
    * - ``ft_out_valid``, ``ft_out_data``
      - out
      - 475
      - 355
      - \-
-     - 367 / 773
-     - 369 / 792
+     - 366 / 778
+     - 368 / 797
      - \-
 
 .. list-table::
@@ -436,37 +436,37 @@ constraint set.
      - in
      - 520
      - 550
-     - 356 / 768
+     - 350 / 767
    * - ``sum1_*``
      - in
      - 520
      - 550
-     - 160 / 792
+     - 159 / 792
    * - ``sum2_*``
      - in
      - 520
      - 550
-     - 169 / 766
+     - 164 / 767
    * - ``sum3_*``
      - in
      - 520
      - 550
-     - 358 / 782
+     - 353 / 782
    * - ``rst_n``, ``cfg_*``, ``stat_*``
      - in
      - 560
      - 495
-     - 290 / 743
+     - 269 / 743
    * - ``rec_valid``, ``rec_data``, ``rec_last``
      - out
      - 460
      - 610
-     - 208 / 387
+     - 208 / 380
    * - ``rec_ready``
      - in
      - 420
      - 300
-     - 166 / 423
+     - 161 / 423
 
 At the rebudget, the end lanes received the write bus about 310 ps later than
 the inner lanes, which set the budget of the north inputs, while the lanes' own
