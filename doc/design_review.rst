@@ -517,8 +517,9 @@ Change after release 1.2: spare cells
 
 Release 1.3 folds release 1.1's change into the sources and lays out every level
 again with spare cells for metal-only ECOs. Its review worked cases through the
-change with the requirements, the plan and the released project (S1 to S6). The
-last column gives each finding's state in the runs of release 1.3.
+change with the requirements, the plan and the released project (S1 to S6). S7
+to S10 were found while the change was built. The last column gives each
+finding's state in the runs of release 1.3 (run record Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +542,7 @@ last column gives each finding's state in the runs of release 1.3.
        programs are regenerated (``equality`` added), and the lock holds the
        folded files. The ECO's flow, patches and configuration leave.
      - The lock check in continuous integration and in every sign-off run.
-     - open
+     - passed (83 files, every run)
    * - S2
      - The plan made every spare don't-touch and put the spare flop on the
        register tree. The tree builder stops on a don't-touch flop, so every
@@ -550,8 +551,8 @@ last column gives each finding's state in the runs of release 1.3.
      - Gates and tie cells are don't-touch and fixed. Flops are free and held
        by the spare check (master, place, clock and chain).
      - The tree stages of every level, the spare check's bad cases for a flop
-       swapped, unclocked or out of its chain.
-     - open
+       swapped, unclocked, out of its chain or moved.
+     - passed (60, 42 and 98 spare flops clocked, 4 of 4 flop faults found)
    * - S3
      - An x1 spare drives about 400 um of wire in one cycle at SS, more than a
        partition's size, so a reach of one cycle gives one group and a reach
@@ -562,7 +563,8 @@ last column gives each finding's state in the runs of release 1.3.
        count from the pitch (specification, section Spare cells).
      - The spare check's reach figure on each final layout, its bad case with
        a group removed.
-     - open
+     - passed (19.2, 16.1 and 17.6 um, the bad case over the reach for 10 of
+       10 kinds)
    * - S4
      - The check fails on a spare connected on an output, so the first
        metal-only ECO that wires a spare in fails ``make signoff``.
@@ -572,7 +574,7 @@ last column gives each finding's state in the runs of release 1.3.
        over them.
      - The spare check's bad case with one spare connected and not listed,
        and the same spare listed.
-     - open
+     - passed (fails unlisted, passes listed)
    * - S5
      - Taps are placed by the floorplan stage before global placement, so
        spares created after it cannot come first, and moving taps would change
@@ -580,7 +582,7 @@ last column gives each finding's state in the runs of release 1.3.
      - low
      - The groups are created around the taps that the floorplan placed.
      - The placement check at every level.
-     - open
+     - passed (sign-off placement at every level)
    * - S6
      - Probed with no fault: utilization, chain lengths, tie fanout, power,
        the pin lists and the regenerated bench programs.
@@ -588,4 +590,46 @@ last column gives each finding's state in the runs of release 1.3.
      - None needed. The results of release 1.3 give each figure.
      - The floorplan check, the scan shift, the sign-off power goals, the
        abstracts against the released ones, the lock.
-     - open
+     - passed (52.37% and 52.67%, 112 chains of at most 389, lane 45.08 mW,
+       top 199.01 mW, both abstracts equal)
+   * - S7
+     - The lane's middle pin channel holds 1,051 cells that the placer puts
+       there, and the grid points over the bank block are dropped, so those
+       cells lay 57.8 um from a spare. The top's end strips and the strip
+       under ``u_angle`` had no group, and their cells lay up to 140 um away.
+     - high
+     - A column of points along each pin channel between macros, a grid
+       centred on the core, groups in every strip of the top, and a blocked
+       group moved to the nearest place within half a pitch.
+     - The spare check's reach on each final layout.
+     - passed (every kind within 19.5 um at every level)
+   * - S8
+     - The top's groups in the end strips lie over 100 um from any register.
+       With their flops on the register tree the tree builder made the whole
+       tree 66 to 110 ps later and the record FIFO's landing stopped. Hung on
+       the nearest register's leaf they had 219 ps of clock slew.
+     - high
+     - The top's spare flops get a tree of their own from a buffer that the
+       tree stage hangs on the trunk net where their mean meets the
+       registers'. The register windows leave spares out.
+     - ``make clock-figures`` (spares reported apart), sign-off clock slew and
+       hold at the top.
+     - passed (spares at 364 to 402 ps against registers at 357 to 385 ps)
+   * - S9
+     - The flow repairs a scan port's hold with the functional constraints, in
+       which the scan inputs are false paths. A chain that began at a spare
+       flop of the top missed shift hold at FF by 2.3 ps, since the spares'
+       tree comes later than the registers' at FF.
+     - medium
+     - The top's chains start on a register.
+     - Sign-off hold at the top in the shift mode at FF.
+     - passed (top hold +8.1 ps)
+   * - S10
+     - On the new partitions' views the record FIFO's pins came after the
+       registers' mean without any delay buffer, and the delay buffer that the
+       tree stage always inserted pushed them 29 ps further out, which stopped
+       the stage.
+     - medium
+     - The delay buffer is inserted only when the pins come before the mean.
+     - The top's tree stage and ``make clock-figures``.
+     - passed (FIFO pins -1.2 and -0.8 ps from the registers' mean)

@@ -170,7 +170,8 @@ SDC of the angle partition and the top resolved again on the ECO'd views, and
 the top's own views below. ``make handoff-1.0`` there writes release 1.0's.
 From release 1.2, ``make handoff`` writes release 1.2's views in
 ``build/handoff`` in the same form: the new lanes, release 1.1's angle
-partition, the new top and the top's own views below.
+partition, the new top and the top's own views below. From release 1.3 it writes every level's new
+views and each level's spare list (``LEVEL/LEVEL_spares.tsv``).
 
 .. list-table::
    :header-rows: 1
@@ -592,6 +593,13 @@ What was not run or not checked
   of releases 1.1 and 1.2 were read by OpenROAD alone, and only in the
   functional mode.
   No SoC placement, grid or routing was tried on the abstract.
+- No metal-only ECO has been made on the spare cells of release 1.3. The
+  project's spare check holds their wiring, places and reach, but no change
+  has been routed to them.
+- The top's spare flops are clocked from a tree of their own, balanced with
+  the registers at SS only. They come up to 16 ps after the top's latest
+  register there, so an ECO that uses one of them should time it at every
+  corner.
 - The three SPEF files of a level are equal, because the kit's extraction rules
   hold one model.
 - The delivered SDC files were timed against the project's own in OpenROAD

@@ -633,7 +633,8 @@ Release 1.2 gates each macro clock pin with the access enable of its port
 (section Clock tree). A gated pin toggles only in the cycles in which its enable
 is asserted, so it draws its duty times 2.87 mW. The duty is measured in the run
 that gives the sign-off command its activity, the workload of the top-level
-testbench on the patched copy of the sources (``make eco-tree``), by ``make
+testbench (at release 1.2 on the patched copy of the sources, from release 1.3
+on the sources), by ``make
 macro-duty``, which binds a counter to every macro wrapper
 (``tests/macro_duty/macro_duty.sv``). The copy's wrappers already hold the
 gates, which change no enable, so the duty is that of release 1.1. The workload

@@ -27,6 +27,10 @@ reports: three wrappers gate their SRAM clocks with the access enables
 (`Power recovery and clock trees for 1.2 <power_recovery.rst>`_). The angle
 partition's RTL stays at release 1.0, and its layout is release 1.1's.
 
+Release 1.3 applies release 1.1's patches to ``rtl/``, ``tb/``, ``model/`` and
+``tests/`` and lays out every level from the sources with spare cells (`Spare
+cells for 1.3 <spare_cells.rst>`_). No RTL file changes after that fold.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 10 14 8 8 8 12 8 10 10
@@ -551,3 +555,54 @@ partition's RTL stays at release 1.0, and its layout is release 1.1's.
      - n/a
      - n/a
      - d59b99d
+   * - `Spare cells for 1.3 <spare_cells.rst>`_
+     - ``cfar_top``
+     - ``make signoff`` on the working build, SIGNOFF FAIL (shift hold from
+       ``scan_in[100]`` to a spare flop)
+     - +37.2
+     - 0
+     - -2.3
+     - n/a
+     - 0
+     - 97,361 die
+     - d984aee
+   * - `Release 1.3 <release_1_3.rst>`_
+     - ``cfar_lane``
+     - ``make signoff``, SIGNOFF PASS
+     - +41.8
+     - 0
+     - +8.0
+     - 1 track, 1 gcell at global route
+     - 0
+     - 17,359 die
+     - 2b9d05c
+   * - `Release 1.3 <release_1_3.rst>`_
+     - ``cfar_angle``
+     - ``make signoff``, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +9.2
+     - none at global route
+     - 0
+     - 10,743 die
+     - 2b9d05c
+   * - `Release 1.3 <release_1_3.rst>`_
+     - ``cfar_top``
+     - ``make signoff``, SIGNOFF PASS
+     - +35.2
+     - 0
+     - +8.1
+     - 3 tracks, 34 gcells at global route
+     - 0
+     - 97,361 die
+     - 2b9d05c
+   * - `Release 1.3 <release_1_3.rst>`_
+     - all levels
+     - flat timing, SS and FF, both modes
+     - +26.3
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - n/a
+     - 2b9d05c
