@@ -496,8 +496,8 @@ from placement on carry chains. ``scan_en`` drives the scan flops and the test
 enable of every clock gate. It is held low in the functional mode. In the shift
 mode ``scan_en`` is high and ``clk`` runs at 10 ns, and every chain shifts from
 its ``scan_in`` to its ``scan_out`` pin without another control. In release 1.3
-a lane's 20 chains hold 208 or 209 flops, ``u_angle``'s 20 chains 388 or 389
-and the top's 12 chains 271 to 282, spare flops included. No chain starts on a
+a lane's 20 chains hold 209 or 210 flops, ``u_angle``'s 20 chains 388 or 389
+and the top's 12 chains 272 to 282, spare flops included. No chain starts on a
 spare flop at the top. ``make scan`` shifts a pattern through all 112 chains of the
 final netlists.
 

@@ -334,13 +334,13 @@ location after a first placement. Each chain has its own top-level port pair.
      - Flops in a chain
    * - ``cfar_lane`` (each)
      - 20
-     - 208 to 209
+     - 209 to 210
    * - ``cfar_angle``
      - 20
      - 388 to 389
    * - ``cfar_top`` logic
      - 12
-     - 271 to 282
+     - 272 to 282
 
 The modes are ``func`` (937 ps, ``scan_en`` held low) and ``shift`` (10 ns,
 ``scan_en`` free).

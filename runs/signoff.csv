@@ -39,16 +39,16 @@ cfar_lane,synth_cells,12209
 cfar_lane,timed_endpoints,23246
 cfar_lane,wire_length_um,191944
 cfar_top,bench_tile_cycles,6171
-cfar_top,cell_area_um2,2257
+cfar_top,cell_area_um2,2253.41
 cfar_top,core_area_um2,97085.9
 cfar_top,die_area_um2,97361.2
 cfar_top,excepted_endpoints,128
 cfar_top,exceptions,7
-cfar_top,hold_slack_ns,-0.002338
+cfar_top,hold_slack_ns,0.008097
 cfar_top,max_delays_ns,0.937
 cfar_top,period_ns,0.937
 cfar_top,power_mw,199.007
-cfar_top,setup_slack_ns,0.037241
+cfar_top,setup_slack_ns,0.035199
 cfar_top,synth_cells,7722
 cfar_top,timed_endpoints,21428
-cfar_top,wire_length_um,221126
+cfar_top,wire_length_um,221677
