@@ -10,51 +10,140 @@ AXI4-Stream. The top level `cfar_top` holds four copies of the lane partition
 Release 1.1 declares a hit at equality (`Lc >= est + conv(threshold)`), made
 as an ECO on the routed angle partition of release 1.0. Release 1.2 gates
 every SRAM clock with its access enable and rebuilds the lanes and the top
-around it, on release 1.1's angle partition.
+around it. Release 1.3 lays out every level again with spare cells for
+metal-only ECOs, on release 1.1's function, which is now part of the sources.
 
-![cfar_top of release 1.2, finished, without the supply mesh](doc/images/cfar_top.png)
+![cfar_top of release 1.3, finished, without the supply mesh](doc/images/cfar_top.png)
 
 ## Targets and results
 
-Figures come from release 1.2: one run of `make -j 3 signoff` from a clean
-checkout of commit d59b99d, which rebuilt the lanes, release 1.0's angle
-partition and the ECO that makes release 1.1's from it, and the top, ran the
-sign-off command in full on `cfar_lane`, `cfar_angle_eco1` and `cfar_top` and
-then the project's own checks, in 2,819 s, followed by `signoff run
---release` on each of the three configurations and `make handoff` in the same
-checkout ([runs/release_1_2.rst](runs/release_1_2.rst)). SRAM timing and power
-rest on the kit's typical-only views, so figures that include them are
-estimates.
+Figures come from release 1.3: one run of `make -j 3 signoff` from a clean
+checkout of commit 2b9d05c, which built every level from the sources, ran the
+sign-off command in full on `cfar_lane`, `cfar_angle` and `cfar_top` and then
+the project's own checks, followed by `signoff run --release` on each of the
+three configurations and `make handoff` in the same checkout
+([runs/release_1_3.rst](runs/release_1_3.rst)). SRAM timing and power rest on
+the kit's typical-only views, so figures that include them are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS, 5% OCV, 28 ps | slack >= 0 at 937 ps | lane +47.2 ps, angle +11.3 ps, top +52.9 ps; flat +6.1 ps | sign-off; `make flat-timing` |
-| hold at SS and FF, 8 ps | slack >= 0 | lane +8.6 ps, angle +8.4 ps, top +9.2 ps; flat +8.9 ps | sign-off; `make flat-timing` |
-| power over the top-level workload | goals: lane at most 47 mW, top at most 208 mW (specification, Power) | lane 44.88 mW, angle 11.72 mW, top 197.69 mW (release 1.1: 70.39, 11.72 and 305.56 mW) | sign-off, power and goals |
-| macro clock pins | each behind its own gate, within its level's register arrivals | lane 12 of 12, -4.1 to +2.0 ps from the mean; top 2 of 2, -6.2 and -6.0 ps | `make clock-figures` |
-| register skew, own figure | at most 30 ps (specification, Clock tree) | lane 15.3 ps, top 25.2 ps | `make clock-figures` |
-| hold buffers | at most 697 lane, 1,123 top | lane 353, top 722 | `make clock-figures` |
+| clock, setup at SS, 5% OCV, 28 ps | slack >= 0 at 937 ps | lane +41.8 ps, angle +33.4 ps, top +35.2 ps; flat +26.3 ps | sign-off; `make flat-timing` |
+| hold at SS and FF, 8 ps | slack >= 0 | lane +8.0 ps, angle +9.2 ps, top +8.1 ps; flat +10.0 ps | sign-off; `make flat-timing` |
+| power over the top-level workload | goals: lane at most 47 mW, top at most 208 mW (specification, Power) | lane 45.08 mW, angle 11.60 mW, top 199.01 mW (release 1.2: 44.88, 11.72 and 197.69 mW) | sign-off, power and goals |
+| spare cells | every standard cell within 19.5 um of an unused spare of each kind (specification, Spare cells) | lane 60 groups, 19.2 um; angle 42, 16.1 um; top 98, 17.6 um | `make spare-check` |
+| macro clock pins | each behind its own gate, within its level's register arrivals | lane 12 of 12, top 2 of 2; the angle partition has none | `make clock-figures` |
+| register skew, own figure | at most 30 ps (specification, Clock tree) | lane 20.3 ps, angle 21.1 ps, top 28.4 ps (spare flops apart) | `make clock-figures` |
+| hold buffers | at most 697 lane, 1,123 top | lane 326, angle 1,756, top 805 | `make clock-figures` |
 | tile period, P = 4 | <= 6,400 cycles | 6,171 | bench run `workload` (sign-off bench) |
-| tile period, P = 2 | <= 8,400 cycles | 8,222 | `make bench-p2-eco` at d59b99d |
+| tile period, P = 2 | <= 8,400 cycles | 8,222 | `make bench-p2` |
 | cells tested per lane per cycle | 2 to 4, planned 4 | 4 | trial synthesis |
-| placed cells | about 113,000 | 105,922 (lane 14,867 x 4, angle 32,443, top 14,011) | sign-off |
-| utilization, lanes and `u_angle` | 52% | 51.85% and 52.13% (routed) | sign-off; `make check-floorplan` (51% to 53%) |
+| placed cells | about 113,000 | 110,474 with 3,780 spares (lane 15,561 x 4, angle 32,920, top 15,310) | sign-off |
+| utilization, lanes and `u_angle` | 52% | 52.37% and 52.67% (51.91% and 52.14% without spares, routed) | sign-off; `make check-floorplan` (51% to 53%) |
 | die area | at most 99,100 um2 (goal) | 97,361 um2, 703.68 x 138.36 um (5.09:1), as release 1.1 | sign-off, goals |
-| top channels | at most 12 um | 11.95 to 11.98 um | `make check-floorplan` |
-| SLVT share | at most 35% | top 0.1%, lane 0.7%, angle 0.9% | `make slvt-share` on the final netlists |
-| scan chains | at most 400 flops | 112 chains of 206 to 391, all shift | `make scan-chip` on the final netlists |
-| clock slew at TT | at most 60 ps | lane 28.0 ps, angle 27.1 ps, top 41.4 ps | sign-off |
-| static IR drop | 0.5% a partition, 2.5% top | lane 0.17%, angle 0.10%, top 1.32% | sign-off |
+| partition abstracts | the released ones | lane equal to release 1.2's, angle to release 1.1's | `make abstract-check` |
+| SLVT share | at most 35% | top 0.1%, lane 0.9%, angle 0.7% | `make slvt-share` on the final netlists |
+| scan chains | at most 400 flops | 112 chains of 209 to 389, spare flops included, all shift | `make scan-chip` on the final netlists |
+| clock slew at TT | at most 60 ps | lane 26.4 ps, angle 31.5 ps, top 31.1 ps | sign-off |
+| static IR drop | 0.5% a partition, 2.5% top | lane 0.17%, angle 0.11%, top 1.33% | sign-off |
 | DRC, LVS | no error beyond a stock block's | clean at every level | sign-off |
 | coverage | 90% lines and branches | lane and angle 100% and 100%, top 99.8% and 99.6% | sign-off |
 | mutants, top-level bench alone | 85% of 30, 70% of 20 | lane 96.7% / 85%, angle 100% / 90%, top 96.7% / 90% | `signoff run --release` |
-| reused angle partition | release 1.1's | 25 of 25 files equal to release 1.1's build | `make reused-angle-check` |
 
 The constraints set no slew limit on clock paths (`set_max_transition
 -clock_path`), so the project has no clock-pin slew check of its own; the
 sign-off command reads the slew at every clock pin at TT.
 
+## Release 1.3
+
+Release 1.3 is commit 2b9d05c. Release 1.1's change is part of the sources
+(`rtl/`, `tb/`, `model/`, `tests/`), and the flow of its ECO, its patches and
+its sign-off configuration have left. Every level is laid out from the sources
+with groups of spare cells on a grid: two inverters, a NAND2, a NOR2, an
+AOI22, an OAI22, an XOR2, a BUFx4f, a scan flop and one TIELO and one TIEHI
+each, inputs tied low, outputs open, gates and tie cells fixed and
+don't-touch, flops free on the clock tree and in the chains. The outlines,
+pins, bumps, die and constraint sets are release 1.2's, and both partitions'
+abstracts equal the released ones. `signoff/cfar_lane.toml`,
+`signoff/cfar_angle.toml` and `signoff/cfar_top.toml` describe release 1.3
+with release 1.2's power goals.
+
+Closed:
+
+- The fold of release 1.1's change into the sources, which the locked files
+  now hold (the lock passes on 83 files). Release 1.0's angle RTL fails the
+  top bench's `equality` run and the partition bench as two faults of
+  `cfar_angle.toml`.
+- The specification's section Spare cells, written before a layout with
+  spares was judged: the group, the reach of 19.5 um from a 50 ps slack reserve
+  at SS (`make spare-reach`, from `make endpoint-slack-LEVEL`), the 16 um pitch,
+  the placement rules, what a metal-only ECO reconnects, and the counts and
+  utilization of release 1.3.
+- The spare stage (`flow/spares.tcl`, `flow/spare_grid.tcl`), shared by the
+  three levels with per-level settings, after global placement and around the
+  floorplan's taps, before the chains, the tree and fill. The top's spare flops
+  have a tree of their own, hung where it meets the registers.
+- The spare check (`make spare-check`) on every final layout and on the placed
+  partitions in CI: groups and kinds on their places, unused outputs open,
+  inputs tied, each flop's master, place, clock and chain, and the reach of
+  each kind, over the spares that an ECO's `[frozen]` `except` leaves unused.
+  Its bad cases find 12 of 12 faults. `make handoff` delivers each level's
+  spare list.
+- **SIGNOFF PASS** on `cfar_lane`, `cfar_angle` and `cfar_top`, with the power
+  goals met and `signoff/pending` empty. `signoff run --release` then passed on
+  each configuration.
+- The own checks on the 1.3 layouts: flat timing at SS and FF in both modes,
+  the port table's flat arrivals measured again against the unchanged budgets,
+  scan shift through all 112 chains, the four-state reset check, floorplan,
+  SLVT, the clock figures of every level (the angle partition's now too),
+  the enable duty, the spare check and its bad cases, the abstracts against
+  the released ones, the lane's proof and the top's own views.
+- The angle partition laid out from the sources: setup +33.4 ps and flat setup
+  +26.3 ps, against release 1.1's +11.3 and +6.1 ps on the ECO's cut-bias
+  path. Both are now limited by the path from the lane stream's input registers
+  into the window's partial sums inside `u_angle`.
+- The record FIFO's delay buffer lands by the shared procs of
+  `flow/macro_clocks.tcl`, and is inserted only when the FIFO's pins come
+  before the registers' mean.
+- CI (`make ci`, now with mutants of the angle partition, the spare check on
+  the placed partitions and its bad cases, and the angle partition's clock
+  figures' bad case): 27 passed, 0 failed, from fresh clones with an empty
+  HOME, one job at a time beside the release runs, of b466a37 in 1,032 s and
+  of 072545a in 1,135 s. Commits after 2b9d05c change documents and records
+  only.
+- Release runs from a clean checkout of 2b9d05c: `make -j 3 signoff` passed
+  every step in 3,126 s, `signoff run --release` passed on the lane (29
+  checks), the angle partition (28) and the top (30), `make handoff` wrote 50
+  files with the three spare lists, `make handoff-sdc-check` found 18 of 18
+  delivered SDC to time as the project's own, and `make bench-p2` passed 12 of
+  12 runs at 8,222 cycles a tile ([runs/release_1_3.rst](runs/release_1_3.rst)).
+  A first clean checkout, of b466a37, failed only `port-table-check`, since the
+  port table held the top's flat arrivals from before its chains were kept
+  from starting on a spare flop.
+- The review S1 to S6 and S7 to S10, found while the change was built, each
+  with its fix and covering run ([runs/spare_cells.rst](runs/spare_cells.rst)).
+
+Open, or known and not fixed:
+
+- No metal-only ECO has been made on the spares yet. The check holds their
+  wiring, places and reach.
+- The top's spare flops are clocked from a tree balanced with the registers at
+  SS only, and come up to 16 ps after the latest register there. The sign-off
+  command's clock skew at the top, which counts them, rose from 30.0 to
+  43.3 ps. A chain of the top therefore starts on a register, since the flow
+  repairs no hold from a scan port.
+- The lane's spares take 2.96% of its cell area, three times the angle
+  partition's share, because the grid must follow its logic column, band and
+  pin channels around the macros. The top's take 5.6%.
+- The savings of release 1.2 rest on the kit's typical-only SRAM views, and the
+  mutants, the top's drop analysis and the DRC sample are as for release 1.0
+  below. The shift-mode timing view of the top was not written, and no
+  chip-level tool has read the top's LEF.
+
 ## Release 1.2
+
+This section stands as it was written at release 1.2. Release 1.2 builds from
+its commit d59b99d (`make signoff` there), and the make targets and
+configurations named here are that commit's.
 
 Release 1.2 is commit d59b99d. Every SRAM clock pin is gated with the
 access enable of its port (`cube_bank`, `colsum_ram`, `record_ram`), and the
@@ -305,24 +394,24 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command: model tests of both rule sets, bench, coverage and mutants of the top, the lane, release 1.0's angle partition and the ECO's configuration, placement of every level, routing of the partitions, equivalence of the placed lane, early sign-off of every level, the enable duty, and the project's own checks with their bad cases; ends with `N passed, N failed` |
+| `make ci` | the test command: model tests, bench, coverage and mutants of the top and the angle partition, bench and coverage of the lane, placement of every level, routing of the partitions, equivalence of the placed lane, early sign-off of every level, the spare check on the placed partitions, the enable duty, and the project's own checks with their bad cases; ends with `N passed, N failed` |
 | `make synth` | synthesized netlists of the three levels |
-| `make final` | both partitions of `rtl/` to GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF (the angle partition is release 1.0's, the start of the ECO) |
-| `make eco-tree`, `make model-eco` | the patched copy under `build/eco1` with its bench programs, and its model tests |
-| `make eco-final` | the ECO of release 1.1 on release 1.0's routed `cfar_angle`, to GDS, LEF, netlist, SPEF and Liberty |
-| `make final-top` | the top to GDS on the lanes and the ECO'd angle partition |
+| `make final` | both partitions to GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, with their spare cells |
+| `make final-top` | the top to GDS on the finished partitions |
 | `make top-views`, `make top-views-check` | the top's LEF and Liberty, and a wrapper of two engines timed from them against the top's own slacks |
 | `make flat-timing`, `make port-table-check`, `make port-table-update` | the three levels timed flat at SS and FF in both modes, the port table against that run, and the run's figures written into the port table |
-| `make clock-figures`, `make macro-duty` | clock figures of every level and the macro clock check of the lane and the top, and each macro's enable duty in the workload |
-| `make reused-angle-check` | the rebuilt angle partition against release 1.1's build, by checksum |
-| `make handoff` | every level's views of release 1.2 for chip integration in `build/handoff`, with the top's LEF and Liberty, stand-alone SDC and a list of SHA-256 checksums |
+| `make clock-figures`, `make macro-duty` | clock figures of every level and the macro clock check, and each macro's enable duty in the workload |
+| `make spare-check`, `make spare-check-bad` | the spare check of every routed level, which writes each level's spare list, and its bad cases |
+| `make spare-reach`, `make endpoint-slack-LEVEL` | the spares' reach for the specification's slack reserve, and the endpoint slack of a routed partition behind it |
+| `make abstract-check` | both partitions' abstracts against the released ones, by checksum |
+| `make handoff` | every level's views for chip integration in `build/handoff`, with the top's LEF and Liberty, the spare lists, stand-alone SDC and a list of SHA-256 checksums |
 | `make handoff-sdc-check` | each delivered SDC timed against the project's own, both modes at SS, TT and FF |
-| `make signoff` | the layouts of release 1.2, each level signed off, one sign-off run at a time, then the project's own checks. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
-| `make unit`, `make bench-p2`, `make bench-p2-eco` | partition unit benches, and the top-level bench at two cells per cycle on `rtl/` and on the patched copy |
-| `make xcheck`, `make xcheck-eco`, `make scan`, `make scan-chip` | four-state reset check on `rtl/` and on the patched copy, scan shift through every chain |
+| `make signoff` | the layouts of every level, each level signed off, one sign-off run at a time, then the project's own checks. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
+| `make unit`, `make bench-p2` | partition unit benches, and the top-level bench at two cells per cycle |
+| `make xcheck`, `make scan`, `make scan-chip` | four-state reset check, scan shift through every chain |
 | `make proof-lane-control` | proof that the surviving mutant of the lane's `held_centre_q` changes no control output |
 | `make check-floorplan`, `make slvt-share` | floorplan, scan and Vt targets |
-| `make release-pins`, `make reused-angle-list` | the lists of release 1.1's pins and of its angle partition's checksums, from a build of release 1.1 |
+| `make release-pins`, `make released-abstracts-list` | the lists of release 1.1's pins and of the released abstracts' checksums, from the release builds |
 
 Build products go to `build/`, which may be a link to a cache folder. A stage
 is redone when a checksum of its inputs changes.
@@ -334,4 +423,4 @@ is redone when a checksum of its inputs changes.
 - [Design review](doc/design_review.rst)
 - [Port budgets](doc/port_table.rst), before and after the rebudget, with the flat arrivals
 - [Integration notes](doc/integration.rst)
-- [Runs](runs/index.rst), with the release records of [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst) and [1.0](runs/release.rst), and the record of the [power recovery](runs/power_recovery.rst)
+- [Runs](runs/index.rst), with the release records of [1.3](runs/release_1_3.rst), [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst) and [1.0](runs/release.rst), and the records of the [spare cells](runs/spare_cells.rst) and the [power recovery](runs/power_recovery.rst)
