@@ -43,10 +43,10 @@ if {[llength $partition_pins] != 5} {
 }
 
 # spare flops
-# They leave the clock net before the register tree is built and join the leaf net of
-# their nearest register afterwards. The groups in the end strips and under u_angle lie
-# far from any register, and the tree builder balanced every register to them, which
-# made the whole tree 66 to 110 ps later.
+# They leave the clock net before the register tree is built and get a tree of their own
+# below. The groups in the end strips and under u_angle lie far from any register, and
+# the tree builder balanced every register to them, which made the whole tree 66 to
+# 110 ps later.
 set spare_clocks {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -91,7 +91,6 @@ clock_tree_synthesis -clk_nets [$spare_net getName] -root_buf $cts(root_buffer) 
   -max_skew $cts(max_skew) -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) -apply_ndr $cts(register_ndr)
 
-
 # register tree branches
 # The tree builder keeps back more for routing than its skew limit allows, and leaves
 # gated and ungated branches up to 30 ps apart. Every tree buffer with registers outside
@@ -99,9 +98,7 @@ clock_tree_synthesis -clk_nets [$spare_net getName] -root_buf $cts(root_buffer) 
 estimate_parasitics -placement
 set register_pins {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {![get_property $cell is_memory] && ![get_property $cell is_macro] && ![get_property $cell is_clock_gate]
-      && ![string match spare_* [get_full_name $cell]]} {
+  if {[is_plain_register [get_cells -of_objects $pin]]} {
     lappend register_pins $pin
   }
 }

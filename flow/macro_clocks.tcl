@@ -106,16 +106,18 @@ proc clock_pin_arrival {pin clock corner} {
   return ""
 }
 
+# a register that the clock windows count: no macro, clock gate or spare flop
+# Spare flops serve no function and must not widen the window.
+proc is_plain_register {cell} {
+  expr {![get_property $cell is_memory] && ![get_property $cell is_macro] && ![get_property $cell is_clock_gate]
+    && ![string match spare_* [get_full_name $cell]]}
+}
+
 # register clock pins, without macros, clock gates and spares
 proc register_clock_arrivals {clock corner} {
   set arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_memory] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
-      continue
-    }
-    # spare flops serve no function and must not widen the window
-    if {[string match spare_* [get_full_name $cell]]} {
+    if {![is_plain_register [get_cells -of_objects $pin]]} {
       continue
     }
     set arrival [clock_pin_arrival $pin $clock $corner]

@@ -26,13 +26,11 @@ proc spare_centred {length pitch} {
 
 # Grid points in DB units, row by row from the south. The grid has the pitch
 # spares(pitch) along x and y and starts at spares(origin) from the core's lower-left
-# corner, by default centred on the core. With spares(regions) set to strips, it is replaced by one
-# line of points along the middle of the free strips around the partition blocks: a
-# column in each channel between two blocks and in each end strip, a row in the strip
-# above them and a row in a strip under a block that stands above the core's edge. The end
-# strips and the strip under u_angle get none, since their flops stretch the top's
-# register tree: with both it came 110 ps later, with the strip under u_angle alone
-# 66 ps, and the record FIFO's clock pins then fell outside the registers' arrivals.
+# corner, by default centred on the core. With spares(regions) set to strips, it is
+# replaced by one line of points along the middle of the free strips around the
+# partition blocks: a column in each channel between two blocks and in each end strip,
+# a row in the strip above them and a row in a strip under a block that stands above the
+# core's edge.
 proc spare_points {block} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -189,7 +187,7 @@ proc spare_sites {block width} {
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round([expr {[info exists ::spares(shift)] ? $::spares(shift) : $::spares(pitch) / 2.0}] * $dbu)}]
+  set shift_limit [expr {round($::spares(pitch) * $dbu / 2.0)}]
 
   set sites {}
   foreach point [spare_points $block] {
@@ -199,7 +197,7 @@ proc spare_sites {block width} {
       set box [$row getBBox]
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] row_west row_south row_east row_north
       set rise [expr {$y < $row_south ? $row_south - $y : ($y >= $row_north ? $y - $row_north + 1 : 0)}]
-      if {$rise > $reach || $row_west > $x + $reach || $row_east < $x - $reach} {
+      if {$rise > $shift_limit || $row_west > $x + $shift_limit || $row_east < $x - $shift_limit} {
         continue
       }
       set site [[$row getSite] getWidth]
@@ -221,7 +219,7 @@ proc spare_sites {block width} {
                            [expr {$row_west + int(ceil(($raw - $row_west) / double($site))) * $site}]] {
           set shift [expr {abs($west - $centred) + $rise}]
           set cluster [list $west $row_south [expr {$west + $width}] $row_north]
-          if {$shift > $reach || $west < $row_west || $west + $width > $row_east ||
+          if {$shift > $shift_limit || $west < $row_west || $west + $width > $row_east ||
               [spare_overlaps $cluster $blockers]} {
             continue
           }
