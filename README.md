@@ -108,7 +108,7 @@ Closed:
   the placed partitions and its bad cases, and the angle partition's clock
   figures' bad case): 27 passed, 0 failed, from fresh clones with an empty
   HOME, one job at a time beside the release runs, of b466a37 in 1,032 s and
-  of 072545a in 1,135 s. Commits after 2b9d05c change documents and records,
+  of 072545a in 1,135 s, and of 7fe107a with three jobs in 476 s. Commits after 2b9d05c change documents and records,
   and three flow scripts read again after the release (stale comments, an unused
   setting, the register filter of the tree stages as one proc), whose place and
   tree stages rebuilt every level byte-identical to the release's (cts
