@@ -47,3 +47,37 @@ spare-check-bad:
 $(BUILD)/%/spares.tsv: $(BUILD)/%/route.odb flow/spare_check.tcl flow/spare_rules.tcl flow/spare_grid.tcl $(SPARE_REACH_FILE) \
   signoff/%.toml scripts/spare_used.py
 	$(call spare_check_session,$*,$<,$(BUILD)/$*/spare_check.log,$@)
+
+# spare check after an ECO
+# The ECO'd level is judged with its start level's settings and grid, against the
+# start's spare list, and with the ECO's own list of used and freed cells in place of
+# the [frozen] table's except. Its reach is a figure, not a rule.
+SPARE_ECO_LEVEL = cfar_angle_eco2
+SPARE_ECO_START = cfar_angle
+SPARE_ECO_LIST = flow/settings/$(SPARE_ECO_LEVEL)_spares.txt
+SPARE_ECO_DIR = $(BUILD)/$(SPARE_ECO_LEVEL)
+
+# spare list
+define spare_eco_session
+$(if $(PNR),,$(error PNR, the place-and-route command, is not set))
+@mkdir -p $(SPARE_ECO_DIR)
+@SPARE_DB=$(BUILD)/$(SPARE_ECO_START)/route.odb SPARE_ECO=$(SPARE_ECO_LIST) \
+SPARE_FREED_START=$(SPARE_ECO_DIR)/spares_freed_start.tsv $(PNR) flow/spare_freed_start.tcl \
+  > $(SPARE_ECO_DIR)/spare_freed_start.log 2>&1 || { tail -5 $(SPARE_ECO_DIR)/spare_freed_start.log; exit 1; }
+@DESIGN=$(SPARE_ECO_START) SPARE_DB=$(SPARE_ECO_DIR)/route.odb SPARE_REACH=$(SPARE_REACH_FILE) \
+SPARE_ECO=$(SPARE_ECO_LIST) SPARE_START=$(BUILD)/$(SPARE_ECO_START)/spares.tsv \
+SPARE_FREED_START=$(SPARE_ECO_DIR)/spares_freed_start.tsv SPARE_LIST=$(1) \
+$(PNR) flow/spare_check.tcl > $(SPARE_ECO_DIR)/spare_check.log 2>&1; \
+status=$$?; grep -h "^spare check\|^Error" $(SPARE_ECO_DIR)/spare_check.log; \
+if [ $$status -ne 0 ] || [ "$$(tail -1 $(SPARE_ECO_DIR)/spare_check.log)" != "spare check: pass" ]; then \
+  echo "spare check of $(SPARE_ECO_LEVEL): see $(SPARE_ECO_DIR)/spare_check.log"; exit 1; fi
+endef
+
+.PHONY: spare-check-$(SPARE_ECO_LEVEL)
+spare-check-$(SPARE_ECO_LEVEL): $(BUILD)/$(SPARE_ECO_START)/spares.tsv
+	@echo "spare check of $(SPARE_ECO_LEVEL) on $(SPARE_ECO_DIR)/route.odb with $(SPARE_ECO_LIST)"
+	$(call spare_eco_session,$(SPARE_ECO_DIR)/spares.tsv)
+
+$(SPARE_ECO_DIR)/spares.tsv: $(SPARE_ECO_DIR)/route.odb $(BUILD)/$(SPARE_ECO_START)/spares.tsv $(SPARE_ECO_LIST) \
+  flow/spare_check.tcl flow/spare_freed_start.tcl flow/spare_rules.tcl flow/spare_grid.tcl $(SPARE_REACH_FILE)
+	$(call spare_eco_session,$@)
