@@ -321,9 +321,9 @@ proc spare_read_start_list {path} {
     error "spare check: no start spare list $path"
   }
   set channel [open $path]
-  set lines [split [string trim [read $channel]] "\n"]
+  set lines [split [read $channel] "\n"]
   close $channel
-  set rows [lsearch -all -inline -not -glob $lines #*]
+  set rows [lsearch -all -inline -not -regexp $lines {^(#|$)}]
   if {[lindex $rows 0] ne [join {instance cell x_um y_um use} \t]} {
     error "spare check: $path has no heading \"instance cell x_um y_um use\""
   }
@@ -345,9 +345,9 @@ proc spare_read_freed_start {path} {
     error "spare check: no list of the freed cells' start nets $path"
   }
   set channel [open $path]
-  set lines [split [string trim [read $channel]] "\n"]
+  set lines [split [read $channel] "\n"]
   close $channel
-  set rows [lsearch -all -inline -not -glob $lines #*]
+  set rows [lsearch -all -inline -not -regexp $lines {^(#|$)}]
   if {[lindex $rows 0] ne [join {instance pin net} \t]} {
     error "spare check: $path has no heading \"instance pin net\""
   }
