@@ -73,7 +73,7 @@ if [ $$status -ne 0 ] || [ "$$(tail -1 $(SPARE_ECO_DIR)/spare_check.log)" != "sp
   echo "spare check of $(SPARE_ECO_LEVEL): see $(SPARE_ECO_DIR)/spare_check.log"; exit 1; fi
 endef
 
-.PHONY: spare-check-$(SPARE_ECO_LEVEL)
+.PHONY: spare-check-$(SPARE_ECO_LEVEL) spare-check-eco-bad
 spare-check-$(SPARE_ECO_LEVEL): $(BUILD)/$(SPARE_ECO_START)/spares.tsv
 	@echo "spare check of $(SPARE_ECO_LEVEL) on $(SPARE_ECO_DIR)/route.odb with $(SPARE_ECO_LIST)"
 	$(call spare_eco_session,$(SPARE_ECO_DIR)/spares.tsv)
@@ -81,3 +81,16 @@ spare-check-$(SPARE_ECO_LEVEL): $(BUILD)/$(SPARE_ECO_START)/spares.tsv
 $(SPARE_ECO_DIR)/spares.tsv: $(SPARE_ECO_DIR)/route.odb $(BUILD)/$(SPARE_ECO_START)/spares.tsv $(SPARE_ECO_LIST) \
   flow/spare_check.tcl flow/spare_freed_start.tcl flow/spare_rules.tcl flow/spare_grid.tcl $(SPARE_REACH_FILE)
 	$(call spare_eco_session,$@)
+
+# Each case is a database made from the start's by the ECO's connections and one
+# fault, and a spare list. The check must pass the good cases and fail each bad one for
+# its own rules alone.
+SPARE_ECO_BAD_DIR = $(BUILD)/spare_check_eco_bad
+spare-check-eco-bad: $(BUILD)/$(SPARE_ECO_START)/spares.tsv
+	$(if $(PNR),,$(error PNR, the place-and-route command, is not set))
+	@mkdir -p $(SPARE_ECO_BAD_DIR)
+	@$(PYTHON) tests/cases/spare_check_eco_bad/run.py --pnr "$(PNR)" --design $(SPARE_ECO_START) \
+	  --start-db $(BUILD)/$(SPARE_ECO_START)/route.odb --start-list $(BUILD)/$(SPARE_ECO_START)/spares.tsv \
+	  --list $(SPARE_ECO_LIST) --reach $(SPARE_REACH_FILE) --out $(SPARE_ECO_BAD_DIR) > $(SPARE_ECO_BAD_DIR)/run.log 2>&1; \
+	status=$$?; cat $(SPARE_ECO_BAD_DIR)/run.log; \
+	if [ $$status -ne 0 ]; then echo "spare-check-eco-bad: see $(SPARE_ECO_BAD_DIR)"; exit 1; fi
