@@ -633,3 +633,52 @@ finding's state in the runs of release 1.3 (run record Release 1.3).
      - The delay buffer is inserted only when the pins come before the mean.
      - The top's tree stage and ``make clock-figures``.
      - passed (FIFO pins -1.2 and -0.8 ps from the registers' mean)
+
+Change after release 1.3: an overflow flag
+==========================================
+
+Release 1.4 sets bit 40 of a tested tile's summary record when the tile lost
+hits, as a metal-only ECO on release 1.3's routed angle partition. Its review
+worked cases through the change with the requirements, the plan and the released
+project. The last column gives each finding's state at release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 20 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - At release 1.4
+   * - O1
+     - The inputs of a gate that the change frees were tied to a nearby
+       group's ``TIELOx1`` and the gate was listed with the used spares. The
+       spare check lets an unused tie cell feed only its own group, so it
+       fails that tie cell, and the listed gate fails as a used spare because
+       its output is open.
+     - medium
+     - A freed gate keeps its output open. Its inputs stay on their nets or go
+       to the tie cell of a group that the ECO uses, which is then listed as
+       used. Freed gates are listed apart from the used spares.
+     - The spare check on the ECO'd angle partition, the bad cases
+       ``freed_tie_unused_group`` and ``freed_output`` and the good case
+       ``freed_good`` of ``make spare-check-eco-bad``.
+     - open until the ECO'd layout passes
+   * - O2
+     - A used spare only had to be connected on its output. An unused
+       ``SDFHx1`` always drives the chain's next SI and an unused ``TIELOx1``
+       always drives its group, so a list naming ``spare_g13_dff_1``, which the
+       ECO did not wire, passed, and that flop lost its tie, clock and chain
+       checks.
+     - medium
+     - A used gate drives a load, a used flop has its D off the group's tie
+       net and a QN load besides the next SI, and a used tie cell feeds a pin
+       outside its group's unused spares. A used spare also keeps its master
+       and place from the start.
+     - The bad cases ``list_unused_flop``, ``list_unused_tie``,
+       ``used_output_open``, ``used_moved`` and ``used_remastered`` of
+       ``make spare-check-eco-bad``, and the spare check on the ECO'd angle
+       partition.
+     - open until the ECO'd layout passes

@@ -568,6 +568,12 @@ check (``make spare-check``) reads that list, judges only the other spares,
 and gives the reach over the spares that remain. A spare used from a partition
 changes that partition's GDS, netlist, SPEF and Liberty, not its abstract.
 
+After an ECO the check reads the ECO's own list of used and freed cells
+instead, holds each used spare to its master, place and use, and reports the
+reach as a figure (specification, section Spare check after an ECO). The
+ECO'd level's spare list marks each spare used or unused and lists the freed
+cells.
+
 What was not run or not checked
 ===============================
 

@@ -1516,3 +1516,57 @@ off its grid point, when an unused spare is connected on an output or untied on
 an input, when a spare flop has lost its master, place, clock or chain, or when the
 largest distance from a standard cell to the nearest unused spare of any kind
 exceeds the reach. It is seen to fail once on each of these (``tests/cases``).
+
+Spare check after an ECO
+------------------------
+
+An ECO'd level is checked with the settings and grid of the level that it starts
+from, against the start's spare list (``spares.tsv`` of the start's routed
+database), and with a list of its own in ``flow/settings``, named for the level
+(``cfar_angle_eco2_spares.txt``). Each line of that list gives ``used`` or
+``freed`` and one instance name, separated by a tab, and ``#`` begins a comment.
+For the spare check the list takes the place of the ``[frozen]`` table's
+``except``.
+
+The spares that an ECO uses leave holes in the grid by design, so after an ECO
+the reach is a reported figure and not a rule. For each kind the check gives the
+largest distance from a standard cell to the nearest unused spare and the number
+of standard cells beyond the reach of 19.5 um. Release 1.3's layouts have no list
+and keep the reach as a rule. The unused spares keep every other rule of the
+section Spare check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cell
+     - Must hold
+   * - used gate
+     - master and centre as in the start's list, output driving at least one
+       pin
+   * - used ``dff``
+     - master and centre as in the start's list, D off the group's tie net, QN
+       driving a pin besides the chain's next SI, clock, scan enable and chain
+       as for an unused flop
+   * - used ``tielo``, ``tiehi``
+     - master and centre as in the start's list, output driving a pin outside
+       the group's unused spares
+   * - freed cell
+     - output open, each input on its net in the start's layout or on the
+       output of a tie cell that the list names as used
+
+A list that names an unused spare as used fails, because an unused flop drives
+only its chain and an unused ``TIELOx1`` only its own group. A name that is no
+spare of the layout, a spare listed as freed and a line of any other form fail as
+well. A freed cell is a cell of the design that the ECO disconnected. It stays in
+place with its output open and is listed apart from the used spares. Its inputs
+may go to the tie cell of a group that the ECO uses, and that tie cell is then
+listed as used. Tied to the ``TIELOx1`` of a group that the ECO does not use, it
+fails twice, once as a freed cell and once through the tie cell, which then feeds
+a pin outside its group.
+
+The ECO'd level's ``spares.tsv`` marks each spare ``used`` or ``unused`` and
+lists the freed cells after the spares, marked ``freed``. It is the hand-off's
+spare list after the ECO. The check reads cells, places and nets but no wires
+(``make spare-check-cfar_angle_eco2``), and it is seen to fail once on each rule
+(``make spare-check-eco-bad``).

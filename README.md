@@ -405,6 +405,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 | `make flat-timing`, `make port-table-check`, `make port-table-update` | the three levels timed flat at SS and FF in both modes, the port table against that run, and the run's figures written into the port table |
 | `make clock-figures`, `make macro-duty` | clock figures of every level and the macro clock check, and each macro's enable duty in the workload |
 | `make spare-check`, `make spare-check-bad` | the spare check of every routed level, which writes each level's spare list, and its bad cases |
+| `make spare-check-cfar_angle_eco2`, `make spare-check-eco-bad` | the spare check of the ECO'd angle partition with the ECO's list of used and freed cells, which writes its spare list after the ECO, and its bad cases |
 | `make spare-reach`, `make endpoint-slack-LEVEL` | the spares' reach for the specification's slack reserve, and the endpoint slack of a routed partition behind it |
 | `make abstract-check` | both partitions' abstracts against the released ones, by checksum |
 | `make handoff` | every level's views for chip integration in `build/handoff`, with the top's LEF and Liberty, the spare lists, stand-alone SDC and a list of SHA-256 checksums |
