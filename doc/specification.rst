@@ -1570,3 +1570,107 @@ lists the freed cells after the spares, marked ``freed``. It is the hand-off's
 spare list after the ECO. The check reads cells, places and nets but no wires
 (``make spare-check-cfar_angle_eco2``), and it is seen to fail once on each rule
 (``make spare-check-eco-bad``).
+
+ECO for release 1.4
+===================
+
+Release 1.4 gives the summary record an overflow bit: bit 40 is 1 when the
+tile's dropped field is not 0 (Naseberry-CFAR interface, section Summary
+record). The summary is built by ``angle_queue`` inside ``u_angle``, so the
+change is a metal-only ECO on the routed ``cfar_angle`` of release 1.3, on its
+spares (section Metal-only ECO). The lanes, the top's own layout, every
+outline, pin, bump, constraint set and budget, and the abstracts stay release
+1.3's. As in release 1.1, ``rtl/``, ``tb/``, ``model/`` and ``tests/`` keep
+release 1.3's sources, and the change to them is a set of patches that make
+applies to a copy under ``build/eco2``.
+
+Form
+----
+
+Both forms give the same bit: the compare ``dropped_q != 0`` at ``close``, or
+a register set by a drop and cleared at ``close`` and at reset. A drop needs a
+full queue and ``close`` an empty one, so a drop never meets ``close``, and
+``dropped_q`` cannot wrap within a tile. A drop always counts at least one hit,
+since a position is written only with a hit in its mask.
+
+The compare is a 16-input OR of ``dropped_q``. A group holds one each of
+``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``OAI22x1``, so the OR takes at least
+five gates from three groups, with wires across the 16 registers. The register
+takes five spares of one group: the flop, an inverter for the drop, an
+``AOI22x1`` for its next state, and two gates into the record register's
+select. Release 1.4 uses the register, ``overflow_q`` in the patched RTL.
+
+The record register ``rec_data[40]`` is loaded by one ``AO332x1``
+(``u_queue._4865_``) that synthesis made of the three selects:
+``take & hit | take & hit | q & hold``, where ``hold`` is neither ``take`` nor
+``close``. In release 1.3's routed database at SS (route database and final
+parasitics, the locked constraint set, propagated clocks) the register's D
+meets setup by 71.2 ps. Its worst path is the hit data from the read pointer
+through the entry multiplexer into the gate's A2 and B2 inputs, arriving at
+1,053.7 ps. The selects that follow ``rec_ready`` arrive much earlier:
+``take`` at A1 at 615.7 ps (426.3 ps of slack), ``hold`` at C2 at 657.1 ps
+(390.4 ps) and ``q`` at C1 at 382.2 ps (689.6 ps). The change therefore keeps
+the A and B inputs as they are and changes only the hold term, into
+``(q | close) & (hold | close & overflow)``. Since ``take``, ``close`` and
+``hold`` exclude one another, the register keeps ``q`` on hold, loads the hit
+on ``take`` and ``overflow`` on ``close``. The late select reaches the
+register through one spare gate on each C input and the ``AO332x1``; no gate
+is added on the hit data. The ``tile_done_q`` of an empty queue cannot stand
+in for ``close``, because the last hit record waits in the register while
+``rec_ready`` is low.
+
+Spares and nets
+---------------
+
+The five spares come from group ``g05`` (row at y = 9.0 um, x 69.4 to
+73.5 um), the nearest group to the cells that they join. Its flop is on the
+clock tree and in a scan chain, and keeps both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Spare
+     - Function and pins
+   * - ``spare_g05_dff_1``
+     - ``overflow_q``; D from the ``AOI22x1``; QN (``!overflow``) drives the
+       chain's next SI, the ``AOI22x1`` and the ``OAI22x1``; CLK, SE, SI stay
+   * - ``spare_g05_inv_1``
+     - ``!drop`` from ``u_queue._3509_`` (drop and the registered reset, the
+       select of ``drop_count_q``)
+   * - ``spare_g05_aoi22_1``
+     - next state ``!((!overflow & !drop) | clear)``; A1 QN, A2 ``!drop``, B1 and
+       B2 ``u_queue._3412_`` (``clear``: ``close`` or reset, the clear of
+       ``sent_q``, ``dropped_q`` and ``tile_done_q``)
+   * - ``spare_g05_oai22_1``
+     - ``hold | close & overflow`` into the ``AO332x1``'s C2; A1 and A2
+       ``u_queue._1898_`` (``take | close``), B1 ``u_queue._1890_``
+       (``!close``), B2 QN
+   * - ``spare_g05_nand2_1``
+     - ``q | close`` into the ``AO332x1``'s C1; A ``_0041_`` (the record
+       register's QN), B ``u_queue._1890_``
+
+The change frees no gate: ``net2385``, the record bit's inverter output, keeps
+the output buffer of ``rec_data[40]``, and ``net744`` (``hold``) keeps its 14
+other loads. Thirteen nets change pins: the three that only lose pins
+(``net2385``, ``net744`` and ``spare_g05_tielo_out``, which keeps the group's
+unused spares) keep their wires less the branches to those pins, and the ten
+that gain pins, four of them new (``eco_drop_n``, ``eco_overflow_d``,
+``eco_close_hold``, ``eco_close_q``), are routed again. The global route of
+the changed nets keeps to M2 to M4. Their release 1.3 wires are on M1 to M4,
+so the change is expected to touch M1, V1, M2, V2, M3, V3 and M4 near group
+``g05``, and to leave V4, M5, V5, M6, the layers above and every base layer
+as they are.
+
+Checks
+------
+
+The sign-off configuration of the ECO'd partition, ``cfar_angle_eco2``, starts
+its ``[frozen]`` table at release 1.3's routed database and holds base layers,
+pins, pin order, outline and the masks that the change does not touch, with
+the five spares under ``except`` and goals of 0 cells added, removed, moved and
+resized. Setup at SS and hold at SS and FF in both modes are judged with the
+spares' x1 drive and their wires against release 1.3's margins, and the path
+to ``rec_data[40]`` is recorded. The equivalence proof compares the final
+netlist with the resynthesized patched RTL, and release 1.3's ``angle_queue``
+is a fault that the patched benches must fail.
