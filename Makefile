@@ -12,6 +12,7 @@ include ci.mk
 include signoff.mk
 include flow/figures.mk
 include flow/spares.mk
+include flow/eco2.mk
 
 PARTITIONS = cfar_lane cfar_angle
 THREADS := 4
