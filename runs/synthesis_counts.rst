@@ -160,8 +160,8 @@ the wire speed from 4.5 to 4.3 ps/um.
 Equivalence
 ===========
 
-``make eqcheck-cfar_lane`` proved the lane netlist at P = 4 equal to its RTL in
-5 s (exit 0, mode ``replace``, ``scan_en`` held at 0, ten macros compared at
+The equivalence proof (a make target of each level in ``tools/tools.mk``)
+proved the lane netlist at P = 4 equal to its RTL in 5 s (exit 0, mode ``replace``, ``scan_en`` held at 0, ten macros compared at
 their pins). The angle partition and the top also passed, the top with its
 partitions as boxes. The angle partition's RTL holds an x constant, so its job
 lets an x of the RTL take any value. A copy of the lane netlist with the
