@@ -160,13 +160,14 @@ the wire speed from 4.5 to 4.3 ps/um.
 Equivalence
 ===========
 
-The equivalence proof (a make target of each level in ``tools/tools.mk``)
-proved the lane netlist at P = 4 equal to its RTL in 5 s (exit 0, mode ``replace``, ``scan_en`` held at 0, ten macros compared at
-their pins). The angle partition and the top also passed, the top with its
-partitions as boxes. The angle partition's RTL holds an x constant, so its job
-lets an x of the RTL take any value. A copy of the lane netlist with the
-inverter before ``sum_data[7]`` replaced by a buffer failed with exit 1, and a
-like change before ``m_axis_det_tdata[0]`` in the top failed too.
+The equivalence proof (a make target of each level in ``tools/tools.mk``) proved
+the lane netlist at P = 4 equal to its RTL in 5 s (exit 0, mode ``replace``,
+``scan_en`` held at 0, ten macros compared at their pins). The angle partition
+and the top also passed, the top with its partitions as boxes. The angle
+partition's RTL holds an x constant, so its job lets an x of the RTL take any
+value. A copy of the lane netlist with the inverter before ``sum_data[7]``
+replaced by a buffer failed with exit 1, and a like change before
+``m_axis_det_tdata[0]`` in the top failed too.
 
 Not checked
 ===========
