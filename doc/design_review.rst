@@ -682,3 +682,53 @@ project. The last column gives each finding's state at release 1.4.
        ``make spare-check-eco-bad``, and the spare check on the ECO'd angle
        partition.
      - open until the ECO'd layout passes
+   * - O3
+     - Risk: ``rec_data[40]``'s load selects (``take``, ``close``) follow
+       ``rec_ready``, a late input, and the ECO puts x1 spare gates between
+       them and the register while no cell may be resized. Release 1.1's ECO
+       on the sibling bit 38 missed its first attempt by 53 ps, and the
+       reach's 50 ps reserve covers wire only.
+     - medium
+     - The slack and the selects' arrivals at the register were read on
+       release 1.3's routed database before the form was chosen (D 71.2 ps at
+       SS, set by the hit data at A2/B2; ``take`` 426.3 ps, ``hold`` 390.4 ps,
+       ``q`` 689.6 ps of slack). The change goes into the hold term only (one
+       spare gate on each C input), and leaves the hit data's inputs alone.
+       ``tile_done_q`` does not stand in for ``close``.
+     - Sign-off setup at SS on the ECO'd partition; the path to
+       ``rec_data[40]`` in the run record of the ECO.
+     - open until the ECO'd layout passes
+   * - O4
+     - Found while building: the ECO's detailed route was limited to M2-M4 to
+       keep the upper masks. The router routes anew every net with wire above
+       its top layer, so it rerouted 3,683 nets and left 132 violations.
+     - high
+     - The detailed route keeps the design's layers (M2-M6); only the global
+       route of the changed nets keeps to M2-M4.
+     - The change list of the ECO (nets changed) and the sign-off command's
+       ``nets_rerouted``.
+     - open until the ECO'd layout passes
+   * - O5
+     - Found while building: M5 and M6 were blocked over the change while the
+       detailed route ran, so that the nets of the change would keep off them.
+       The router then rerouted the 108 nets of the region that had wire
+       there, on M1 to M6.
+     - medium
+     - No blockage. The router took M5 for three nets of the change
+       (``eco_close_hold``, ``u_queue._1890_``, ``u_queue._1898_``), so V4 and
+       M5 change with M1 to M4 and V1 to V3, one metal and one via more than
+       the specification expected.
+     - The change list (masks changed and held) and the ``[frozen]`` table's
+       ``layers``.
+     - open until the ECO'd layout passes
+   * - O6
+     - Found while building: a net that only loses a pin, routed again whole,
+       would change wire far from the change (``net2385`` runs on M5 and M6 to
+       the ``rec_data[40]`` port).
+     - medium
+     - Nets that only lose pins are trimmed before the incremental route:
+       every shape with an end on no other shape and no pin of the net goes,
+       and the rest of the wire is kept.
+     - The change list: ``net2385``, ``net744`` and the group's tie net lose
+       6, 5 and 20 shapes on M1 to M4 and gain none.
+     - open until the ECO'd layout passes

@@ -173,7 +173,25 @@ proc report_change {stage} {
     puts $line
     puts $report $line
   }
+  # the worst paths through the spares' outputs
+  global used kinds
+  foreach kind $kinds {
+    set pin [get_pins "[name $used($kind)]/[expr {$kind eq "dff_1" ? "QN" : "Y"}]"]
+    set paths [find_timing_paths -through $pin -path_delay max -corner SS]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set path [lindex $paths 0]
+    set line [format "%s: through %-28s setup SS %7.1f ps to %s" $stage [get_full_name $pin] \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    puts $line
+    puts $report $line
+  }
   close $report
+  foreach kind {oai22_1 nand2_1} {
+    report_checks -through [get_pins "[name $used($kind)]/Y"] -path_delay max -corner SS -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $path
+  }
   report_checks -to [get_pins $endpoints] -path_delay max -corner SS -group_path_count 3 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $path
   with_shift_paths {
