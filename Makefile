@@ -6,6 +6,7 @@ include tb/proof.mk
 include flow/top.mk
 include flow/flat.mk
 include flow/top_views.mk
+include flow/top_eco2.mk
 include flow/handoff.mk
 include steps.mk
 include ci.mk
