@@ -64,3 +64,9 @@ $(TOP_ECO2_BUILD)/final.gds: $(TOP_ECO2_BUILD)/gds.stamp
 
 .PHONY: final-top-eco2
 final-top-eco2: $(addprefix $(TOP_ECO2_BUILD)/,$(TOP_ECO2_COPIES) final.gds start.odb)
+
+# the bump feed points in the configuration of release 1.4 too
+power-sources: power-sources-eco2
+.PHONY: power-sources-eco2
+power-sources-eco2: $(TOP_BUILD)/power_sources.toml flow/power_sources.py
+	$(PYTHON) flow/power_sources.py $< signoff/$(TOP_ECO2).toml
