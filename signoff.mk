@@ -35,6 +35,16 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval signoff_command_$(level) = $$(call sign
 # own checks, each in a make of its own on the built layouts
 $(foreach step,$(SIGNOFF_OWN),$(eval signoff_command_$(step) = $$(MAKE) $$(signoff_built) $(step)))
 
+# Release 1.4's own checks, in the order in which make signoff runs them. Those on the
+# ECO'd views run release 1.3's rules in a make of their own, which takes the 1.3
+# layouts as they stand too.
+SIGNOFF_OWN_14 = flat-timing-eco2 port-table-check-eco2 scan-chip-eco2 xcheck-eco2 check-floorplan-eco2 \
+  slvt-share-eco2 top-views-check-eco2 clock-figures-eco2 macro-duty-eco2 spare-check spare-check-bad \
+  abstract-check abstract-check-bad proof-lane-control
+signoff_command_final-top-eco2 = $(SIGNOFF_BUILD) $(signoff_built) final-top-eco2
+$(foreach step,$(filter %-eco2,$(SIGNOFF_OWN_14)),\
+  $(eval signoff_command_$(step) = $$(MAKE) $$(signoff_built) ECO2_CHECK_FLAGS="$$(signoff_built)" $(step)))
+
 # A prerequisite before the bar must have passed, one after it only sets the order. The
 # sign-off runs go one at a time, and the top's run reads the partitions' runs.
 signoff-final-top: signoff-final-cfar_lane signoff-final-cfar_angle
@@ -46,6 +56,7 @@ $(addprefix signoff-,$(SIGNOFF_OWN)): signoff-final-top | signoff-cfar_top
 # The own checks remake the stamps of the views that they read, so they run one at a
 # time, and the port table is checked against the flat timing of the same run.
 signoff-port-table-check: signoff-flat-timing
+signoff-port-table-check-eco2: signoff-flat-timing-eco2
 signoff_own_chain = $(if $(word 2,$(1)),$(eval signoff-$(word 2,$(1)): | signoff-$(word 1,$(1)))$(call signoff_own_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(call signoff_own_chain,$(SIGNOFF_OWN))
 

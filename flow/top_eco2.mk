@@ -65,6 +65,76 @@ $(TOP_ECO2_BUILD)/final.gds: $(TOP_ECO2_BUILD)/gds.stamp
 .PHONY: final-top-eco2
 final-top-eco2: $(addprefix $(TOP_ECO2_BUILD)/,$(TOP_ECO2_COPIES) final.gds start.odb)
 
+# the project's own checks on release 1.4
+# Each runs release 1.3's rule in a make of its own, with the 1.4 views as parameters.
+# The ECO'd files are marked old there, so that release 1.3's pattern rules never try to
+# build them, and ECO2_CHECK_FLAGS passes further options, such as -o for the 1.3 layouts.
+ECO2_CHECK_FLAGS ?=
+eco2_make = +@$(MAKE) --no-print-directory $(addprefix -o ,$(ECO2_ANGLE_FILES) $(ECO2_ANGLE_VIEWS)/spares.tsv) \
+  $(ECO2_CHECK_FLAGS)
+ECO2_CHECK_VIEWS = $(addprefix $(TOP_ECO2_BUILD)/,$(TOP_ECO2_COPIES)) $(TOP_ECO2_BUILD)/angle.stamp
+
+.PHONY: flat-timing-eco2 port-table-check-eco2 scan-chip-eco2 xcheck-eco2 check-floorplan-eco2 slvt-share-eco2 \
+  clock-figures-eco2 macro-duty-eco2 top-views-eco2 top-views-check-eco2
+
+# flat timing and the port table, with flat.mk's rules on the views of release 1.4
+FLAT_ECO2 = FLAT_NAME=eco2 FLAT_VIEWS_$(TOP)=$(TOP_ECO2_BUILD) FLAT_VIEWS_cfar_angle=$(ECO2_ANGLE_VIEWS)
+flat-timing-eco2: $(ECO2_CHECK_VIEWS)
+	@echo "flat timing of release 1.4, u_angle from $(ECO2_ANGLE_VIEWS)"
+	$(eco2_make) $(FLAT_ECO2) flat-timing
+
+port-table-check-eco2:
+	$(eco2_make) $(FLAT_ECO2) port-table-check
+
+# A spare flop that the ECO uses keeps its place in its chain, so every chain still
+# shifts from its own pins.
+scan-chip-eco2: $(ECO2_CHECK_VIEWS)
+	$(eco2_make) SCAN_DIR=$(BUILD)/scan_check/eco2 SCAN_VIEWS_$(TOP)=$(TOP_ECO2_BUILD) \
+	  SCAN_VIEWS_cfar_angle=$(ECO2_ANGLE_VIEWS) scan-chip
+
+xcheck-eco2:
+	@test -d $(ECO2_TREE)/rtl || { echo "xcheck-eco2: no patched copy in $(ECO2_TREE)"; exit 1; }
+	$(eco2_make) XCHECK_DIR=$(BUILD)/xcheck/eco2 XCHECK_TREE=$(ECO2_TREE)/ xcheck
+
+# The partitions' utilization is read from their routed layouts, the ECO'd one's final.
+eco2_routed = $(if $(filter cfar_angle,$(1)),$(ECO2_ANGLE_VIEWS)/final.def,$(BUILD)/$(1)/route.def)
+ECO2_PARTITION_DEFS = $(foreach partition,$(TOP_PARTITIONS),$(partition)=$(call eco2_routed,$(partition)),flow/settings/$(partition).tcl)
+check-floorplan-eco2: $(TOP_ECO2_BUILD)/angle.stamp
+	$(eco2_make) TOP_PARTITION_DEFS="$(ECO2_PARTITION_DEFS)" check-floorplan
+
+ECO2_LEVEL_NETLISTS = $(TOP)=$(TOP_ECO2_BUILD)/final.v \
+  $(foreach partition,$(TOP_PARTITIONS),$(partition)=$(call eco2_views,$(partition))/final.v)
+slvt-share-eco2: $(ECO2_CHECK_VIEWS)
+	$(eco2_make) TOP_LEVEL_NETLISTS="$(ECO2_LEVEL_NETLISTS)" slvt-share
+
+# The top's clock figures take the ECO'd partition's Liberty, and the partition's its
+# routed database and parasitics.
+clock-figures-eco2: $(TOP_ECO2_BUILD)/angle.stamp
+	$(eco2_make) CLOCK_NAME=eco2 CLOCK_LEVEL_cfar_angle=$(ECO2_ANGLE_VIEWS) clock-figures
+
+# the sign-off power workload on the patched sources and bench
+ECO2_DESIGN ?= designs/$(TOP_ECO2).json
+macro-duty-eco2:
+	@test -f $(ECO2_DESIGN) || { echo "macro-duty-eco2: no design file $(ECO2_DESIGN)"; exit 1; }
+	$(eco2_make) DUTY_DESIGN=$(ECO2_DESIGN) DUTY_DIR=$(BUILD)/macro_duty/eco2 macro-duty
+
+# the top's own abstract and timing views, on the ECO'd partition's Liberty
+TOP_ECO2_VIEWS = $(TOP_ECO2_BUILD)/views
+TOP_VIEWS_ECO2 = TOP_VIEWS=$(TOP_ECO2_VIEWS) TOP_BLOCK_VIEWS_cfar_angle=$(ECO2_ANGLE_VIEWS)
+TOP_ECO2_VIEW_FILES = $(TOP_ECO2_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_VIEW_CORNERS_ALL),$(TOP_ECO2_VIEWS)/$(TOP)_$(corner).lib)
+
+# The make of its own defines these files by top_views.mk's rules, and must not call
+# itself again.
+ifneq ($(TOP_VIEWS),$(TOP_ECO2_VIEWS))
+$(TOP_ECO2_VIEW_FILES) &: $(TOP_ECO2_BUILD)/angle.stamp FORCE
+	$(eco2_make) $(TOP_VIEWS_ECO2) top-views
+endif
+
+top-views-eco2: $(TOP_ECO2_VIEW_FILES)
+
+top-views-check-eco2: $(TOP_ECO2_BUILD)/angle.stamp
+	$(eco2_make) $(TOP_VIEWS_ECO2) top-views-check
+
 # the bump feed points in the configuration of release 1.4 too
 power-sources: power-sources-eco2
 .PHONY: power-sources-eco2
