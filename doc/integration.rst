@@ -13,6 +13,34 @@ the specification (Naseberry-CFAR specification) and the interface
 specification (Naseberry-CFAR interface). These notes cover what the chip team
 needs to take the block over.
 
+Changes in release 1.4
+======================
+
+Release 1.4 sets bit 40 of a tested tile's summary record when the tile lost hits
+(the field ``overflow``, Naseberry-CFAR interface). The change is a metal-only ECO
+on release 1.3's routed angle partition, made with its spare cells. The lanes,
+the top's own layout, the outline of every level, every pin, the bump positions,
+the constraint sets and the port budgets are those of release 1.3, and the angle
+partition's abstract is the released one byte for byte. The port table's flat
+arrivals are measured again on the ECO'd partition against the unchanged
+budgets. For the chip team the change shows in these places.
+
+- The angle partition's GDS, netlist, SPEF and Liberty views are new, and its
+  LEF is unchanged.
+- The top's GDS is merged again with the ECO'd partition. Its DEF, netlist and
+  SPEF are release 1.3's, and its own Liberty views are written again on the
+  ECO'd partition's Liberty. Its LEF abstract is written again from the
+  unchanged layout.
+- The hand-off adds the angle partition's change list
+  (``cfar_angle/cfar_angle_changes.txt``), which names the spares used, the
+  nets changed and the masks changed and held, and its spare list
+  (``cfar_angle/cfar_angle_spares.tsv``) gives the spares used, freed and
+  unused after the ECO.
+- A respin of the angle partition needs only the masks that the change list
+  names.
+
+  masks: from the change list of the release run
+
 Changes in release 1.3
 ======================
 
@@ -171,7 +199,10 @@ the top's own views below. ``make handoff-1.0`` there writes release 1.0's.
 From release 1.2, ``make handoff`` writes release 1.2's views in
 ``build/handoff`` in the same form: the new lanes, release 1.1's angle
 partition, the new top and the top's own views below. From release 1.3 it writes every level's new
-views and each level's spare list (``LEVEL/LEVEL_spares.tsv``).
+views and each level's spare list (``LEVEL/LEVEL_spares.tsv``). From release 1.4
+it writes the lanes' and the top's layout of release 1.3 with the ECO'd angle
+partition, the top merged on it, and the partition's change list, and
+``make handoff-1.3`` writes release 1.3's views in ``build/handoff_1.3``.
 
 .. list-table::
    :header-rows: 1
