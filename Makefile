@@ -2,6 +2,7 @@ include tools/tools.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include tb/unit.mk
+include eco/eco.mk
 include tb/proof.mk
 include flow/top.mk
 include flow/flat.mk
