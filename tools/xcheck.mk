@@ -4,7 +4,10 @@ XCHECK_THREADS ?= 4
 XCHECK_RESET_CYCLES ?= 4
 
 XCHECK_DIR = $(BUILD)/xcheck
-XCHECK_RTL = $(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL))) \
+
+# XCHECK_TREE names a patched copy of the sources to run in place of rtl/.
+XCHECK_TREE ?=
+XCHECK_RTL = $(addprefix $(XCHECK_TREE),$(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL)))) \
   $(wildcard rtl/models/*.v)
 
 # A patch replaces the file that it names by a patched copy in the run's
