@@ -2,8 +2,9 @@
 # 1.3's routed cfar_angle. rtl/, tb/, model/ and tests/ stay as release 1.3 has them. The
 # patches in eco/ are applied to a copy of them in $(ECO_TREE), and everything that the
 # change builds is written under its own names.
-# Each patch is written by git diff --no-index --no-prefix a/FILE b/FILE in a folder that
-# holds release 1.3's file under a/ and its edited copy under b/, so that it applies with -p1.
+# The model, bench and test patches are written by git diff --no-index --no-prefix a/FILE
+# b/FILE in a folder that holds release 1.3's file under a/ and its edited copy under b/, so
+# that they apply with -p1. The RTL patch is the one that the gate change was made to.
 ECO_TREE = $(BUILD)/eco2
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv rtl/models/*.v tb/*) model/cfar_model.py \
@@ -74,3 +75,13 @@ unit-angle-eco2: $(ECO_TREE)/tree.done $(UNIT_DIR)/other/cfar_sizing.sv
 # patched top-level bench with every level at two cells per cycle
 bench-p2-eco2: $(ECO_TREE)/tree.done $(ECO_TREE)/cases.done $(UNIT_DIR)/bench_p2/cfar_sizing.sv
 	$(call unit_bench,cfar_tb,$(ECO_UNIT_DIR)/bench_p2,$(UNIT_DIR)/bench_p2/cfar_sizing.sv $(addprefix $(ECO_TREE)/,$(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL)))) $(ECO_UNIT_MODELS) $(ECO_TREE)/tb/cfar_tb.sv,--timescale 1ns/1ps,$(ECO_BENCH_RUNS))
+
+# four-state reset check on the patched copy
+.PHONY: xcheck-eco2
+xcheck-eco2: $(ECO_TREE)/tree.done
+	+@$(MAKE) --no-print-directory XCHECK_DIR=$(BUILD)/xcheck/eco2 XCHECK_TREE=$(ECO_TREE)/ xcheck
+
+# macro enable duty in the patched top-level bench's workload
+.PHONY: macro-duty-eco2
+macro-duty-eco2: $(ECO_TREE)/tree.done $(ECO_TREE)/cases.done
+	+@$(MAKE) --no-print-directory DUTY_DESIGN=designs/cfar_top_eco2.json DUTY_DIR=$(BUILD)/macro_duty/eco2 macro-duty
