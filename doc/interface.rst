@@ -11,14 +11,16 @@ number of cells that each lane tests per cycle, and is 4. It changes the tile
 period, some latencies and which hits are dropped under load, and nothing else
 that is seen at the ports.
 
-This document describes release 1.1. Release 1.1 differs from release 1.0 only
-in the hit test and in the range of a hit's estimate (section Detection), and was
-made as an ECO on the routed angle partition. The ports, the record formats, the
-order, drops, framing, flow control and reset rules are those of release 1.0.
+This document describes release 1.4. Release 1.4 differs from release 1.3 only
+in bit 40 of the summary record (section Summary record), and was made as a
+metal-only ECO on the routed angle partition of release 1.3. Release 1.3 has the
+function of release 1.1, which differs from release 1.0 only in the hit test and
+in the range of a hit's estimate (section Detection). The ports, the order,
+drops, framing, flow control and reset rules are those of release 1.0.
 
 The reference model in ``model/cfar_model.py`` implements the rules of release
-1.0 bit-exactly. With the ECO's patch applied (``eco/``), it implements those of
-release 1.1, and its output is what the testbench of each release expects.
+1.3 bit-exactly. With the ECO's patches applied (``eco/``), it implements those
+of release 1.4, and its output is what the testbench of each release expects.
 
 Ports
 =====
@@ -508,12 +510,20 @@ Summary record
    * - 39
      - reject
      - an illegal configuration packet belongs to the tile
-   * - 45:40
+   * - 40
+     - overflow
+     - 1 when the dropped field is not 0
+   * - 45:41
      - zero
      -
 
 A summary record has ``tuser`` and ``tlast`` high. Every tile has one summary,
 after all of its hit records.
+
+The overflow bit tells a reader that the tile lost hits without a compare of the
+dropped field. The summary of a misframed tile, which the top writes, has
+dropped 0 and therefore overflow 0. In release 1.3 and earlier, bit 40 of every
+summary is 0.
 
 Error flags and sequence numbers
 --------------------------------
