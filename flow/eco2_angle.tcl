@@ -181,9 +181,9 @@ proc report_change {stage} {
     if {[llength $paths] == 0} {
       continue
     }
-    set path [lindex $paths 0]
+    set worst [lindex $paths 0]
     set line [format "%s: through %-28s setup SS %7.1f ps to %s" $stage [get_full_name $pin] \
-      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
     puts $line
     puts $report $line
   }

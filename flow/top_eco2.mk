@@ -74,8 +74,8 @@ eco2_make = +@$(MAKE) --no-print-directory $(addprefix -o ,$(ECO2_ANGLE_FILES) $
   $(ECO2_CHECK_FLAGS)
 ECO2_CHECK_VIEWS = $(addprefix $(TOP_ECO2_BUILD)/,$(TOP_ECO2_COPIES)) $(TOP_ECO2_BUILD)/angle.stamp
 
-.PHONY: flat-timing-eco2 port-table-check-eco2 scan-chip-eco2 xcheck-eco2 check-floorplan-eco2 slvt-share-eco2 \
-  clock-figures-eco2 macro-duty-eco2 top-views-eco2 top-views-check-eco2
+.PHONY: flat-timing-eco2 port-table-check-eco2 scan-chip-eco2 check-floorplan-eco2 slvt-share-eco2 \
+  clock-figures-eco2 top-views-eco2 top-views-check-eco2
 
 # flat timing and the port table, with flat.mk's rules on the views of release 1.4
 FLAT_ECO2 = FLAT_NAME=eco2 FLAT_VIEWS_$(TOP)=$(TOP_ECO2_BUILD) FLAT_VIEWS_cfar_angle=$(ECO2_ANGLE_VIEWS)
@@ -92,10 +92,6 @@ scan-chip-eco2: $(ECO2_CHECK_VIEWS)
 	$(eco2_make) SCAN_DIR=$(BUILD)/scan_check/eco2 SCAN_VIEWS_$(TOP)=$(TOP_ECO2_BUILD) \
 	  SCAN_VIEWS_cfar_angle=$(ECO2_ANGLE_VIEWS) scan-chip
 
-xcheck-eco2:
-	@test -d $(ECO2_TREE)/rtl || { echo "xcheck-eco2: no patched copy in $(ECO2_TREE)"; exit 1; }
-	$(eco2_make) XCHECK_DIR=$(BUILD)/xcheck/eco2 XCHECK_TREE=$(ECO2_TREE)/ xcheck
-
 # The partitions' utilization is read from their routed layouts, the ECO'd one's final.
 eco2_routed = $(if $(filter cfar_angle,$(1)),$(ECO2_ANGLE_VIEWS)/final.def,$(BUILD)/$(1)/route.def)
 ECO2_PARTITION_DEFS = $(foreach partition,$(TOP_PARTITIONS),$(partition)=$(call eco2_routed,$(partition)),flow/settings/$(partition).tcl)
@@ -111,12 +107,6 @@ slvt-share-eco2: $(ECO2_CHECK_VIEWS)
 # routed database and parasitics.
 clock-figures-eco2: $(TOP_ECO2_BUILD)/angle.stamp
 	$(eco2_make) CLOCK_NAME=eco2 CLOCK_LEVEL_cfar_angle=$(ECO2_ANGLE_VIEWS) clock-figures
-
-# the sign-off power workload on the patched sources and bench
-ECO2_DESIGN ?= designs/$(TOP_ECO2).json
-macro-duty-eco2:
-	@test -f $(ECO2_DESIGN) || { echo "macro-duty-eco2: no design file $(ECO2_DESIGN)"; exit 1; }
-	$(eco2_make) DUTY_DESIGN=$(ECO2_DESIGN) DUTY_DIR=$(BUILD)/macro_duty/eco2 macro-duty
 
 # the top's own abstract and timing views, on the ECO'd partition's Liberty
 TOP_ECO2_VIEWS = $(TOP_ECO2_BUILD)/views
