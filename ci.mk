@@ -15,7 +15,7 @@ CI_STEPS = eco2-tree place-cfar_lane signoff-cfar_top signoff-cfar_top_eco2 sign
   route-cfar_lane route-cfar_angle early-cfar_top check-floorplan slvt-share equivalence-place-cfar_lane early-cfar_lane early-cfar_angle \
   signoff-cfar_lane xcheck xcheck-eco2 xcheck-bad model model-eco2 flow-checks-bad \
   check-floorplan-bad slvt-share-bad clock-figures-bad clock-figures-angle-bad macro-duty macro-clocks-bad \
-  spare-check-placed spare-check-bad
+  spare-check-placed spare-check-bad spare-check-eco-bad
 
 # function
 ci_command_model = $(PYTHON) -m pytest -q tests/test_model.py
@@ -74,6 +74,7 @@ ci_command_macro-duty = $(MAKE) macro-duty
 ci_command_slvt-share-bad = $(MAKE) slvt-share-bad
 ci_command_spare-check-placed = $(MAKE) $(call ci_placed,cfar_lane cfar_angle) spare-check-placed
 ci_command_spare-check-bad = $(MAKE) $(call ci_routed,cfar_lane) spare-check-bad
+ci_command_spare-check-eco-bad = $(MAKE) $(call ci_routed,cfar_angle) spare-check-eco-bad
 
 # order
 ci-model-eco2 ci-xcheck-eco2 ci-signoff-cfar_angle_eco2 ci-signoff-cfar_top_eco2: ci-eco2-tree
@@ -84,6 +85,7 @@ ci-route-cfar_lane: ci-place-cfar_lane
 ci-macro-clocks-bad: ci-route-cfar_lane
 ci-spare-check-placed: ci-place-cfar_lane ci-place-cfar_angle
 ci-spare-check-bad: ci-route-cfar_lane
+ci-spare-check-eco-bad: ci-route-cfar_angle
 ci-route-cfar_angle: ci-place-cfar_angle
 ci-early-cfar_top ci-check-floorplan ci-slvt-share: ci-place-top
 ci-check-floorplan: ci-route-cfar_lane ci-route-cfar_angle
