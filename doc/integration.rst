@@ -37,9 +37,11 @@ budgets. For the chip team the change shows in these places.
   (``cfar_angle/cfar_angle_spares.tsv``) gives the spares used, freed and
   unused after the ECO.
 - A respin of the angle partition needs only the masks that the change list
-  names.
-
-  masks: from the change list of the release run
+  names: M1, V1, M2, V2, M3, V3, M4, V4 and M5, all of them near spare group
+  ``g05`` (x 63 to 79 um, y 4 to 21 um of the partition). V5, M6 and the layers
+  above, and every base layer (cells, taps and fill), are release 1.3's. Three
+  nets of the change take M5 (``eco_close_hold``, ``u_queue._1890_`` and
+  ``u_queue._1898_``); the others keep to M1 to M4.
 
 Changes in release 1.3
 ======================
