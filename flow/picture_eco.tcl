@@ -58,6 +58,6 @@ gui::show {
     select -type Net -name $name -highlight 1
   }
   gui::clear_selections
-  save_image -area $area -resolution 0.01 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  save_image -area $area -resolution 0.02 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE)
 } false

@@ -606,3 +606,33 @@ cells for 1.3 <spare_cells.rst>`_). No RTL file changes after that fold.
      - n/a
      - n/a
      - 2b9d05c
+   * - `Overflow ECO of cfar_angle, 1.4 <eco_overflow.rst>`_, attempt 1
+     - ``cfar_angle``
+     - ECO route limited to M2-M4, 3,683 nets rerouted, 132 violations
+     - +22.3 (flow)
+     - 0
+     - +3.7 (flow)
+     - n/a
+     - 132
+     - 5 spares used
+     - trial before 5b42251
+   * - `Overflow ECO of cfar_angle, 1.4 <eco_overflow.rst>`_, attempt 3
+     - ``cfar_angle``
+     - M5/M6 blocked over the change, 121 nets changed
+     - +26.3 (flow)
+     - 0
+     - +9.6 (flow)
+     - n/a
+     - 0
+     - 5 spares used
+     - trial before 5b42251
+   * - `Overflow ECO of cfar_angle, 1.4 <eco_overflow.rst>`_, attempt 4
+     - ``cfar_angle_eco2``
+     - whole sign-off run, 29 passed, ``record`` failed (no row yet)
+     - +33.4
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 10,743 die
+     - 858b34f
