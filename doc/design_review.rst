@@ -732,3 +732,19 @@ project. The last column gives each finding's state at release 1.4.
      - The change list: ``net2385``, ``net744`` and the group's tie net lose
        6, 5 and 20 shapes on M1 to M4 and gain none.
      - open until the ECO'd layout passes
+   * - O7
+     - Found while building: the ECO hangs the spare ``NAND2x1`` on the QN of
+       ``rec_data[40]``'s register, about 10 um away, and that QN also drives
+       the port through its inverter. ``rec_data[40]`` becomes the
+       partition's latest record output: 445.2 ps at SS against 426.3 ps at
+       release 1.3 in the partition's own timing, and 220 ps after the mean
+       clock arrival in flat timing against the port table's 208 ps, so
+       ``make port-table-check-eco2`` failed on the table of release 1.3.
+     - low
+     - None needed in the layout: the budget is 610 ps, and the partition's
+       output slack is 67.3 ps. The port table's flat arrivals are measured
+       again on release 1.4's layouts (``make port-table-update
+       FLAT_NAME=eco2``), as the specification asks, and the table says which
+       figure moved and why.
+     - ``make port-table-check-eco2`` in ``make signoff``.
+     - open until the ECO'd layout passes

@@ -363,10 +363,13 @@ budget, taken over all four.
 The tables give each budget before and after the rebudget, and the flat arrival
 and required time in each instance as arrival / required, in ps after the
 instance's mean clock arrival. A dash marks a port group that the instance ties
-off or leaves open. The flat figures are those of release 1.3, every level laid out
-with spare cells (``make flat-timing``, func at SS, of release 1.3's layouts,
-written by ``make port-table-update`` and held to that run by ``make
-port-table-check``). The budgets are release 1.0's. Every arrival
+off or leaves open. The flat figures are those of release 1.4: release 1.3's
+layouts with the overflow ECO in the angle partition (``make flat-timing-eco2``,
+func at SS, written by ``make port-table-update FLAT_NAME=eco2`` and held to
+that run by ``make port-table-check-eco2``). Release 1.3's differ in one
+figure: ``u_angle``'s record outputs arrived at 208 ps, 12 ps before release
+1.4's 220 ps, since the ECO hangs a spare NAND2 about 10 um away on the QN of
+``rec_data[40]``'s register. The budgets are release 1.0's. Every arrival
 lies within its budget after the rebudget, in every instance, with the one
 constraint set.
 
@@ -461,7 +464,7 @@ constraint set.
      - out
      - 460
      - 610
-     - 208 / 380
+     - 220 / 380
    * - ``rec_ready``
      - in
      - 420
