@@ -5,12 +5,11 @@
 TOP_ECO2 = cfar_top_eco2
 TOP_ECO2_BUILD = $(BUILD)/$(TOP_ECO2)
 
-# The ECO'd partition's finished views and the patched copy of the sources.
+# The ECO'd partition's finished views.
 # ECO2_ANGLE_VIEWS=$(BUILD)/cfar_angle puts release 1.3's views in their place, to try
 # the rules before the ECO has run.
 ECO2_ANGLE_BUILD = $(BUILD)/cfar_angle_eco2
 ECO2_ANGLE_VIEWS ?= $(ECO2_ANGLE_BUILD)
-ECO2_TREE ?= $(BUILD)/eco2
 eco2_views = $(if $(filter cfar_angle,$(1)),$(ECO2_ANGLE_VIEWS),$(BUILD)/$(1))
 eco2_block_libs = $(foreach partition,$(TOP_PARTITIONS),$(call eco2_views,$(partition))/final_$(1).lib)
 
