@@ -314,25 +314,35 @@ proc spare_read_eco_list {path} {
   list $used $freed
 }
 
-# The start layout's spare list, as the check wrote it. Returns a dict of
-# instance -> {cell x_um y_um use}.
-proc spare_read_start_list {path} {
+# Rows of a tab-separated list that a check wrote, below its heading, each split into
+# its fields; "what" names the list in errors.
+proc spare_read_rows {path heading what} {
   if {![file exists $path]} {
-    error "spare check: no start spare list $path"
+    error "spare check: no $what $path"
   }
   set channel [open $path]
   set lines [split [read $channel] "\n"]
   close $channel
   set rows [lsearch -all -inline -not -regexp $lines {^(#|$)}]
-  if {[lindex $rows 0] ne [join {instance cell x_um y_um use} \t]} {
-    error "spare check: $path has no heading \"instance cell x_um y_um use\""
+  if {[lindex $rows 0] ne [join $heading \t]} {
+    error "spare check: $path has no heading \"$heading\""
   }
-  set start [dict create]
+  set split_rows {}
   foreach row [lrange $rows 1 end] {
     set fields [split $row \t]
-    if {[llength $fields] != 5} {
+    if {[llength $fields] != [llength $heading]} {
       error "spare check: $path has a row of [llength $fields] fields: $row"
     }
+    lappend split_rows $fields
+  }
+  return $split_rows
+}
+
+# The start layout's spare list, as the check wrote it. Returns a dict of
+# instance -> {cell x_um y_um use}.
+proc spare_read_start_list {path} {
+  set start [dict create]
+  foreach fields [spare_read_rows $path {instance cell x_um y_um use} "start spare list"] {
     dict set start [lindex $fields 0] [lrange $fields 1 end]
   }
   return $start
@@ -341,22 +351,8 @@ proc spare_read_start_list {path} {
 # The start layout's nets of each freed cell's pins, as flow/spare_freed_start.tcl
 # wrote them. Returns a dict of instance -> pin -> net name, empty for no net.
 proc spare_read_freed_start {path} {
-  if {![file exists $path]} {
-    error "spare check: no list of the freed cells' start nets $path"
-  }
-  set channel [open $path]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set rows [lsearch -all -inline -not -regexp $lines {^(#|$)}]
-  if {[lindex $rows 0] ne [join {instance pin net} \t]} {
-    error "spare check: $path has no heading \"instance pin net\""
-  }
   set pins [dict create]
-  foreach row [lrange $rows 1 end] {
-    set fields [split $row \t]
-    if {[llength $fields] != 3} {
-      error "spare check: $path has a row of [llength $fields] fields: $row"
-    }
+  foreach fields [spare_read_rows $path {instance pin net} "list of the freed cells' start nets"] {
     dict set pins {*}$fields
   }
   return $pins

@@ -12,38 +12,40 @@ as an ECO on the routed angle partition of release 1.0. Release 1.2 gates
 every SRAM clock with its access enable and rebuilds the lanes and the top
 around it. Release 1.3 lays out every level again with spare cells for
 metal-only ECOs, on release 1.1's function, which is now part of the sources.
+Release 1.4 sets bit 40 of a tile's summary record when the tile lost hits
+(`overflow`), made as a metal-only ECO on release 1.3's routed angle partition
+with five of its spare cells.
 
 ![cfar_top of release 1.3, finished, without the supply mesh](doc/images/cfar_top.png)
 
 ## Targets and results
 
-Figures come from release 1.3: one run of `make -j 3 signoff` from a clean
-checkout of commit 2b9d05c, which built every level from the sources, ran the
-sign-off command in full on `cfar_lane`, `cfar_angle` and `cfar_top` and then
+Figures come from release 1.4: one run of `make -j 3 signoff` from a clean
+checkout of commit @REL@, which built release 1.3's levels from the sources,
+checked the angle partition's and the top's final DEF and GDS against release
+1.3's by checksum, made the ECO, assembled the top on it, ran the sign-off
+command in full on `cfar_lane`, `cfar_angle_eco2` and `cfar_top_eco2` and then
 the project's own checks, followed by `signoff run --release` on each of the
 three configurations and `make handoff` in the same checkout
-([runs/release_1_3.rst](runs/release_1_3.rst)). SRAM timing and power rest on
+([runs/release_1_4.rst](runs/release_1_4.rst)). SRAM timing and power rest on
 the kit's typical-only views, so figures that include them are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS, 5% OCV, 28 ps | slack >= 0 at 937 ps | lane +41.8 ps, angle +33.4 ps, top +35.2 ps; flat +26.3 ps | sign-off; `make flat-timing` |
-| hold at SS and FF, 8 ps | slack >= 0 | lane +8.0 ps, angle +9.2 ps, top +8.1 ps; flat +10.0 ps | sign-off; `make flat-timing` |
-| power over the top-level workload | goals: lane at most 47 mW, top at most 208 mW (specification, Power) | lane 45.08 mW, angle 11.60 mW, top 199.01 mW (release 1.2: 44.88, 11.72 and 197.69 mW) | sign-off, power and goals |
-| spare cells | every standard cell within 19.5 um of an unused spare of each kind (specification, Spare cells) | lane 60 groups, 19.2 um; angle 42, 16.1 um; top 98, 17.6 um | `make spare-check` |
-| macro clock pins | each behind its own gate, within its level's register arrivals | lane 12 of 12, top 2 of 2; the angle partition has none | `make clock-figures` |
-| register skew, own figure | at most 30 ps (specification, Clock tree) | lane 20.3 ps, angle 21.1 ps, top 28.4 ps (spare flops apart) | `make clock-figures` |
-| hold buffers | at most 697 lane, 1,123 top | lane 326, angle 1,756, top 805 | `make clock-figures` |
+| metal-only ECO | no cell added, removed, moved or resized; base layers, pins, pin order and outline kept | 0, 0, 0, 0; 5 spares of group `g05` used, no gate freed; 13 nets rerouted; masks M1 to M5 and V1 to V4 changed, V5 to M9 and every base layer held | sign-off, frozen and goals; change list |
+| clock, setup at SS, 5% OCV, 28 ps | slack >= 0 at 937 ps | lane +41.8 ps, angle +33.4 ps, top +35.2 ps; flat +26.3 ps | sign-off; `make flat-timing-eco2` |
+| hold at SS and FF, 8 ps | slack >= 0 | lane +8.0 ps, angle +9.2 ps, top +8.1 ps; flat +10.0 ps | sign-off; `make flat-timing-eco2` |
+| the change's paths | slack >= 0 | `rec_data[40]` +71.2 ps at SS as at release 1.3; through the spares into its select +269.0 ps | the ECO stage's timing report |
+| power over the top-level workload | goals: lane at most 47 mW, top at most 208 mW (specification, Power) | lane 45.08 mW, angle 11.60 mW, top 199.01 mW (as release 1.3) | sign-off, power and goals |
+| spare cells | release 1.3's levels: every standard cell within 19.5 um of an unused spare of each kind; after an ECO the reach is a figure | release 1.3: lane 19.2 um, angle 16.1 um, top 17.6 um; ECO'd angle: NAND2 21.8, AOI22 21.9, OAI22 21.7, flop 21.1 um, other kinds 16.0 um | `make spare-check`, `make spare-check-cfar_angle_eco2` |
+| register skew, own figure | at most 30 ps (specification, Clock tree) | lane 20.3 ps, angle 21.1 ps, top 28.4 ps (spare flops apart) | `make clock-figures-eco2` |
 | tile period, P = 4 | <= 6,400 cycles | 6,171 | bench run `workload` (sign-off bench) |
-| tile period, P = 2 | <= 8,400 cycles | 8,222 | `make bench-p2` |
-| cells tested per lane per cycle | 2 to 4, planned 4 | 4 | trial synthesis |
+| tile period, P = 2 | <= 8,400 cycles | 8,222 | `make bench-p2-eco2` |
 | placed cells | about 113,000 | 110,474 with 3,780 spares (lane 15,561 x 4, angle 32,920, top 15,310) | sign-off |
-| utilization, lanes and `u_angle` | 52% | 52.37% and 52.67% (51.91% and 52.14% without spares, routed) | sign-off; `make check-floorplan` (51% to 53%) |
-| die area | at most 99,100 um2 (goal) | 97,361 um2, 703.68 x 138.36 um (5.09:1), as release 1.1 | sign-off, goals |
-| partition abstracts | the released ones | lane equal to release 1.2's, angle to release 1.1's | `make abstract-check` |
-| SLVT share | at most 35% | top 0.1%, lane 0.9%, angle 0.7% | `make slvt-share` on the final netlists |
-| scan chains | at most 400 flops | 112 chains of 209 to 389, spare flops included, all shift | `make scan-chip` on the final netlists |
-| clock slew at TT | at most 60 ps | lane 26.4 ps, angle 31.5 ps, top 31.1 ps | sign-off |
+| die area | at most 99,100 um2 (goal) | 97,361 um2, 703.68 x 138.36 um, as release 1.1 | sign-off, goals |
+| partition abstracts | the released ones | lane equal to release 1.2's, angle (1.3 and ECO'd) to release 1.1's | `make abstract-check` |
+| port budgets | flat arrivals within the budgets | 23 of 23; `u_angle`'s record outputs at 220 ps (budget 610; release 1.3: 208) | `make port-table-check-eco2` |
+| scan chains | at most 400 flops | 112 chains of 209 to 389, the used spare flop in its chain, all shift | `make scan-chip-eco2` |
 | static IR drop | 0.5% a partition, 2.5% top | lane 0.17%, angle 0.11%, top 1.33% | sign-off |
 | DRC, LVS | no error beyond a stock block's | clean at every level | sign-off |
 | coverage | 90% lines and branches | lane and angle 100% and 100%, top 99.8% and 99.6% | sign-off |
@@ -53,7 +55,87 @@ The constraints set no slew limit on clock paths (`set_max_transition
 -clock_path`), so the project has no clock-pin slew check of its own; the
 sign-off command reads the slew at every clock pin at TT.
 
+## Release 1.4
+
+Release 1.4 is commit @REL@. `rtl/`, `tb/`, `model/` and `tests/` keep release
+1.3's sources; the change to the RTL (`angle_queue` gains `overflow_q`, set by
+a drop and cleared at `close` and at reset, into summary bit 40), the model,
+the benches and the model tests is a set of patches in `eco/` that make
+applies to a copy in `build/eco2`. The ECO (`flow/eco2_angle.tcl`, `make
+eco2-final`) runs on release 1.3's routed angle partition after its final DEF
+and GDS and the top's have matched release 1.3's checksums, and writes
+`build/cfar_angle_eco2`. The top of release 1.4 is release 1.3's top layout,
+unchanged, with the ECO'd partition merged into its GDS. `make signoff` signs
+off `signoff/cfar_lane.toml` (release 1.3's lane, unchanged),
+`signoff/cfar_angle_eco2.toml` and `signoff/cfar_top_eco2.toml`.
+
+Closed:
+
+- The interface's section Summary record gives bit 40 `overflow` for release
+  1.4 and release 1.3's 0. The specification's section ECO for release 1.4,
+  written from release 1.3's routed database before an ECO database was
+  judged: the register form over the 16-bit compare, the record register's
+  select read at SS (the change goes into its hold term, away from the hit
+  data that sets its 71.2 ps), the five spares of `g05` with their pins, no
+  freed gate, thirteen changed nets and the masks expected.
+- The patched copy: release 1.3's `angle_queue` fails the patched top bench's
+  dense and stall runs and the partition bench as three faults; the patched
+  model tests (49), partition bench (14 runs at two sizes), top bench at two
+  cells a cycle, the four-state check and the duty run pass on the copy.
+- The ECO stage: every object found by query from `angle_queue`'s registers,
+  the nearest group with the five cells free, nets that only lose pins trimmed
+  and every other net's wire kept, no cell added, removed, moved or resized
+  (the stage stops otherwise), 0 routing violations, the abstract byte-equal
+  to release 1.3's, and the change list (`scripts/eco_changes.py`) from the two
+  final DEFs. `make base-check` and its bad case (the sums swapped) guard the
+  start.
+- The spare check after an ECO (`make spare-check-cfar_angle_eco2`): the reach
+  as a figure per kind, the used spares' master, place and use by kind, freed
+  cells' outputs and inputs, and the unused spares under release 1.3's rules;
+  its bad cases give 13 of 13.
+- **SIGNOFF PASS** on `cfar_lane`, `cfar_angle_eco2` and `cfar_top_eco2`, with
+  frozen passing, 0 cells added, removed, moved or resized, the power goals
+  met and `signoff/pending` empty. `signoff run --release` then passed on each
+  configuration.
+- The own checks on the 1.4 layouts: flat timing at SS and FF in both modes,
+  the port table's flat arrivals measured again against the unchanged budgets
+  (one figure moved, design review O7), scan shift through all 112 chains, the
+  four-state check on the patched copy, floorplan, SLVT, clock figures, duty,
+  the spare checks and their bad cases, the abstracts, the release 1.3
+  checksums' bad case, the lane's proof and the top's own views.
+- `make handoff` writes the 1.4 views with the change list and the spare list
+  after the ECO; the integration notes' section Changes in release 1.4 names
+  the masks that a respin of the partition needs.
+- The design review's O1 to O3, and O4 to O7 found while building, each with
+  its fix and covering run ([runs/eco_overflow.rst](runs/eco_overflow.rst)).
+- @CI@
+
+Open, or known and not fixed:
+
+- The router took M5 for three of the change's nets although their global
+  route kept to M2 to M4, so the respin needs V4 and M5 besides the M1 to M4
+  and V1 to V3 that the specification expected. Blocking M5 over the change
+  rerouted 108 neighbouring nets and was dropped.
+- After the ECO four kinds (NAND2, AOI22, OAI22, flop) have up to 28 standard
+  cells beyond the 19.5 um reach, around group `g05`; a second ECO there would
+  take the next group's spares.
+- Nothing compares the `[frozen]` table's `except` with the ECO's list of used
+  spares (`flow/settings/cfar_angle_eco2_spares.txt`); the sign-off's frozen
+  check and the spare check each hold their own list.
+- The sign-off command's RTL match rests 143 of 23,294 compare points of the
+  ECO'd partition on random cycles (release 1.3: 192); the equivalence with
+  the resynthesized patched RTL is a full proof.
+- As release 1.3: the top's spare flops are balanced at SS only (sign-off top
+  clock skew 43.3 ps), the savings rest on typical-only SRAM views, the mutant
+  survivors and DRC window sample as below, no shift-mode top view, and no
+  chip-level tool has read the top's LEF.
+
 ## Release 1.3
+
+This section stands as it was written at release 1.3. Release 1.3 builds from
+its commit 2b9d05c (`make signoff` there), and the make targets and
+configurations named here are that commit's. Its figures are in
+[runs/release_1_3.rst](runs/release_1_3.rst).
 
 Release 1.3 is commit 2b9d05c. Release 1.1's change is part of the sources
 (`rtl/`, `tb/`, `model/`, `tests/`), and the flow of its ECO, its patches and
@@ -401,6 +483,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 | `make synth` | synthesized netlists of the three levels |
 | `make final` | both partitions to GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, with their spare cells |
 | `make final-top` | the top to GDS on the finished partitions |
+| `make eco2-tree`, `make synth-eco2`, `make model-eco2`, `make unit-angle-eco2`, `make bench-p2-eco2` | release 1.4's patched copy in `build/eco2`, its synthesized angle partition, model tests, partition bench and top bench at two cells per cycle |
+| `make base-check`, `make base-check-bad`, `make released-1.3-list` | release 1.3's angle and top final DEF and GDS against the release's checksums, the check on swapped sums, and the list from a release 1.3 build |
+| `make eco2-final`, `make final-top-eco2` | the metal-only ECO on release 1.3's routed angle partition (GDS, LEF, netlist, SPEF, Liberty, change list, pictures), and the top of release 1.4 on it |
+| `make flat-timing-eco2`, `make port-table-check-eco2`, `make scan-chip-eco2`, `make xcheck-eco2`, `make check-floorplan-eco2`, `make slvt-share-eco2`, `make clock-figures-eco2`, `make macro-duty-eco2`, `make top-views-check-eco2` | release 1.3's own checks on the views and the patched copy of release 1.4 |
 | `make top-views`, `make top-views-check` | the top's LEF and Liberty, and a wrapper of two engines timed from them against the top's own slacks |
 | `make flat-timing`, `make port-table-check`, `make port-table-update` | the three levels timed flat at SS and FF in both modes, the port table against that run, and the run's figures written into the port table |
 | `make clock-figures`, `make macro-duty` | clock figures of every level and the macro clock check, and each macro's enable duty in the workload |
@@ -408,9 +494,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 | `make spare-check-cfar_angle_eco2`, `make spare-check-eco-bad` | the spare check of the ECO'd angle partition with the ECO's list of used and freed cells, which writes its spare list after the ECO, and its bad cases |
 | `make spare-reach`, `make endpoint-slack-LEVEL` | the spares' reach for the specification's slack reserve, and the endpoint slack of a routed partition behind it |
 | `make abstract-check` | both partitions' abstracts against the released ones, by checksum |
-| `make handoff` | every level's views for chip integration in `build/handoff`, with the top's LEF and Liberty, the spare lists, stand-alone SDC and a list of SHA-256 checksums |
+| `make handoff`, `make handoff-1.3` | release 1.4's views for chip integration in `build/handoff`, with the top's LEF and Liberty, the spare lists, the ECO's change list, stand-alone SDC and a list of SHA-256 checksums; release 1.3's set in `build/handoff_1.3` |
 | `make handoff-sdc-check` | each delivered SDC timed against the project's own, both modes at SS, TT and FF |
-| `make signoff` | the layouts of every level, each level signed off, one sign-off run at a time, then the project's own checks. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
+| `make signoff` | release 1.4: release 1.3's layouts, the ECO and the top on it, `cfar_lane`, `cfar_angle_eco2` and `cfar_top_eco2` signed off one run at a time, then the project's own checks. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
 | `make unit`, `make bench-p2` | partition unit benches, and the top-level bench at two cells per cycle |
 | `make xcheck`, `make scan`, `make scan-chip` | four-state reset check, scan shift through every chain |
 | `make proof-lane-control` | proof that the surviving mutant of the lane's `held_centre_q` changes no control output |
@@ -427,4 +513,4 @@ is redone when a checksum of its inputs changes.
 - [Design review](doc/design_review.rst)
 - [Port budgets](doc/port_table.rst), before and after the rebudget, with the flat arrivals
 - [Integration notes](doc/integration.rst)
-- [Runs](runs/index.rst), with the release records of [1.3](runs/release_1_3.rst), [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst) and [1.0](runs/release.rst), and the records of the [spare cells](runs/spare_cells.rst) and the [power recovery](runs/power_recovery.rst)
+- [Runs](runs/index.rst), with the release records of [1.4](runs/release_1_4.rst), [1.3](runs/release_1_3.rst), [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst) and [1.0](runs/release.rst), and the records of the [overflow ECO](runs/eco_overflow.rst), the [spare cells](runs/spare_cells.rst) and the [power recovery](runs/power_recovery.rst)
