@@ -1674,3 +1674,17 @@ spares' x1 drive and their wires against release 1.3's margins, and the path
 to ``rec_data[40]`` is recorded. The equivalence proof compares the final
 netlist with the resynthesized patched RTL, and release 1.3's ``angle_queue``
 is a fault that the patched benches must fail.
+
+Result
+------
+
+The ECO used the five spares of ``g05`` as planned, freed no gate, and changed
+the thirteen nets named above, with no cell added, removed, moved or resized
+(run record Overflow ECO of cfar_angle, 1.4). The masks differ from the
+expectation by one via and one metal: the detailed route took M5 for three
+of the routed nets (``eco_close_hold``, ``u_queue._1890_``,
+``u_queue._1898_``), so M1 to M5 and V1 to V4 change, and V5, M6 and the
+layers above hold. ``rec_data[40]`` keeps its 71.2 ps at SS, and the worst
+path through the spares has 269.0 ps. The spare NAND2 on the record
+register's QN makes ``rec_data[40]`` the partition's latest record output
+(port table: 220 ps against 208 ps, budget 610 ps).
