@@ -15,7 +15,7 @@ were made in one clean checkout of that commit with an empty build folder:
      - Time
      - Result
    * - ``make -j 3 signoff``
-     - @SIGNOFF_TIME@
+     - 3,913 s
      - SIGNOFF PASS on ``cfar_lane``, ``cfar_angle_eco2`` and
        ``cfar_top_eco2``, every own check passed
    * - ``signoff run signoff/cfar_lane.toml --release -j 4``
@@ -111,14 +111,14 @@ Sign-off
      - the lane's abstract equals release 1.2's, the angle partition's (1.3
        and ECO'd) release 1.1's; the swapped list fails all three
    * - ``proof-lane-control``
-     - @PROOF_TIME@
+     - 299
      - passed
    * - ``spare-check-cfar_angle_eco2``, ``spare-check-eco-bad``
-     - @SPARE_ECO_TIME@
-     - @SPARE_ECO_RESULT@
+     - 1, 14
+     - the ECO'd partition passes (5 used, 0 freed; reach after the ECO NAND2 21.8, AOI22 21.9, OAI22 21.7, flop 21.1 um, other kinds at most 16.04 um); the bad cases give 13 of 13
    * - ``base-check-bad``
-     - @BASE_BAD_TIME@
-     - @BASE_BAD_RESULT@
+     - 2
+     - the list with the angle partition's and the top's sums swapped fails all four lines
 
 The last lines of the three sign-off runs::
 

@@ -25,6 +25,19 @@ cfar_angle_eco1,setup_slack_ns,0.011253
 cfar_angle_eco1,synth_cells,28536
 cfar_angle_eco1,timed_endpoints,38796
 cfar_angle_eco1,wire_length_um,185085
+cfar_angle_eco2,bench_tile_cycles,6171
+cfar_angle_eco2,cell_area_um2,5375.43
+cfar_angle_eco2,core_area_um2,10285.5
+cfar_angle_eco2,die_area_um2,10742.8
+cfar_angle_eco2,excepted_endpoints,40
+cfar_angle_eco2,exceptions,3
+cfar_angle_eco2,hold_slack_ns,0.009182
+cfar_angle_eco2,period_ns,0.937
+cfar_angle_eco2,power_mw,11.6023
+cfar_angle_eco2,setup_slack_ns,0.033447
+cfar_angle_eco2,synth_cells,28509
+cfar_angle_eco2,timed_endpoints,38924
+cfar_angle_eco2,wire_length_um,182906
 cfar_lane,bench_tile_cycles,6171
 cfar_lane,cell_area_um2,2629.88
 cfar_lane,core_area_um2,16793.8
@@ -52,3 +65,17 @@ cfar_top,setup_slack_ns,0.035199
 cfar_top,synth_cells,7722
 cfar_top,timed_endpoints,21428
 cfar_top,wire_length_um,221677
+cfar_top_eco2,bench_tile_cycles,6171
+cfar_top_eco2,cell_area_um2,2253.41
+cfar_top_eco2,core_area_um2,97085.9
+cfar_top_eco2,die_area_um2,97361.2
+cfar_top_eco2,excepted_endpoints,128
+cfar_top_eco2,exceptions,7
+cfar_top_eco2,hold_slack_ns,0.008097
+cfar_top_eco2,max_delays_ns,0.937
+cfar_top_eco2,period_ns,0.937
+cfar_top_eco2,power_mw,199.007
+cfar_top_eco2,setup_slack_ns,0.035199
+cfar_top_eco2,synth_cells,7722
+cfar_top_eco2,timed_endpoints,21428
+cfar_top_eco2,wire_length_um,221677

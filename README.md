@@ -21,7 +21,7 @@ with five of its spare cells.
 ## Targets and results
 
 Figures come from release 1.4: one run of `make -j 3 signoff` from a clean
-checkout of commit @REL@, which built release 1.3's levels from the sources,
+checkout of commit 9be6664, which built release 1.3's levels from the sources,
 checked the angle partition's and the top's final DEF and GDS against release
 1.3's by checksum, made the ECO, assembled the top on it, ran the sign-off
 command in full on `cfar_lane`, `cfar_angle_eco2` and `cfar_top_eco2` and then
@@ -57,7 +57,7 @@ sign-off command reads the slew at every clock pin at TT.
 
 ## Release 1.4
 
-Release 1.4 is commit @REL@. `rtl/`, `tb/`, `model/` and `tests/` keep release
+Release 1.4 is commit 9be6664. `rtl/`, `tb/`, `model/` and `tests/` keep release
 1.3's sources; the change to the RTL (`angle_queue` gains `overflow_q`, set by
 a drop and cleared at `close` and at reset, into summary bit 40), the model,
 the benches and the model tests is a set of patches in `eco/` that make
@@ -108,7 +108,13 @@ Closed:
   the masks that a respin of the partition needs.
 - The design review's O1 to O3, and O4 to O7 found while building, each with
   its fix and covering run ([runs/eco_overflow.rst](runs/eco_overflow.rst)).
-- @CI@
+- CI (`make ci`, now with release 1.4's patched copy, its model tests and
+  four-state check, the lock, design, bench, coverage and mutants of both ECO
+  configurations, and the bad cases of the spare check after an ECO): 33
+  passed, 0 failed, from a fresh clone of 9be6664 with an empty HOME, one job
+  at a time beside the release run, in 2,100 s. Commits after 9be6664 change
+  documents and records, one unused make variable and one reader of the spare
+  check (outputs byte-identical).
 
 Open, or known and not fixed:
 
