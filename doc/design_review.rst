@@ -665,7 +665,7 @@ project. The last column gives each finding's state at release 1.4.
      - The spare check on the ECO'd angle partition, the bad cases
        ``freed_tie_unused_group`` and ``freed_output`` and the good case
        ``freed_good`` of ``make spare-check-eco-bad``.
-     - open until the ECO'd layout passes
+     - passed at release 1.4 (9be6664, ``make signoff``)
    * - O2
      - A used spare only had to be connected on its output. An unused
        ``SDFHx1`` always drives the chain's next SI and an unused ``TIELOx1``
@@ -681,7 +681,7 @@ project. The last column gives each finding's state at release 1.4.
        ``used_output_open``, ``used_moved`` and ``used_remastered`` of
        ``make spare-check-eco-bad``, and the spare check on the ECO'd angle
        partition.
-     - open until the ECO'd layout passes
+     - passed at release 1.4 (9be6664, ``make signoff``)
    * - O3
      - Risk: ``rec_data[40]``'s load selects (``take``, ``close``) follow
        ``rec_ready``, a late input, and the ECO puts x1 spare gates between
@@ -697,7 +697,7 @@ project. The last column gives each finding's state at release 1.4.
        ``tile_done_q`` does not stand in for ``close``.
      - Sign-off setup at SS on the ECO'd partition; the path to
        ``rec_data[40]`` in the run record of the ECO.
-     - open until the ECO'd layout passes
+     - passed at release 1.4 (9be6664, ``make signoff``)
    * - O4
      - Found while building: the ECO's detailed route was limited to M2-M4 to
        keep the upper masks. The router routes anew every net with wire above
@@ -707,7 +707,7 @@ project. The last column gives each finding's state at release 1.4.
        route of the changed nets keeps to M2-M4.
      - The change list of the ECO (nets changed) and the sign-off command's
        ``nets_rerouted``.
-     - open until the ECO'd layout passes
+     - passed at release 1.4 (9be6664, ``make signoff``)
    * - O5
      - Found while building: M5 and M6 were blocked over the change while the
        detailed route ran, so that the nets of the change would keep off them.
@@ -720,7 +720,7 @@ project. The last column gives each finding's state at release 1.4.
        the specification expected.
      - The change list (masks changed and held) and the ``[frozen]`` table's
        ``layers``.
-     - open until the ECO'd layout passes
+     - passed at release 1.4 (9be6664, ``make signoff``)
    * - O6
      - Found while building: a net that only loses a pin, routed again whole,
        would change wire far from the change (``net2385`` runs on M5 and M6 to
@@ -731,7 +731,7 @@ project. The last column gives each finding's state at release 1.4.
        and the rest of the wire is kept.
      - The change list: ``net2385``, ``net744`` and the group's tie net lose
        6, 5 and 20 shapes on M1 to M4 and gain none.
-     - open until the ECO'd layout passes
+     - passed at release 1.4 (9be6664, ``make signoff``)
    * - O7
      - Found while building: the ECO hangs the spare ``NAND2x1`` on the QN of
        ``rec_data[40]``'s register, about 10 um away, and that QN also drives
@@ -747,4 +747,4 @@ project. The last column gives each finding's state at release 1.4.
        FLAT_NAME=eco2``), as the specification asks, and the table says which
        figure moved and why.
      - ``make port-table-check-eco2`` in ``make signoff``.
-     - open until the ECO'd layout passes
+     - passed at release 1.4 (9be6664, ``make signoff``)

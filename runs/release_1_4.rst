@@ -22,14 +22,14 @@ were made in one clean checkout of that commit with an empty build folder:
      - 1,118 s
      - SIGNOFF PASS, 29 passed
    * - ``signoff run signoff/cfar_angle_eco2.toml --release -j 4``
-     - @ANGLE_TIME@
-     - @ANGLE_RESULT@
+     - 1,935 s
+     - SIGNOFF PASS, 30 passed
    * - ``signoff run signoff/cfar_top_eco2.toml --release -j 6``
      - @TOP_TIME@
      - @TOP_RESULT@
    * - ``make handoff``
-     - @HANDOFF_TIME@
-     - @HANDOFF_RESULT@
+     - 531 s
+     - 51 files in ``build/handoff``: the ECO'd partition's GDS, netlist, SPEF, Liberty and LEF, the top merged on it with its own LEF and Liberty, the spare lists (the ECO'd partition's after the ECO) and the change list
    * - ``make handoff-sdc-check``
      - @SDC_TIME@
      - @SDC_RESULT@
@@ -129,7 +129,7 @@ The last lines of the three sign-off runs::
 and of the release runs, in which nothing may be open::
 
    SIGNOFF PASS cfar_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   @ANGLE_LINE@
+   SIGNOFF PASS cfar_angle_eco2: 30 passed; not applicable: macros, antenna, rebuilt, levels
    @TOP_LINE@
 
 The frozen figures and goals::
