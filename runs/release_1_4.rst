@@ -25,8 +25,8 @@ were made in one clean checkout of that commit with an empty build folder:
      - 1,935 s
      - SIGNOFF PASS, 30 passed
    * - ``signoff run signoff/cfar_top_eco2.toml --release -j 6``
-     - @TOP_TIME@
-     - @TOP_RESULT@
+     - 2,017 s
+     - SIGNOFF PASS, 32 passed
    * - ``make handoff``
      - 531 s
      - 51 files in ``build/handoff``: the ECO'd partition's GDS, netlist, SPEF, Liberty and LEF, the top merged on it with its own LEF and Liberty, the spare lists (the ECO'd partition's after the ECO) and the change list
@@ -130,7 +130,7 @@ and of the release runs, in which nothing may be open::
 
    SIGNOFF PASS cfar_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cfar_angle_eco2: 30 passed; not applicable: macros, antenna, rebuilt, levels
-   @TOP_LINE@
+   SIGNOFF PASS cfar_top_eco2: 32 passed; not applicable: antenna, rebuilt
 
 The frozen figures and goals::
 
@@ -144,6 +144,14 @@ The frozen figures and goals::
    cfar_top_eco2    bench_tile_cycles: 6171 (at most 6400)
    cfar_top_eco2    die_area_um2: 97361 (at most 99100)
    cfar_top_eco2    power_mw: 199.01 (at most 208)
+
+The release runs add ``record``, which held every main figure within 2% of those
+that ``make signoff`` had just recorded in ``runs/signoff.csv``, and ``levels``
+at the top, which reads the partitions' passed runs. Mutants by the top-level
+bench alone, as the release runs count them: lane 96.7% of all and 85% of
+control, angle partition 100% and 90%, top 96.7% and 90%, as in release 1.3;
+no drawn mutant fell on ``overflow_q``, and two made by hand in a scratch copy
+(no reset, no clear at ``close``) were each caught by the top bench.
 
 Setup and hold at sign-off: lane +41.8 / +8.0 ps, ``cfar_angle_eco2``
 +33.4 / +9.2 ps, ``cfar_top_eco2`` +35.2 / +8.1 ps, each equal to release 1.3's.
