@@ -31,11 +31,11 @@ were made in one clean checkout of that commit with an empty build folder:
      - 531 s
      - 51 files in ``build/handoff``: the ECO'd partition's GDS, netlist, SPEF, Liberty and LEF, the top merged on it with its own LEF and Liberty, the spare lists (the ECO'd partition's after the ECO) and the change list
    * - ``make handoff-sdc-check``
-     - @SDC_TIME@
-     - @SDC_RESULT@
+     - 1,061 s
+     - 18 of 18 delivered SDC of release 1.4 time as the project's own
    * - ``make bench-p2-eco2``
-     - @P2_TIME@
-     - @P2_RESULT@
+     - 25 s
+     - 12 of 12 runs of the patched bench pass, tile period 8,222 cycles at two cells a cycle
 
 The release runs started as soon as ``make signoff`` had finished their level,
 and ran beside it and beside one another, with fewer cores each than

@@ -103,9 +103,17 @@ Closed:
   four-state check on the patched copy, floorplan, SLVT, clock figures, duty,
   the spare checks and their bad cases, the abstracts, the release 1.3
   checksums' bad case, the lane's proof and the top's own views.
-- `make handoff` writes the 1.4 views with the change list and the spare list
-  after the ECO; the integration notes' section Changes in release 1.4 names
-  the masks that a respin of the partition needs.
+- `make handoff` writes the 1.4 views (51 files) with the change list and the
+  spare list after the ECO, and `make handoff-sdc-check` found 18 of 18
+  delivered SDC to time as the project's own; `make bench-p2-eco2` passed 12 of
+  12 runs at 8,222 cycles a tile. The integration notes' section Changes in
+  release 1.4 names the masks that a respin of the partition needs.
+- Release runs from a clean checkout of 9be6664: `make -j 3 signoff` passed
+  every step in 3,913 s, and `signoff run --release` passed on the lane (29
+  checks), `cfar_angle_eco2` (30) and `cfar_top_eco2` (32)
+  ([runs/release_1_4.rst](runs/release_1_4.rst)). A first clean checkout, of
+  3035bea, was stopped when the working build's own checks found that
+  `port-table-check-eco2` failed on release 1.3's port table.
 - The design review's O1 to O3, and O4 to O7 found while building, each with
   its fix and covering run ([runs/eco_overflow.rst](runs/eco_overflow.rst)).
 - CI (`make ci`, now with release 1.4's patched copy, its model tests and
