@@ -51,7 +51,9 @@ O7). Commit 9be6664 writes the table again from release 1.4's flat timing and
 changes nothing else.
 
 CI (``make ci``) passed from a fresh clone of commit 9be6664 with an empty
-HOME, one job at a time beside this run: 33 of 33 in 2,100 s.
+HOME, one job at a time beside this run: 33 of 33 in 2,100 s. From a fresh
+clone of 0af1ee0, whose CI steps equal 9be6664's, with three jobs: 33 of 33 in
+865 s.
 
 Sign-off
 ========
