@@ -116,15 +116,15 @@ Closed:
   `port-table-check-eco2` failed on release 1.3's port table.
 - The design review's O1 to O3, and O4 to O7 found while building, each with
   its fix and covering run ([runs/eco_overflow.rst](runs/eco_overflow.rst)).
-- CI (`make ci`, now with release 1.4's patched copy, its model tests and four-
-  state check, the lock, design, bench, coverage and mutants of both ECO
+- CI (`make ci`, now with release 1.4's patched copy, its model tests and
+  four-state check, the lock, design, bench, coverage and mutants of both ECO
   configurations, and the bad cases of the spare check after an ECO): 33 passed,
   0 failed, from a fresh clone of 9be6664 with an empty HOME, one job at a time
   beside the release run, in 2,100 s, and from a fresh clone of 0af1ee0 with
-  three jobs, beside the hand-off's SDC check for its first two minutes, in 865
-  s (14.5 minutes in all with the package install). Commits after 9be6664 change
-  documents and records, one unused make variable and one reader of the spare
-  check (outputs byte-identical).
+  three jobs, beside the hand-off's SDC check for its first two minutes, in
+  865 s (14.5 minutes in all with the package install). Commits after 9be6664
+  change documents and records, one unused make variable and one reader of the
+  spare check (outputs byte-identical).
 
 Open, or known and not fixed:
 
