@@ -203,8 +203,8 @@ report_change start
 
 # wires
 # A net that only loses pins keeps its wire less the branches that led to them: every
-# shape with an end that touches neither another shape of the net nor one of its pins
-# goes, until none is left.
+# wire or via that meets the rest of the net and its pins at fewer than two points goes,
+# until none is left. A wire that runs past a via keeps it.
 proc wire_shapes {net} {
   set shapes {}
   set wire [$net getWire]
@@ -310,37 +310,40 @@ proc trim_wire {net} {
   while {1} {
     set kept {}
     foreach shape $shapes {
-      set loose 0
       set ends [shape_ends $shape]
       if {[lindex $shape 0] eq "rect"} {
         # a patch stays while a wire or via of the net ends at its point
-        set ends {}
-        set loose 1
         foreach other $shapes {
-          if {[lindex $other 0] ne "rect" && [lsearch -exact [shape_ends $other] [lindex [shape_ends $shape] 0]] >= 0} {
-            set loose 0
-          }
-        }
-      }
-      foreach end $ends {
-        if {[on_pin $end $boxes]} {
-          continue
-        }
-        set touched 0
-        foreach other $shapes {
-          if {$other eq $shape || [lindex $other 0] eq "rect"} {
-            continue
-          }
-          if {[lsearch -exact [shape_ends $other] $end] >= 0 || [on_segment $end $other]} {
-            set touched 1
+          if {[lindex $other 0] ne "rect" && [lsearch -exact [shape_ends $other] [lindex $ends 0]] >= 0} {
+            lappend kept $shape
             break
           }
         }
-        if {!$touched} {
-          set loose 1
+        continue
+      }
+      # the points where it meets a pin or another wire or via of the net
+      set contacts {}
+      foreach end $ends {
+        if {[on_pin $end $boxes]} {
+          lappend contacts $end
         }
       }
-      if {!$loose} {
+      foreach other $shapes {
+        if {$other eq $shape || [lindex $other 0] eq "rect"} {
+          continue
+        }
+        foreach end $ends {
+          if {[lsearch -exact [shape_ends $other] $end] >= 0 || [on_segment $end $other]} {
+            lappend contacts $end
+          }
+        }
+        foreach end [shape_ends $other] {
+          if {[on_segment $end $shape]} {
+            lappend contacts $end
+          }
+        }
+      }
+      if {[llength [lsort -unique $contacts]] >= 2} {
         lappend kept $shape
       }
     }
