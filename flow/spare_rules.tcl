@@ -236,33 +236,6 @@ proc spare_logic_cells {block} {
   return $cells
 }
 
-# Largest distance, Manhattan between centres, from any of the cells to the nearest of
-# the points. Returns {distance cell nearest}.
-proc spare_largest_distance {cells points} {
-  set worst -1
-  set worst_cell ""
-  set worst_near ""
-  foreach {x y inst} $cells {
-    set best ""
-    foreach {px py near} $points {
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set best_near $near
-        if {$best <= $worst} {
-          break
-        }
-      }
-    }
-    if {$best > $worst} {
-      set worst $best
-      set worst_cell $inst
-      set worst_near $best_near
-    }
-  }
-  list $worst $worst_cell $worst_near
-}
-
 # The reach, from the last line of the reach file
 proc spare_read_reach {path} {
   if {![file exists $path]} {
@@ -488,8 +461,9 @@ proc spare_freed_faults {block name used start_pins} {
   return $faults
 }
 
-# Largest distance from any of the cells to the nearest of the points, and the number
-# of cells further than the reach from every point. Returns {distance cell nearest count}.
+# Largest distance, Manhattan between centres, from any of the cells to the nearest of
+# the points, and the number of cells further than the reach from every point. Returns
+# {distance cell nearest count}.
 proc spare_reach_figure {cells points reach} {
   set worst -1
   set worst_cell ""
@@ -738,7 +712,7 @@ proc spare_check {block used reach {eco {}}} {
       lappend faults [spare_fault reach $kind "no unused spare of kind $kind"]
       continue
     }
-    lassign [spare_largest_distance $cells [dict get $unused $kind]] distance cell near
+    lassign [spare_reach_figure $cells [dict get $unused $kind] $reach_dbu] distance cell near
     set text [format "reach of %s: %s um at %s from %s (reach %s um)" $kind [spare_microns $block $distance] \
       [spare_plain [$cell getName]] [spare_plain [$near getName]] $reach]
     lappend figures $text
