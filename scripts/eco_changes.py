@@ -80,16 +80,12 @@ def parse_net(statement):
     match = re.search(r"\+ ROUTED (.*?)(?= \+ (?!RECT)|$)", statement)
     if match:
         for element in re.split(r" NEW ", match.group(1)):
-            tokens = element.split()
-            last = None
-            expanded = []
-            for token in tokens:
-                expanded.append(token)
             # repeated coordinates
+            last = None
             words = []
             point = []
             inside = False
-            for token in expanded:
+            for token in element.split():
                 if token == "(":
                     inside = True
                     point = []
