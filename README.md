@@ -123,8 +123,11 @@ Closed:
   beside the release run, in 2,100 s, and from a fresh clone of 0af1ee0 with
   three jobs, beside the hand-off's SDC check for its first two minutes, in
   865 s (14.5 minutes in all with the package install). Commits after 9be6664
-  change documents and records, one unused make variable and one reader of the
-  spare check (outputs byte-identical).
+  change documents and records, one unused make variable, the spare check's list
+  readers and reach search (each now one proc), the trim of the ECO stage (a
+  wire that runs past a via keeps it) and a dead loop of the change-list script;
+  the ECO's DEF, GDS and change list and every spare check's log and list were
+  rebuilt byte-identical.
 
 Open, or known and not fixed:
 
@@ -135,6 +138,10 @@ Open, or known and not fixed:
 - After the ECO four kinds (NAND2, AOI22, OAI22, flop) have up to 28 standard
   cells beyond the 19.5 um reach, around group `g05`; a second ECO there would
   take the next group's spares.
+- `make handoff` reads the ECO'd partition's files through a stamp of their
+  checksums rather than as prerequisites, so on an empty build folder it stops
+  with the list of missing files until `make eco2-final` (or `make signoff`)
+  has built them; it does not build them itself.
 - Nothing compares the `[frozen]` table's `except` with the ECO's list of used
   spares (`flow/settings/cfar_angle_eco2_spares.txt`); the sign-off's frozen
   check and the spare check each hold their own list.
