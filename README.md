@@ -127,7 +127,8 @@ Closed:
   readers and reach search (each now one proc), the trim of the ECO stage (a
   wire that runs past a via keeps it) and a dead loop of the change-list script;
   the ECO's DEF, GDS and change list and every spare check's log and list were
-  rebuilt byte-identical.
+  rebuilt byte-identical. CI from a fresh clone of e0a599d, the last of them,
+  with three jobs and an empty HOME: 33 passed, 0 failed in 881 s.
 
 Open, or known and not fixed:
 
