@@ -739,7 +739,7 @@ module cfar_angle_tb;
         model_sent++;
         records_seen++;
       end else if (close) begin
-        model_data = {9'd0, 16'(model_dropped), 16'(model_sent), 5'(sequence_number)};
+        model_data = {5'd0, model_dropped != 0, 3'd0, 16'(model_dropped), 16'(model_sent), 5'(sequence_number)};
       end
       if (send_free) begin
         model_valid = take || close;

@@ -506,8 +506,8 @@ module cfar_tb;
     sent = int'(data[20:5]);
     dropped = int'(data[36:21]);
     model_hits = tile_received + tile_skipped;
-    $display("cycle %0d: tile seq %0d, %0d of %0d hits sent, %0d dropped, flags %b", cycle, data[4:0],
-             sent, model_hits, dropped, data[39:37]);
+    $display("cycle %0d: tile seq %0d, %0d of %0d hits sent, %0d dropped, flags %b, overflow %b", cycle,
+             data[4:0], sent, model_hits, dropped, data[39:37], data[40]);
     if (int'(model[20:5]) != model_hits) begin
       fail($sformatf("expectation file is inconsistent at entry %0d", expect_index));
     end
@@ -517,8 +517,11 @@ module cfar_tb;
     if (data[39:37] != model[39:37]) begin
       fail($sformatf("summary flags %b, model %b (framing, tuser, reject)", data[39:37], model[39:37]));
     end
-    if (data[45:40] != '0) begin
-      fail($sformatf("summary %h has bits 45:40 set", data));
+    if (data[45:41] != '0) begin
+      fail($sformatf("summary %h has bits 45:41 set", data));
+    end
+    if (data[40] != (dropped != 0)) begin
+      fail($sformatf("summary overflow %b with %0d dropped", data[40], dropped));
     end
     if (sent != tile_received) begin
       fail($sformatf("summary says %0d sent, %0d records arrived", sent, tile_received));
