@@ -10,12 +10,11 @@ ci_placed = $(foreach level,$(1),-o $(BUILD)/$(level)/place.odb)
 CI_TOP = TOP_ABSTRACT_STAGE=place
 
 # steps, in the order in which free job slots take them
-CI_STEPS = eco2-tree place-cfar_lane signoff-cfar_top signoff-cfar_top_eco2 signoff-cfar_angle_eco2 signoff-cfar_angle \
-  place-cfar_angle synth-cfar_top place-top \
+CI_STEPS = place-cfar_lane signoff-cfar_top signoff-cfar_angle place-cfar_angle synth-cfar_top place-top \
   route-cfar_lane route-cfar_angle early-cfar_top check-floorplan slvt-share equivalence-place-cfar_lane early-cfar_lane early-cfar_angle \
-  signoff-cfar_lane xcheck xcheck-eco2 xcheck-bad model model-eco2 flow-checks-bad \
+  signoff-cfar_lane xcheck xcheck-bad model flow-checks-bad \
   check-floorplan-bad slvt-share-bad clock-figures-bad clock-figures-angle-bad macro-duty macro-clocks-bad \
-  spare-check-placed spare-check-bad spare-check-eco-bad
+  spare-check-placed spare-check-bad
 
 # function
 ci_command_model = $(PYTHON) -m pytest -q tests/test_model.py
@@ -26,18 +25,6 @@ ci_command_signoff-cfar_lane = $(SIGNOFF) run signoff/cfar_lane.toml --only lock
 ci_command_signoff-cfar_angle = $(SIGNOFF) run signoff/cfar_angle.toml --only lock,design,bench,coverage,mutants \
   -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_angle
 ci_command_xcheck = $(MAKE) xcheck
-
-# Release 1.4's patched copy, its model tests, its four-state check and the function checks
-# of both of its configurations. The steps after the copy take it as it is, so that no two
-# of them stamp it at once.
-ci_eco2_tree = -o $(BUILD)/eco2/tree.done
-ci_command_eco2-tree = $(MAKE) eco2-tree
-ci_command_model-eco2 = $(MAKE) $(ci_eco2_tree) model-eco2
-ci_command_xcheck-eco2 = $(MAKE) $(ci_eco2_tree) xcheck-eco2
-ci_command_signoff-cfar_angle_eco2 = $(SIGNOFF) run signoff/cfar_angle_eco2.toml --only lock,design,bench,coverage,mutants \
-  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_angle_eco2
-ci_command_signoff-cfar_top_eco2 = $(SIGNOFF) run signoff/cfar_top_eco2.toml --only lock,design,bench,coverage,mutants \
-  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_top_eco2
 
 ci_command_xcheck-bad = $(MAKE) xcheck-bad
 
@@ -74,10 +61,8 @@ ci_command_macro-duty = $(MAKE) macro-duty
 ci_command_slvt-share-bad = $(MAKE) slvt-share-bad
 ci_command_spare-check-placed = $(MAKE) $(call ci_placed,cfar_lane cfar_angle) spare-check-placed
 ci_command_spare-check-bad = $(MAKE) $(call ci_routed,cfar_lane) spare-check-bad
-ci_command_spare-check-eco-bad = $(MAKE) $(call ci_routed,cfar_angle) spare-check-eco-bad
 
 # order
-ci-model-eco2 ci-xcheck-eco2 ci-signoff-cfar_angle_eco2 ci-signoff-cfar_top_eco2: ci-eco2-tree
 ci-place-top: ci-place-cfar_lane ci-place-cfar_angle ci-synth-cfar_top
 ci-equivalence-place-cfar_lane ci-early-cfar_lane: ci-place-cfar_lane
 ci-early-cfar_angle: ci-place-cfar_angle
@@ -85,7 +70,6 @@ ci-route-cfar_lane: ci-place-cfar_lane
 ci-macro-clocks-bad: ci-route-cfar_lane
 ci-spare-check-placed: ci-place-cfar_lane ci-place-cfar_angle
 ci-spare-check-bad: ci-route-cfar_lane
-ci-spare-check-eco-bad: ci-route-cfar_angle
 ci-route-cfar_angle: ci-place-cfar_angle
 ci-early-cfar_top ci-check-floorplan ci-slvt-share: ci-place-top
 ci-check-floorplan: ci-route-cfar_lane ci-route-cfar_angle

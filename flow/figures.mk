@@ -1,12 +1,10 @@
 # enable duty of every macro clock pin in the top-level workload
 # The run is the sign-off's power workload: the top-level bench on the sources, in the
-# simulator that the sign-off command runs it in. DUTY_DESIGN names another design file,
-# such as one on a patched copy of the sources.
+# simulator that the sign-off command runs it in.
 DUTY_DIR = $(BUILD)/macro_duty
-DUTY_DESIGN ?= designs/cfar_top.json
 DUTY_MONITOR = tests/macro_duty/macro_duty.sv
-DUTY_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DUTY_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
-DUTY_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DUTY_DESIGN)"))["clocks"][0]["period_ns"])')
+DUTY_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/cfar_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+DUTY_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/cfar_top.json"))["clocks"][0]["period_ns"])')
 DUTY_PINS = fakeram_256x64=32 fakeregfile_64x64=16 fakeregfile_32x46=2
 
 $(DUTY_DIR)/obj/sim: $(DUTY_SOURCES) $(UNIT_MODELS) $(DUTY_MONITOR)

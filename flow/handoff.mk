@@ -64,7 +64,14 @@ handoff_level_files = $(1)/$(1).gds=$(2)/final.gds $(1)/$(1).v=$(2)/final.v $(1)
 # level, abstract, folder of its timing views
 handoff_partition_files = $(1)/$(1).lef=$(2) \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(3)/final_$(corner).lib)
+# The top also comes with its own abstract and timing views.
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level),$(BUILD)/$(level),$(BUILD)/$(level))) \
+  $(foreach partition,$(TOP_PARTITIONS),$(call handoff_partition_files,$(partition),$(TOP_BUILD)/abstracts/$(partition).lef,$(BUILD)/$(partition))) \
+  $(TOP)/$(TOP).lef=$(TOP_VIEWS)/$(TOP).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/$(TOP)_$(corner).lib=$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
+  $(TOP)/$(TOP).def=$(TOP_BUILD)/final.def port_table.rst=doc/port_table.rst
 handoff_sources = $(foreach file,$(1),$(word 2,$(subst =, ,$(file))))
+HANDOFF_SOURCES = $(call handoff_sources,$(HANDOFF_FILES))
 
 # folder, files, prerequisites
 define handoff_rule
@@ -76,48 +83,10 @@ $(1).stamp: $(3) FORCE
 $(1)/files.sha256: $(1).stamp
 	$$(PYTHON) flow/handoff.py $(1) $(2)
 endef
+$(eval $(call handoff_rule,$(HANDOFF),$(HANDOFF_FILES),$(HANDOFF_SOURCES)))
 
-# release 1.4: the lanes and the top's layout of release 1.3, the ECO'd angle partition
-# with its spare list and change list, and the top assembled on it with its own abstract
-# and timing views. The change list is the ECO stage's, delivered as it stands.
-ECO2_CHANGES ?= $(ECO2_ANGLE_VIEWS)/eco_changes.txt
-ECO2_ANGLE_SDC = $(TOP_ECO2_BUILD)/cfar_angle
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rule,cfar_angle,$(mode),$(corner),$(ECO2_ANGLE_VIEWS),$(ECO2_ANGLE_SDC),\
-    $(TOP_ECO2_BUILD)/angle.stamp,)) \
-  $(eval $(call handoff_sdc_rule,$(TOP),$(mode),$(corner),$(TOP_ECO2_BUILD),$(TOP_ECO2_BUILD),\
-    $(TOP_ECO2_BUILD)/final.v $(TOP_ECO2_BUILD)/final_$(corner).spef $(TOP_BLOCK_LEFS) \
-    $(BUILD)/cfar_lane/final_$(corner).lib $(TOP_ECO2_BUILD)/angle.stamp,$(call eco2_block_libs,$(corner))))))
-
-# the top's parasitics and spare list, unchanged
-$(addprefix $(TOP_ECO2_BUILD)/,spares.tsv $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef)): $(TOP_ECO2_BUILD)/%: $(TOP_BUILD)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-HANDOFF_FILES = $(call handoff_level_files,cfar_lane,$(BUILD)/cfar_lane,$(BUILD)/cfar_lane) \
-  $(call handoff_level_files,cfar_angle,$(ECO2_ANGLE_VIEWS),$(ECO2_ANGLE_SDC)) \
-  $(call handoff_level_files,$(TOP),$(TOP_ECO2_BUILD),$(TOP_ECO2_BUILD)) \
-  $(call handoff_partition_files,cfar_lane,$(TOP_BUILD)/abstracts/cfar_lane.lef,$(BUILD)/cfar_lane) \
-  $(call handoff_partition_files,cfar_angle,$(TOP_BUILD)/abstracts/cfar_angle.lef,$(ECO2_ANGLE_VIEWS)) \
-  cfar_angle/cfar_angle_changes.txt=$(ECO2_CHANGES) \
-  $(TOP)/$(TOP).lef=$(TOP_ECO2_VIEWS)/$(TOP).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/$(TOP)_$(corner).lib=$(TOP_ECO2_VIEWS)/$(TOP)_$(corner).lib) \
-  $(TOP)/$(TOP).def=$(TOP_ECO2_BUILD)/final.def port_table.rst=doc/port_table.rst
-$(eval $(call handoff_rule,$(HANDOFF),$(HANDOFF_FILES),\
-  $(filter-out $(ECO2_ANGLE_VIEWS)/% $(ECO2_CHANGES),$(call handoff_sources,$(HANDOFF_FILES))) $(TOP_ECO2_BUILD)/angle.stamp))
-
-# release 1.3, every level from its own folder
-HANDOFF_13 = $(BUILD)/handoff_1.3
-HANDOFF_13_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level),$(BUILD)/$(level),$(BUILD)/$(level))) \
-  $(foreach partition,$(TOP_PARTITIONS),$(call handoff_partition_files,$(partition),$(TOP_BUILD)/abstracts/$(partition).lef,$(BUILD)/$(partition))) \
-  $(TOP)/$(TOP).lef=$(TOP_VIEWS)/$(TOP).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/$(TOP)_$(corner).lib=$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
-  $(TOP)/$(TOP).def=$(TOP_BUILD)/final.def port_table.rst=doc/port_table.rst
-$(eval $(call handoff_rule,$(HANDOFF_13),$(HANDOFF_13_FILES),$(call handoff_sources,$(HANDOFF_13_FILES))))
-
-.PHONY: handoff handoff-1.3
+.PHONY: handoff
 handoff: $(HANDOFF)/files.sha256
-handoff-1.3: $(HANDOFF_13)/files.sha256
 
 # The delivered constraints must time every level as the project's own do, in plain
 # OpenROAD on the delivered netlist and parasitics, and read no file outside the hand-off.

@@ -236,6 +236,33 @@ proc spare_logic_cells {block} {
   return $cells
 }
 
+# Largest distance, Manhattan between centres, from any of the cells to the nearest of
+# the points. Returns {distance cell nearest}.
+proc spare_largest_distance {cells points} {
+  set worst -1
+  set worst_cell ""
+  set worst_near ""
+  foreach {x y inst} $cells {
+    set best ""
+    foreach {px py near} $points {
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set best_near $near
+        if {$best <= $worst} {
+          break
+        }
+      }
+    }
+    if {$best > $worst} {
+      set worst $best
+      set worst_cell $inst
+      set worst_near $best_near
+    }
+  }
+  list $worst $worst_cell $worst_near
+}
+
 # The reach, from the last line of the reach file
 proc spare_read_reach {path} {
   if {![file exists $path]} {
@@ -256,250 +283,9 @@ proc spare_group_label {name} {
   return $label
 }
 
-# An ECO's spare list: "used NAME" or "freed NAME", tab separated, # for comments.
-# Returns {used freed}.
-proc spare_read_eco_list {path} {
-  if {![file exists $path]} {
-    error "spare check: no ECO list $path"
-  }
-  set channel [open $path]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set used {}
-  set freed {}
-  set number 0
-  foreach line $lines {
-    incr number
-    set line [string trim [regsub {#.*$} $line {}]]
-    if {$line eq ""} {
-      continue
-    }
-    set fields [split $line \t]
-    lassign $fields use name
-    if {[llength $fields] != 2 || $use ni {used freed} || ![regexp {^\S+$} $name]} {
-      error "spare check: line $number of $path is not \"used<tab>INSTANCE\" or \"freed<tab>INSTANCE\": $line"
-    }
-    if {$name in $used || $name in $freed} {
-      error "spare check: line $number of $path lists $name a second time"
-    }
-    lappend $use $name
-  }
-  list $used $freed
-}
-
-# Rows of a tab-separated list that a check wrote, below its heading, each split into
-# its fields; "what" names the list in errors.
-proc spare_read_rows {path heading what} {
-  if {![file exists $path]} {
-    error "spare check: no $what $path"
-  }
-  set channel [open $path]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set rows [lsearch -all -inline -not -regexp $lines {^(#|$)}]
-  if {[lindex $rows 0] ne [join $heading \t]} {
-    error "spare check: $path has no heading \"$heading\""
-  }
-  set split_rows {}
-  foreach row [lrange $rows 1 end] {
-    set fields [split $row \t]
-    if {[llength $fields] != [llength $heading]} {
-      error "spare check: $path has a row of [llength $fields] fields: $row"
-    }
-    lappend split_rows $fields
-  }
-  return $split_rows
-}
-
-# The start layout's spare list, as the check wrote it. Returns a dict of
-# instance -> {cell x_um y_um use}.
-proc spare_read_start_list {path} {
-  set start [dict create]
-  foreach fields [spare_read_rows $path {instance cell x_um y_um use} "start spare list"] {
-    dict set start [lindex $fields 0] [lrange $fields 1 end]
-  }
-  return $start
-}
-
-# The start layout's nets of each freed cell's pins, as flow/spare_freed_start.tcl
-# wrote them. Returns a dict of instance -> pin -> net name, empty for no net.
-proc spare_read_freed_start {path} {
-  set pins [dict create]
-  foreach fields [spare_read_rows $path {instance pin net} "list of the freed cells' start nets"] {
-    dict set pins {*}$fields
-  }
-  return $pins
-}
-
-# the pins on a net besides one of its own, as "inst/pin" or "port name"
-proc spare_loads {net own} {
-  set loads {}
-  if {$net eq "NULL"} {
-    return $loads
-  }
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $own} {
-      lappend loads "[spare_plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    lappend loads "port [$bterm getName]"
-  }
-  return $loads
-}
-
-# A spare that an ECO uses keeps its master and place from the start and shows its
-# use: a gate drives a load, a flop takes its D off the tie net and drives a load
-# besides its chain, and a tie cell drives a pin outside its group's unused spares.
-# The flop also keeps its clock, scan enable and chain.
-proc spare_used_faults {inst master_name tie_net idle_names start} {
-  set name [spare_plain [$inst getName]]
-  set block [$inst getBlock]
-  set master [$inst getMaster]
-  set faults {}
-
-  # master and place against the start
-  lassign [spare_center $inst] x y
-  set x_um [spare_microns $block $x]
-  set y_um [spare_microns $block $y]
-  if {![dict exists $start $name]} {
-    lappend faults [spare_fault used_place $name "$name is listed as used, but the start's spare list lacks it"]
-  } else {
-    lassign [dict get $start $name] start_master start_x start_y
-    if {[$master getName] ne $start_master} {
-      lappend faults [spare_fault used_master $name "$name is [$master getName], not $start_master as at the start"]
-    }
-    if {$x_um ne $start_x || $y_um ne $start_y} {
-      lappend faults [spare_fault used_place $name "$name is at $x_um $y_um, not at $start_x $start_y as at the start"]
-    }
-  }
-
-  # use by kind
-  if {[$master isSequential]} {
-    foreach fault [spare_flop_faults $inst $master_name clk] {
-      if {[lindex $fault 0] ni {output_connected flop_master}} {
-        lappend faults $fault
-      }
-    }
-    set net [spare_input_net $inst D]
-    if {$net eq "NULL"} {
-      lappend faults [spare_fault used_idle $name "$name is listed as used, but its D is on no net"]
-    } elseif {$net eq $tie_net} {
-      lappend faults [spare_fault used_idle $name "$name is listed as used, but its D is still on the group's tie net ([spare_net_name $net])"]
-    }
-    set net [spare_input_net $inst QN]
-    set other {}
-    if {$net ne "NULL"} {
-      lassign [spare_chain_loads $net] - other
-    }
-    if {[llength $other] == 0} {
-      lappend faults [spare_fault used_idle $name "$name is listed as used, but its QN drives nothing besides its chain"]
-    }
-  } elseif {[$master getType] in {CORE_TIELOW CORE_TIEHIGH}} {
-    set iterm [lindex [spare_pins $inst output] 0]
-    set net [expr {$iterm eq "" ? "NULL" : [$iterm getNet]}]
-    set strangers {}
-    foreach load [spare_loads $net $iterm] {
-      if {[lindex [split $load /] 0] ni $idle_names} {
-        lappend strangers $load
-      }
-    }
-    if {[llength $strangers] == 0} {
-      lappend faults [spare_fault used_idle $name "$name is listed as used, but it feeds nothing besides its group's unused spares"]
-    }
-  } else {
-    set loads {}
-    foreach iterm [spare_pins $inst output] {
-      lappend loads {*}[spare_loads [$iterm getNet] $iterm]
-    }
-    if {[llength $loads] == 0} {
-      lappend faults [spare_fault used_idle $name "$name is listed as used, but its output drives nothing"]
-    }
-  }
-  return $faults
-}
-
-# A cell that an ECO freed keeps its output open, and each input stays on its start
-# net or goes to a tie cell that the ECO lists as used.
-proc spare_freed_faults {block name used start_pins} {
-  set inst [$block findInst $name]
-  if {[string match spare_* $name]} {
-    return [list [spare_fault freed_unknown $name "$name is listed as freed, but it is a spare"]]
-  }
-  if {$inst eq "NULL" || ![dict exists $start_pins $name]} {
-    return [list [spare_fault freed_unknown $name "$name is listed as freed, but it is not in both the start and the ECO'd layout"]]
-  }
-  set faults {}
-  foreach iterm [spare_pins $inst output] {
-    set loads [spare_loads [$iterm getNet] $iterm]
-    if {[llength $loads] > 0} {
-      lappend faults [spare_fault freed_output $name \
-        "$name/[[$iterm getMTerm] getName] is listed as freed, but it still drives [join [lrange $loads 0 3] {, }][expr {[llength $loads] > 4 ? ", ..." : ""}]"]
-    }
-  }
-  foreach iterm [spare_pins $inst input] {
-    set pin [[$iterm getMTerm] getName]
-    set net [$iterm getNet]
-    set net_name [expr {$net eq "NULL" ? "" : [spare_plain [$net getName]]}]
-    set start_net [expr {[dict exists $start_pins $name $pin] ? [dict get $start_pins $name $pin] : ""}]
-    set start_text [expr {$start_net eq "" ? "no net" : "net $start_net"}]
-    if {$net_name eq $start_net} {
-      continue
-    }
-    set tie ""
-    if {$net ne "NULL"} {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
-        set tie [spare_plain [[$driver getInst] getName]]
-      }
-    }
-    if {$tie eq "" || $tie ni $used} {
-      lappend faults [spare_fault freed_input $name \
-        "$name/$pin is on [spare_net_name $net], neither its start $start_text nor the output of a tie cell listed as used"]
-    }
-  }
-  return $faults
-}
-
-# Largest distance, Manhattan between centres, from any of the cells to the nearest of
-# the points, and the number of cells further than the reach from every point. Returns
-# {distance cell nearest count}.
-proc spare_reach_figure {cells points reach} {
-  set worst -1
-  set worst_cell ""
-  set worst_near ""
-  set beyond 0
-  foreach {x y inst} $cells {
-    set best ""
-    set enough [expr {min($worst, $reach)}]
-    foreach {px py near} $points {
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set best_near $near
-        if {$best <= $enough} {
-          break
-        }
-      }
-    }
-    if {$best > $reach} {
-      incr beyond
-    }
-    if {$best > $worst} {
-      set worst $best
-      set worst_cell $inst
-      set worst_near $best_near
-    }
-  }
-  list $worst $worst_cell $worst_near $beyond
-}
-
 # Every fault of the level's spares, the used ones left out but for their presence.
 # Returns {faults figures rows}: figures are lines to print, rows those of the spare list.
-# After an ECO, eco holds its freed cells, the start's spare list and the freed cells'
-# start nets (keys freed, start, freed_pins). The used spares must then show their use,
-# and the reach is a figure, not a rule.
-proc spare_check {block used reach {eco {}}} {
+proc spare_check {block used reach} {
   global spare_tolerance spare_flop_tolerance
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -533,7 +319,6 @@ proc spare_check {block used reach {eco {}}} {
   }
 
   set rows {}
-  set freed_rows {}
   set missing_groups 0
   set unused [dict create]
   set flop_offset 0
@@ -555,13 +340,7 @@ proc spare_check {block used reach {eco {}}} {
       continue
     }
 
-    # the group's low tie net, and its unused spares
-    set idle_names {}
-    foreach cell $cells {
-      if {![spare_is_used [lindex $cell 2] $used]} {
-        lappend idle_names [lindex $cell 2]
-      }
-    }
+    # the group's low tie net
     set tie_name ""
     set tie_net NULL
     foreach cell $cells {
@@ -587,9 +366,6 @@ proc spare_check {block used reach {eco {}}} {
       lappend rows [list $name [[$inst getMaster] getName] [spare_microns $block $center_x] \
         [spare_microns $block $center_y] [expr {$is_used ? "used" : "unused"}]]
       if {$is_used} {
-        if {$eco ne ""} {
-          lappend faults {*}[spare_used_faults $inst $master_name $tie_net $idle_names [dict get $eco start]]
-        }
         continue
       }
       dict lappend unused $kind $center_x $center_y $inst
@@ -662,57 +438,20 @@ proc spare_check {block used reach {eco {}}} {
     }
   }
   set count [dict size $groups]
-  if {$eco eq ""} {
-    lappend figures "groups: [expr {$count - $missing_groups}] of $count in the layout, [llength $layout] spares, [llength $used] names listed as used"
-  } else {
-    lappend figures "groups: [expr {$count - $missing_groups}] of $count in the layout, [llength $layout] spares, [llength $used] listed as used, [llength [dict get $eco freed]] cells listed as freed"
-  }
+  lappend figures "groups: [expr {$count - $missing_groups}] of $count in the layout, [llength $layout] spares, [llength $used] names listed as used"
   if {$flop_offset_name ne ""} {
     lappend figures "flops: the furthest from its place in the group is $flop_offset_name, [spare_microns $block $flop_offset] um"
-  }
-
-  # the ECO's list against the layout, and its freed cells
-  if {$eco ne ""} {
-    set names [lmap cell $layout {lindex $cell 2}]
-    foreach name $used {
-      if {$name ni $names} {
-        lappend faults [spare_fault used_unknown $name "$name is listed as used, but it is no spare of the layout"]
-      }
-    }
-    foreach name [dict get $eco freed] {
-      set freed_faults [spare_freed_faults $block $name $used [dict get $eco freed_pins]]
-      lappend faults {*}$freed_faults
-      set inst [$block findInst $name]
-      if {[lindex $freed_faults 0 0] ne "freed_unknown"} {
-        lassign [spare_center $inst] center_x center_y
-        lappend freed_rows [list $name [[$inst getMaster] getName] [spare_microns $block $center_x] \
-          [spare_microns $block $center_y] freed]
-      }
-    }
   }
 
   # reach of each kind over the unused spares
   set cells [spare_logic_cells $block]
   set reach_dbu [expr {round($reach * $dbu)}]
-  if {$eco ne ""} {
-    foreach kind $kinds {
-      if {![dict exists $unused $kind]} {
-        lappend figures "reach of $kind: no unused spare left"
-        continue
-      }
-      lassign [spare_reach_figure $cells [dict get $unused $kind] $reach_dbu] distance cell near beyond
-      lappend figures [format "reach of %s: %s um at %s from %s, %d standard cells beyond %s um" $kind \
-        [spare_microns $block $distance] [spare_plain [$cell getName]] [spare_plain [$near getName]] $beyond $reach]
-    }
-    lappend figures "[expr {[llength $cells] / 3}] standard cells measured for reach, which is a figure after an ECO"
-    return [list $faults $figures $rows $freed_rows]
-  }
   foreach kind $kinds {
     if {![dict exists $unused $kind]} {
       lappend faults [spare_fault reach $kind "no unused spare of kind $kind"]
       continue
     }
-    lassign [spare_reach_figure $cells [dict get $unused $kind] $reach_dbu] distance cell near
+    lassign [spare_largest_distance $cells [dict get $unused $kind]] distance cell near
     set text [format "reach of %s: %s um at %s from %s (reach %s um)" $kind [spare_microns $block $distance] \
       [spare_plain [$cell getName]] [spare_plain [$near getName]] $reach]
     lappend figures $text

@@ -1,11 +1,9 @@
 # the top's own abstract and timing views, for chip integration
 # Timing views come from an SDC without its driving cells, which would count into every
 # arc, and from a session with one corner, so that each view has its own clock-to-output.
-# A partition's Liberty comes from its own folder unless TOP_BLOCK_VIEWS_<partition> names
-# another, and such views are written into a folder of their own (TOP_VIEWS).
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_VIEW_CORNERS_ALL = SS TT FF
-top_block_libs = $(foreach partition,$(TOP_PARTITIONS),$(or $(TOP_BLOCK_VIEWS_$(partition)),$(BUILD)/$(partition))/final_$(1).lib)
+top_block_libs = $(foreach partition,$(TOP_PARTITIONS),$(BUILD)/$(partition)/final_$(1).lib)
 
 $(TOP_VIEWS)/views.sdc: constraints/$(TOP)/func.sdc
 	@mkdir -p $(@D)
