@@ -4,11 +4,8 @@ XCHECK_THREADS ?= 4
 XCHECK_RESET_CYCLES ?= 4
 
 XCHECK_DIR = $(BUILD)/xcheck
-# XCHECK_TREE names a patched copy of the sources and benches to run in place of rtl/ and tb/.
-XCHECK_TREE ?=
-XCHECK_RTL = $(addprefix $(XCHECK_TREE),$(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL)))) \
+XCHECK_RTL = $(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL))) \
   $(wildcard rtl/models/*.v)
-XCHECK_BENCH = $(XCHECK_TREE)tb/xcheck_tb.sv
 
 # A patch replaces the file that it names by a patched copy in the run's
 # folder, so that a broken design runs through the same bench.
@@ -24,7 +21,7 @@ $(if $(cfar_top_RTL),,$(error cfar_top_RTL is not set, include tools/tools.mk fi
 $(if $(2),$(if $(call xcheck_patched,$(2)),,$(error $(2) names no file)))
 $(if $(2),cp $(call xcheck_patched,$(2)) $(1)/ && patch --quiet --no-backup-if-mismatch $(1)/$(notdir $(call xcheck_patched,$(2))) < $(2))
 @printf '%s\n' $(1)/cfar_sizing.sv $(if $(2),$(filter-out $(call xcheck_patched,$(2)),$(XCHECK_RTL)) $(1)/$(notdir $(call xcheck_patched,$(2))),$(XCHECK_RTL)) \
-  $(XCHECK_BENCH) > $(1)/files.f
+  tb/xcheck_tb.sv > $(1)/files.f
 endef
 
 # folder
@@ -37,7 +34,7 @@ xcheck: xcheck-p2 xcheck-p4
 
 xcheck_folder = $(XCHECK_DIR)/$(if $(XCHECK_PATCH),bad,p$(1))
 
-xcheck-p2 xcheck-p4: xcheck-p%: $(XCHECK_BENCH) $(XCHECK_RTL) $(XCHECK_PATCH)
+xcheck-p2 xcheck-p4: xcheck-p%: tb/xcheck_tb.sv $(XCHECK_RTL) $(XCHECK_PATCH)
 	$(call xcheck_files,$(call xcheck_folder,$*),$(XCHECK_PATCH),$*)
 	@$(call xcheck_sim,$(call xcheck_folder,$*)); status=$$?; \
 	grep -h -E "XCHECK|ERROR|error" $(call xcheck_folder,$*)/run.log | head -25; \
@@ -45,7 +42,7 @@ xcheck-p2 xcheck-p4: xcheck-p%: $(XCHECK_BENCH) $(XCHECK_RTL) $(XCHECK_PATCH)
 	  echo "xcheck-p$* failed (exit $$status), see $(call xcheck_folder,$*)/run.log"; exit 1; fi
 
 # the broken copy must fail on an unknown output, not on a build error
-xcheck-bad: $(XCHECK_BENCH) $(XCHECK_RTL) $(XCHECK_BAD_PATCH)
+xcheck-bad: tb/xcheck_tb.sv $(XCHECK_RTL) $(XCHECK_BAD_PATCH)
 	$(call xcheck_files,$(XCHECK_DIR)/bad,$(XCHECK_BAD_PATCH),$(CELLS_PER_CYCLE))
 	@$(call xcheck_sim,$(XCHECK_DIR)/bad); status=$$?; \
 	grep -h "XCHECK" $(XCHECK_DIR)/bad/run.log | head -8; \
