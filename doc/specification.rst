@@ -10,8 +10,9 @@ SoC. It loads one tile of 64 range by 32 Doppler by 16 angle cells of 16-bit
 linear power from a 128-bit AXI4-Stream, tests every cell whose window lies
 inside the tile against a noise estimate taken from a three-dimensional
 training window with a guard box removed, and sends one 46-bit record for each
-detection on a 64-bit AXI4-Stream. It runs on one clock at 937 ps (1.067 GHz)
-in ASAP7.
+detection on a 64-bit AXI4-Stream. It runs on one clock in ASAP7, at 937 ps
+(1.067 GHz) and, from release 2.0, at 833 ps (1.2 GHz) as a speed grade of the
+same layouts (section Speed grade of 1.2 GHz).
 
 The design is hierarchical. The top level holds four lane partitions and one
 angle partition, each hardened on its own.
@@ -342,8 +343,8 @@ location after a first placement. Each chain has its own top-level port pair.
      - 12
      - 272 to 282
 
-The modes are ``func`` (937 ps, ``scan_en`` held low) and ``shift`` (10 ns,
-``scan_en`` free).
+The modes are ``func`` (937 ps, or 833 ps in the speed grade's constraint
+sets, ``scan_en`` held low) and ``shift`` (10 ns, ``scan_en`` free).
 
 Floorplan
 =========
@@ -1571,120 +1572,334 @@ spare list after the ECO. The check reads cells, places and nets but no wires
 (``make spare-check-cfar_angle_eco2``), and it is seen to fail once on each rule
 (``make spare-check-eco-bad``).
 
-ECO for release 1.4
-===================
+Overflow bit
+============
 
-Release 1.4 gives the summary record an overflow bit: bit 40 is 1 when the
+Bit 40 of a tested tile's summary record is ``overflow``, which is 1 when the
 tile's dropped field is not 0 (Naseberry-CFAR interface, section Summary
-record). The summary is built by ``angle_queue`` inside ``u_angle``, so the
-change is a metal-only ECO on the routed ``cfar_angle`` of release 1.3, on its
-spares (section Metal-only ECO). The lanes, the top's own layout, every
-outline, pin, bump, constraint set and budget, and the abstracts stay release
-1.3's. As in release 1.1, ``rtl/``, ``tb/``, ``model/`` and ``tests/`` keep
-release 1.3's sources, and the change to them is a set of patches that make
-applies to a copy under ``build/eco2``.
+record). It lets the SoC's tracking DSP see that a tile lost hits without a
+16-bit compare of the dropped field. A hit record keeps its row flag in bit 40. The summary that the
+top writes for a misframed tile has 0 there, since nothing was dropped, and bits
+45:41 of every summary are 0.
 
-Form
-----
+The summary is built by ``angle_queue`` inside ``u_angle`` at ``close``, and the
+top only ORs its flags into bits 39:38 on the way into the record FIFO, so the
+function lies in the angle partition alone. The register ``overflow_q`` is set
+by a drop and cleared at ``close`` and at reset, and ``close`` loads it into the
+record register. It equals ``dropped_q != 0`` at ``close`` for three reasons. A
+drop needs a full queue and ``close`` an empty one, so the two never meet. A
+drop always counts at least one hit, since a position is written only with a hit
+in its mask. And ``dropped_q`` cannot wrap within a tile, which holds at most
+32,768 hits. The register takes one flop where the compare would take a
+16-input OR.
 
-Both forms give the same bit: the compare ``dropped_q != 0`` at ``close``, or
-a register set by a drop and cleared at ``close`` and at reset. A drop needs a
-full queue and ``close`` an empty one, so a drop never meets ``close``, and
-``dropped_q`` cannot wrap within a tile. A drop always counts at least one hit,
-since a position is written only with a hit in its mask.
+Release 1.4 made the change as a metal-only ECO on release 1.3's routed angle
+partition, with five spare cells of group ``g05``, and kept the RTL change as a
+patch to a copy of the sources (Naseberry-CFAR release notes, section Release
+1.4, and run record Overflow ECO of cfar_angle, 1.4). From release 2.0 the
+register is part of ``rtl/angle_queue.sv`` and is synthesized and laid out with
+the rest of the partition.
 
-The compare is a 16-input OR of ``dropped_q``. A group holds one each of
-``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``OAI22x1``, so the OR takes at least
-five gates from three groups, with wires across the 16 registers. The register
-takes five spares of one group: the flop, an inverter for the drop, an
-``AOI22x1`` for its next state, and two gates into the record register's
-select. Release 1.4 uses the register, ``overflow_q`` in the patched RTL.
+Speed grade of 1.2 GHz
+======================
 
-The record register ``rec_data[40]`` is loaded by one ``AO332x1``
-(``u_queue._4865_``) that synthesis made of the three selects:
-``take & hit | take & hit | q & hold``, where ``hold`` is neither ``take`` nor
-``close``. In release 1.3's routed database at SS (route database and final
-parasitics, the locked constraint set, propagated clocks) the register's D
-meets setup by 71.2 ps. Its worst path is the hit data from the read pointer
-through the entry multiplexer into the gate's A2 and B2 inputs, arriving at
-1,053.7 ps. The selects that follow ``rec_ready`` arrive much earlier:
-``take`` at A1 at 615.7 ps (426.3 ps of slack), ``hold`` at C2 at 657.1 ps
-(390.4 ps) and ``q`` at C1 at 382.2 ps (689.6 ps). The change therefore keeps
-the A and B inputs as they are and changes only the hold term, into
-``(q | close) & (hold | close & overflow)``. Since ``take``, ``close`` and
-``hold`` exclude one another, the register keeps ``q`` on hold, loads the hit
-on ``take`` and ``overflow`` on ``close``. The late select reaches the
-register through one spare gate on each C input and the ``AO332x1``; no gate
-is added on the hit data. The ``tile_done_q`` of an empty queue cannot stand
-in for ``close``, because the last hit record waits in the register while
-``rec_ready`` is low.
+The SoC's next member pairs the engine with LPDDR5X-9600 cube memory, so one
+cube beat a cycle needs 1.2 GHz (833 ps). The engine takes the same place in
+that SoC's floorplan. Release 2.0 therefore has one layout of each level, built
+with constraint sets for 833 ps, and signs it off at both periods: at 833 ps as
+the speed grade, and at 937 ps with the locked constraint sets, so that the
+present SoC takes the same views. This section was written before any layout
+at 833 ps was built. Figures that only the RTL and the layouts of release 2.0
+can give are marked "to be filled in".
 
-Spares and nets
----------------
+Targets
+-------
 
-The five spares come from group ``g05`` (row at y = 9.0 um, x 69.4 to
-73.5 um), the nearest group to the cells that they join. Its flop is on the
-clock tree and in a scan chain, and keeps both.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 937 ps
+     - 833 ps
+   * - functional clock (``func``)
+     - 937 ps (1.067 GHz)
+     - 833 ps (1.2 GHz)
+   * - scan shift clock (``shift``)
+     - 10 ns
+     - 10 ns
+   * - setup at SS, hold at SS and FF, 5% OCV, 28 ps setup and 8 ps hold
+       uncertainty
+     - slack at least 0 with the locked constraint sets
+     - slack at least 0 with the grade's constraint sets
+   * - delay outside the die, cube inputs and detection outputs
+     - 375 ps and 470 ps
+     - 375 ps and 470 ps
+   * - power over the top-level workload
+     - lane at most 47 mW, top at most 208 mW
+     - lane at most 49.5 mW, top at most 220.3 mW
+   * - static IR drop
+     - 0.5% in each partition, 2.5% at the top
+     - 0.5% in each partition, 2.5% at the top
+   * - tile period, P = 4
+     - at most 6,400 cycles (6.00 us)
+     - at most 6,400 cycles (5.33 us)
+   * - die area
+     - at most 99,100 um2, released 97,361 um2
+     - at most 99,100 um2, released 97,361 um2
+   * - cells, locked ceilings
+     - lane 40,000, ``cfar_angle`` 44,000, top 22,000
+     - lane 40,000, ``cfar_angle`` 44,000, top 22,000
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - File
+     - 937 ps
+     - 833 ps
+   * - sign-off configurations
+     - ``signoff/cfar_lane.toml``, ``signoff/cfar_angle.toml``,
+       ``signoff/cfar_top.toml``
+     - ``signoff/cfar_lane_1200.toml``, ``signoff/cfar_angle_1200.toml``,
+       ``signoff/cfar_top_1200.toml``
+   * - locked limits, included by the configuration of the same name
+     - ``signoff/cfar_lane.limits.toml``, ``signoff/cfar_angle.limits.toml``,
+       ``signoff/cfar_top.limits.toml``
+     - ``signoff/cfar_lane_1200.limits.toml``,
+       ``signoff/cfar_angle_1200.limits.toml``,
+       ``signoff/cfar_top_1200.limits.toml``
+   * - functional constraints
+     - ``constraints/LEVEL/func.sdc``, locked for both partitions
+     - ``constraints/LEVEL/func_1200.sdc``
+   * - shift constraints
+     - ``constraints/LEVEL/shift.sdc``
+     - the same files
+   * - layouts
+     - ``build/cfar_lane``, ``build/cfar_angle``, ``build/cfar_top``
+     - the same layouts
+
+No port, clock, mode, level or instance name changes.
+
+What stays
+----------
+
+The outline of every level, every pin, the bump positions, the layers (M1 to M6
+in the partitions, top signals on M7, supply on M8 and M9), both stream
+interfaces and the scan ports are release 1.3's. Both partition abstracts
+therefore equal the released ones, and the SoC can take either grade in the
+same place. The delays outside the die stay 375 ps at the cube inputs and
+470 ps at the detection outputs, in picoseconds, because the cube fabric and
+the channel to the DSP do not get shorter with the period.
+
+The minimum delay of 25 ps at every partition port (Partition port budgets,
+section Minimum delays) is the same in both grades, so the hold buffers that
+pad the partition inputs stay. The tile period limit stays at 6,400 cycles.
+Utilization stays within the floorplan check's 51% to 53%, the register skew
+within 30 ps, the SLVT share at most 35%, and a chain at most 400 flops on the
+fixed scan ports.
+
+Each level is laid out again from the changed sources with the 833 ps sets, on
+release 1.3's outline, pins, bump positions, floorplan and spare grid. Since
+the top is laid out again, its spare flops are placed within the register
+arrivals at SS and FF. Release 1.3 balanced them at SS only, and the sign-off
+command's clock skew at the top rose to 43.3 ps.
+
+The ports close from the synchronizer output within three edges of ``rst_n``
+falling and stay closed for at least six edges after it rises, as the locked
+testbench checks (Naseberry-CFAR interface, section Reset). The reset may reach
+the partitions through more registered stages, as long as every level still
+leaves reset on the same edge.
+
+Timing work
+-----------
+
+Release 1.4's routed partitions show where 833 ps binds. At 937 ps, with the
+locked sets and final parasitics, 79 endpoints of a lane and 286 of the angle
+partition have less than 104 ps of setup slack at SS, 0.8% and 1.8% of all.
+Each of them fails at 833 ps unless its path gets faster. In the lane they are
+the write bus from its pins into ``write_data_q`` and the window sums in
+``u_slot`` (column to outer, guard range to guard, rows, difference and range
+sum). In the angle partition they are the window's partial, prefix and noise
+sums, the queue's read pointer into ``rec_data``, the flag bit into the queue
+entries, the row flags into ``hit`` and the two log converters. The worst,
+``sum_data_q`` to ``u_window.partial_q``, has +33.4 ps at 937 ps and so about
+-70 ps at 833 ps.
+
+Neither partition has room for a wide register stage on its released outline
+and scan ports. A stage across the angle partition's 16 cells costs 384 flops
+at the log outputs and about 620 in the window. The angle partition stands at
+52.67% against the floorplan check's 53%, which leaves area for about 80
+flops, and its 20 chains hold 388 to 389 flops. A lane stands at 52.37%, which
+leaves area for about 250 flops. The hold buffers can't give area back, because
+they pad the partition inputs against the 25 ps minimum delay. The timing work
+therefore goes in this order.
+
+1. The paths are read at the first placement at 833 ps, with scan flops, clock
+   gates, OCV and uncertainty in.
+2. Vt mix and sizing on the failing paths. SLVT stands at 0.9% of the lane's
+   cells and 0.7% of the angle partition's, against the limit of 35%.
+3. Logic is moved across the existing registers, and shortened where a unit's
+   structure allows it (for example a carry-save form of a running sum).
+4. A register stage is added only within the level's allowance, about 80 flops
+   in the angle partition and about 250 in a lane, at the narrowest cut, and
+   its latency is stated in the interface specification. A stage beyond the
+   allowance changes the outline or the scan ports, and is a change of this
+   specification.
+
+The other budgets keep their structure at 833 ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
-   * - Spare
-     - Function and pins
-   * - ``spare_g05_dff_1``
-     - ``overflow_q``; D from the ``AOI22x1``; QN (``!overflow``) drives the
-       chain's next SI, the ``AOI22x1`` and the ``OAI22x1``; CLK, SE, SI stay
-   * - ``spare_g05_inv_1``
-     - ``!drop`` from ``u_queue._3509_`` (drop and the registered reset, the
-       select of ``drop_count_q``)
-   * - ``spare_g05_aoi22_1``
-     - next state ``!((!overflow & !drop) | clear)``; A1 QN, A2 ``!drop``, B1 and
-       B2 ``u_queue._3412_`` (``clear``: ``close`` or reset, the clear of
-       ``sent_q``, ``dropped_q`` and ``tile_done_q``)
-   * - ``spare_g05_oai22_1``
-     - ``hold | close & overflow`` into the ``AO332x1``'s C2; A1 and A2
-       ``u_queue._1898_`` (``take | close``), B1 ``u_queue._1890_``
-       (``!close``), B2 QN
-   * - ``spare_g05_nand2_1``
-     - ``q | close`` into the ``AO332x1``'s C1; A ``_0041_`` (the record
-       register's QN), B ``u_queue._1890_``
+   * - Path
+     - At 833 ps
+   * - cube read cycle
+     - one cycle as before: 240 ps access with the derate, at most 60 ps of
+       wire, at most 100 ps of mux, then setup, 28 ps uncertainty and 5% OCV,
+       about 470 ps in all
+   * - cube inputs
+     - registered at the pins, which leaves 833 - 375 - 28 = 430 ps for the pin
+       register's wire and setup
+   * - lane to angle link
+     - two cycles for every lane as before, equal for all four. In release
+       1.4's flat timing the end lane's hop across the inner lane arrives at
+       334 ps against 637 ps required at 833 ps, so it stays one cycle
+   * - detection outputs
+     - straight from flops, with ``m_axis_det_tready`` registered at the port
+       (section Record output below)
+   * - partition ports
+     - inputs registered in the first stage, outputs straight from flops
 
-The change frees no gate: ``net2385``, the record bit's inverter output, keeps
-the output buffer of ``rec_data[40]``, and ``net744`` (``hold``) keeps its 14
-other loads. Thirteen nets change pins: the three that only lose pins
-(``net2385``, ``net744`` and ``spare_g05_tielo_out``, which keeps the group's
-unused spares) keep their wires less the branches to those pins, and the ten
-that gain pins, four of them new (``eco_drop_n``, ``eco_overflow_d``,
-``eco_close_hold``, ``eco_close_q``), are routed again. The global route of
-the changed nets keeps to M2 to M4. Their release 1.3 wires are on M1 to M4,
-so the change is expected to touch M1, V1, M2, V2, M3, V3 and M4 near group
-``g05``, and to leave V4, M5, V5, M6, the layers above and every base layer
-as they are.
+Record output
+-------------
 
-Checks
-------
+In releases 1.0 to 1.4, ``m_axis_det_tready`` selects the record FIFO's read
+and the enable of its read clock gate. The gate is clocked about 100 ps before
+the FIFO's clock pin and needs about 63 ps of setup (section Record FIFO read
+enable). Its enable met setup by 72.4 ps at 937 ps and would miss by about
+32 ps at 833 ps. The top therefore registers ``tready`` at the port and places
+a two-entry output buffer between the FIFO and the output register.
 
-The sign-off configuration of the ECO'd partition, ``cfar_angle_eco2``, starts
-its ``[frozen]`` table at release 1.3's routed database and holds base layers,
-pins, pin order, outline and the masks that the change does not touch, with
-the five spares under ``except`` and goals of 0 cells added, removed, moved and
-resized. Setup at SS and hold at SS and FF in both modes are judged with the
-spares' x1 drive and their wires against release 1.3's margins, and the path
-to ``rec_data[40]`` is recorded. The equivalence proof compares the final
-netlist with the resynthesized patched RTL, and release 1.3's ``angle_queue``
-is a fault that the patched benches must fail.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
-Result
-------
+   * - Item
+     - Rule
+   * - ``m_axis_det_tready``
+     - drives flops only, within 833 - 470 - 28 = 335 ps. No path runs from the
+       port to the FIFO's read or to its read clock gate
+   * - FIFO read, read gate enable
+     - worked out from flops alone, the registered ``tready`` and the state of
+       the buffer
+   * - output buffer
+     - two entries, which hold the records read while the port did not take
+       them. No record is lost, repeated or reordered
+   * - ``m_axis_det_tvalid``, ``tdata``, ``tuser``, ``tlast``
+     - straight from flops
+   * - valid flops of the buffer and the port
+     - cleared from the synchronizer output, so ``m_axis_det_tvalid`` still
+       falls at edge 3 after ``rst_n`` falls
+   * - rate
+     - one record a cycle while ``m_axis_det_tready`` stays high and the FIFO
+       holds records
+   * - latency, a record moving on ``rec_*`` to ``m_axis_det_tvalid`` with an
+       empty FIFO
+     - 3 cycles in releases 1.0 to 1.4. Release 2.0: to be filled in from the
+       RTL
+   * - ready, ``m_axis_det_tready`` rising to the first record moving, with
+       records in the FIFO
+     - to be filled in from the RTL
 
-The ECO used the five spares of ``g05`` as planned, freed no gate, and changed
-the thirteen nets named above, with no cell added, removed, moved or resized
-(run record Overflow ECO of cfar_angle, 1.4). The masks differ from the
-expectation by one via and one metal: the detailed route took M5 for three
-of the routed nets (``eco_close_hold``, ``u_queue._1890_``,
-``u_queue._1898_``), so M1 to M5 and V1 to V4 change, and V5, M6 and the
-layers above hold. ``rec_data[40]`` keeps its 71.2 ps at SS, and the worst
-path through the spares has 269.0 ps. The spare NAND2 on the record
-register's QN makes ``rec_data[40]`` the partition's latest record output
-(port table: 220 ps against 208 ps, budget 610 ps).
+Hits still fill at most 31 FIFO entries, so a summary always finds a place, and
+a test still starts only after the previous summary has moved at the port.
+
+Power goals
+-----------
+
+The grade keeps release 1.2's energy per cycle. The sign-off command counts a
+fixed figure for each macro whatever the clock (3 mW a cube bank and 1.5 mW a
+two-port RAM), which gives 27 mW a lane and 109.5 mW in the top, four lanes and
+the record FIFO. Only the rest of each goal of release 1.2 scales with the
+clock:
+
+   lane: 27 + (47 - 27) x 937/833 = 27 + 20 x 937/833 = 49.5 mW
+
+   top: 109.5 + (208 - 109.5) x 937/833 = 109.5 + 98.5 x 937/833 = 220.3 mW
+
+The whole goals scaled by 937/833 would be about 52.9 and 234.0 mW. A layout
+that meets its 937 ps goal draws at most 49.5 and 220.3 mW at 833 ps, so such a
+goal could never fail where the 937 ps goal passes. The grade's locked limits
+hold 49.5 and 220.3 mW. The angle
+partition has no power goal in either grade. Static IR drop rises with the
+power by at most 12.5%.
+
+Spare reach at 833 ps
+---------------------
+
+The spare reach of 19.5 um rests on the 50 ps slack reserve of section Reach
+and pitch, which was shown at 937 ps. At 833 ps every endpoint that keeps less
+than 154 ps at 937 ps keeps less than 50 ps unless its path gets faster, so a
+metal-only ECO through a spare at the reach can pass at 937 ps and fail the
+grade. The endpoints below 50 ps at 833 ps are therefore counted on the
+layouts of release 2.0, and the reach that the grade leaves is stated here. A
+later metal-only ECO is judged at both periods. The grid, its 16 um pitch and
+the spare check's 19.5 um rule stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at SS, 833 ps, final parasitics
+     - ``cfar_lane``
+     - ``cfar_angle``
+   * - endpoints below 50 ps of setup slack
+     - to be filled in
+     - to be filled in
+   * - reach that the grade leaves
+     - to be filled in
+     - to be filled in
+
+First port budgets
+------------------
+
+The grade's first partition port budgets are taken from release 1.4's flat
+timing, which was measured on this floorplan with extracted parasitics. For
+each port group the budget lies midway between its latest flat arrival and its
+earliest required time at 833 ps, for the worst lane context (end, inner,
+mirrored). The wire speed of the floorplan derivation (Partition port budgets,
+section Derivation) is not scaled with the period, because wire does not get
+faster with the clock. Scaled to 833 ps, it would assume wire 14% faster than
+the 937 ps figure of 4.3 ps/um. At 4.3 ps/um the end lane's 162 um hop has
+-66.6 ps in the derivation at 833 ps, and a first ``sum_*`` budget of 670 ps
+would leave 135 ps inside the lane against the 332 ps of release 1.4. That
+invites a link stage which flat timing does not need.
+
+The budgets are then set once more from the first flat timing at 833 ps, and
+one set holds in every lane instance. No link stage is added on a miss against
+the first budgets alone. Each of the grade's budgets leaves the partition less
+time inside than the locked 937 ps set, so a layout that meets 833 ps also
+meets the locked sets. Those must still hold on the 2.0 layouts in flat timing.
+Partition port budgets gains the grade's columns: each budget before and after
+the rebudget and the flat arrival in each lane instance (to be filled in). The
+top's budgets toward the cube fabric and the DSP stay 375 ps and 470 ps in both
+grades.
+
+Sign-off of the two grades
+--------------------------
+
+Both grades judge the same layouts. ``make signoff`` builds each level once,
+with the 833 ps sets, and runs the sign-off command on all six configurations,
+the partitions before the top. It then runs the project's own checks for both
+grades: flat timing at SS and FF in both modes with each grade's sets, the
+port table of each grade, and the other checks as in release 1.3.
+
+The 937 ps sign-off is never traded for the grade. A layout that misses 833 ps
+keeps its 937 ps sign-off, and the miss stands in ``signoff/pending`` under the
+grade's configuration alone (a key such as ``cfar_angle_1200:slack``), with
+its figure. Release 2.0 is signed off at 937 ps when the three 937 ps
+configurations give SIGNOFF PASS on these layouts and the own checks of that
+grade pass, and at 833 ps when the grade's three do. The hand-off delivers both
+grades' constraint sets with the views of the one layout.
