@@ -1,6 +1,6 @@
-=============
-Release notes
-=============
+============================
+Naseberry-CFAR release notes
+============================
 
 Each release of Naseberry-CFAR builds from its release commit. The sections
 below stand as they were written in the README at each release, newest first,
