@@ -748,3 +748,98 @@ project. The last column gives each finding's state at release 1.4.
        figure moved and why.
      - ``make port-table-check-eco2`` in ``make signoff``.
      - passed at release 1.4 (9be6664, ``make signoff``)
+
+Change after release 1.4: a 1.2 GHz speed grade
+===============================================
+
+Release 2.0 adds a speed grade of 833 ps (1.2 GHz) on the released outline,
+pins and bumps, with one layout of each level signed off at both periods. Its
+review worked cases through the change with the requirements, the plan and the
+released project (G1 to G5). Nothing has been built at 833 ps yet, so no
+finding has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 20 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - At release 2.0
+   * - G1
+     - The plan added a register stage wherever a path's logic did not fit
+       833 ps, and took its area from the hold buffers. The angle partition's
+       worst path (``sum_data_q`` to ``u_window.partial_q``, +33.4 ps at
+       937 ps) is about -70 ps at 833 ps, and a stage across its 16 cells costs
+       384 flops at the log outputs or about 620 in the window. The partition
+       stands at 52.67% against the floorplan check's 53% (about 80 flops of
+       area), and its 20 chains hold 388 to 389 flops on fixed scan ports. The
+       hold buffers pad the inputs against the 25 ps minimum delay, which both
+       grades keep. The stage fails the floorplan or the scan check, or moves
+       the pins.
+     - high
+     - Vt mix and sizing first (SLVT at 0.9% of the lane's cells and 0.7% of
+       the angle partition's), then logic moved across the existing registers
+       and shorter logic, then a stage only within the level's allowance
+       (angle partition about 80 flops, lane about 250) at the narrowest cut.
+       A stage beyond that is a change of the specification. No area is taken
+       from the hold buffers.
+     - The floorplan check and the chain lengths at the first placement at
+       833 ps, before routing.
+     - open (not yet run)
+   * - G2
+     - The plan gave ``m_axis_det_tready`` 833 - 470 - 28 = 335 ps to a
+       register. The port also selects the record FIFO's read and the enable
+       of its read clock gate, which is clocked about 100 ps early and needs
+       about 63 ps of setup. That enable met setup by 72.4 ps at 937 ps, so it
+       misses by about 32 ps at 833 ps.
+     - high
+     - ``tready`` is registered at the port, and the FIFO's read and its read
+       gate's enable come from flops. A two-entry output buffer behind the
+       FIFO holds the records read while the port stalls. Its valid flops are
+       cleared from the synchronizer output, so the ports close within three
+       edges, and the outputs still leave from flops.
+     - The grade's sign-off gating and setup slack on the read gate at SS, and
+       the locked testbench's ``stall`` and ``reset`` runs.
+     - open (not yet run)
+   * - G3
+     - The plan scaled the whole of release 1.2's power goals by 937/833. The
+       sign-off command adds a fixed figure for each macro whatever the clock
+       (27 mW a lane, 109.5 mW in the top), so a layout that meets 47 mW at
+       937 ps draws at most 49.5 mW at 833 ps, and the scaled goal can never
+       fail.
+     - medium
+     - Only the part above the macro figures scales: lane at most 27 + 20 x
+       937/833 = 49.5 mW, top at most 109.5 + 98.5 x 937/833 = 220.3 mW. The
+       grade's locked limits hold these.
+     - The grade's power goals at sign-off (``cfar_lane_1200``,
+       ``cfar_top_1200``).
+     - open (not yet run)
+   * - G4
+     - The spare reach of 19.5 um rests on a 50 ps slack reserve shown at
+       937 ps. At 833 ps every endpoint that had less than 154 ps keeps less
+       than 50 ps, so a metal-only ECO through a spare at the reach can pass
+       at 937 ps and fail the grade.
+     - medium
+     - The endpoints below 50 ps at 833 ps are counted on the 2.0 layouts, and
+       the specification states the reach that the grade leaves. A later
+       metal-only ECO is judged at both periods.
+     - Endpoint slack at 833 ps on the 2.0 partitions, in the run record.
+     - open (not yet run)
+   * - G5
+     - The port table's derivation takes its wire speed from the period,
+       (T - U - t\ :sub:`cq` - t\ :sub:`su` - m) / 170 um, so at 833 ps it
+       assumes wire 14% faster. At the 937 ps figure of 4.3 ps/um the end
+       lane's 162 um hop has -66.6 ps, and a first ``sum_*`` budget of 670 ps
+       leaves 135 ps inside the lane against release 1.4's 332 ps. That
+       invites a link stage which flat timing does not need (334 ps arrival
+       against 637 ps required at 833 ps).
+     - medium
+     - The grade's first budgets lie midway between release 1.4's latest flat
+       arrival and the earliest required time at 833 ps, for the worst lane
+       context, and are set once more from the first flat timing at 833 ps.
+       No link stage is added on a miss against the first budgets alone.
+     - The port table's columns of the grade, before and after its rebudget.
+     - open (not yet run)
