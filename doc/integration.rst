@@ -13,6 +13,66 @@ the specification (Naseberry-CFAR specification) and the interface
 specification (Naseberry-CFAR interface). These notes cover what the chip team
 needs to take the block over.
 
+Changes in release 2.0
+======================
+
+Release 2.0 adds a speed grade of 833 ps (1.2 GHz) for the SoC member whose
+cube memory is LPDDR5X-9600. Each level has one layout, built with the 833 ps
+constraint sets and signed off twice: at 937 ps with the locked constraint sets,
+for the present SoC, and at 833 ps with the grade's sets (Naseberry-CFAR
+specification, section Speed grade of 1.2 GHz). The function is release 1.4's,
+with the overflow bit of the summary record now part of the sources. Figures
+of the 2.0 layouts come later, and the places that wait for them are marked
+"to be filled in". For the chip team the change shows in these places.
+
+- The outline of every level, every pin, the bump positions, the layers and
+  the die area are release 1.3's, so both partitions' LEF abstracts equal the
+  released ones and the engine takes the same place in either SoC. Every other
+  view is new, since every level is laid out again: GDS, netlists, SPEF,
+  Liberty, the top's DEF and its own LEF and Liberty. A respin therefore takes
+  every mask of every level.
+- One set of views serves both SoCs, each timed with its own constraint set.
+  The delays outside the die are 375 ps at the cube inputs and 470 ps at the
+  detection outputs in both.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 26 12 34 28
+
+     * - SoC
+       - Clock
+       - Constraint sets
+       - Sign-off configurations
+     * - present SoC, LPDDR5X-8533
+       - 937 ps
+       - the locked sets, ``constraints/LEVEL/func.sdc`` and ``shift.sdc``
+       - ``signoff/cfar_lane.toml``, ``cfar_angle.toml``, ``cfar_top.toml``
+     * - 1.2 GHz member, LPDDR5X-9600
+       - 833 ps
+       - ``constraints/LEVEL/func_1200.sdc`` and ``shift.sdc``
+       - ``signoff/cfar_lane_1200.toml``, ``cfar_angle_1200.toml``,
+         ``cfar_top_1200.toml``
+
+  The hand-off delivers the stand-alone SDC of both grades (file names to be
+  filled in).
+- The record output registers ``m_axis_det_tready`` at the port and holds up
+  to two records in a buffer behind the record FIFO. The stream keeps its
+  AXI4-Stream rules and its order, and ``m_axis_det_tvalid`` still falls at
+  edge 3 of a reset (Naseberry-CFAR interface, section Reset). The latency from a record on
+  ``rec_*`` to ``m_axis_det_tvalid`` with an empty FIFO is to be filled in
+  (3 cycles in release 1.4), and so is the number of cycles from
+  ``m_axis_det_tready`` rising to the first record moving.
+- The edge after ``rst_n`` rises at which every level leaves reset is to be
+  filled in (the sixth in release 1.4), since the reset may reach the
+  partitions through more registered stages.
+- Partition port budgets gains the grade's columns: each budget before and
+  after the grade's rebudget and the flat arrival in each lane instance (to
+  be filled in).
+- The power of each level at both periods, the IR drop and the clock arrivals
+  of section Clock are to be filled in from the 2.0 layouts. The power goals
+  are 47 mW a lane and 208 mW at the top at 937 ps, and 49.5 mW and 220.3 mW
+  at 833 ps.
+
 Changes in release 1.4
 ======================
 
