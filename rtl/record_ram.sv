@@ -10,8 +10,7 @@ module record_ram (
 );
 
   // Each port of the macro acts only on an enabled edge, so each port's clock is gated
-  // with that port's enable. The read enable depends on m_axis_det_tready; its timing at
-  // the gate is stated in the specification's clock section.
+  // with that port's enable.
   logic write_clk;
   logic read_clk;
 

@@ -48,30 +48,34 @@ module top_record_fifo (
     end
   end
 
-  // read side: one read in flight, an output register and one spare
+  // read side: one read in flight, a two-entry buffer and the output register
   logic        issue;
   logic [45:0] read_data;
   logic [5:0]  occupancy;
-  logic        issue_taken;
-  logic        issue_held;
-  logic        out_free;
   logic        fetch_q;
   logic        fetch_last_q;
-  logic        skid_valid_q;
-  logic        skid_last_q;
-  logic [45:0] skid_data_q;
+  logic [1:0]  entry_valid_q;
+  logic [1:0]  entry_last_q;
+  logic [45:0] entry_data_q [2];
+  logic        oldest_q;
+  logic        free_entry;
+  logic        buffer_empty;
+  logic        out_free;
+  logic        bypass;
+  logic        push;
+  logic        pop;
+  logic        out_load;
+  logic [45:0] out_next_data;
+  logic        out_next_last;
   logic        out_valid_q;
   logic        out_last_q;
   logic [45:0] out_data_q;
 
-  // A read is issued when its word will find the output register or the
-  // spare free. m_axis_det_tready arrives late, so the read is worked out for
-  // both of its values and the port only selects.
+  // A read is issued only while the buffer and the output register keep a place
+  // for its word through two cycles without a transfer, so the read and its clock
+  // gate come from flops alone. A word in the buffer implies one in the output register.
   assign occupancy = write_ptr_q - read_ptr_q;
-  assign issue_taken = (occupancy != 6'd0) & ~(skid_valid_q & fetch_q);
-  assign issue_held = issue_taken & ~(out_valid_q & (skid_valid_q | fetch_q));
-  assign issue = m_axis_det_tready ? issue_taken : issue_held;
-  assign out_free = ~out_valid_q | m_axis_det_tready;
+  assign issue = (occupancy != 6'd0) & ~((|entry_valid_q) & (fetch_q | (&entry_valid_q)));
 
   record_ram u_record_ram (
     .clk           (clk),
@@ -100,21 +104,36 @@ module top_record_fifo (
     end
   end
 
-  // spare register
+  // Every word read is written into the free entry and is marked valid there only
+  // when it does not go straight to the output register, so the entries' enables
+  // come from flops.
+  assign out_free = ~out_valid_q | m_axis_det_tready;
+  assign buffer_empty = ~entry_valid_q[oldest_q];
+  assign free_entry = oldest_q ^ entry_valid_q[oldest_q];
+  assign bypass = out_free & buffer_empty;
+  assign push = fetch_q & ~bypass;
+  assign pop = out_free & ~buffer_empty;
+
   always_ff @(posedge clk) begin
-    if (!logic_rst_n) begin
-      skid_valid_q <= 1'b0;
-    end else if (out_free) begin
-      skid_valid_q <= skid_valid_q & fetch_q;
-    end else begin
-      skid_valid_q <= skid_valid_q | fetch_q;
+    if (fetch_q) begin
+      entry_data_q[free_entry] <= read_data;
+      entry_last_q[free_entry] <= fetch_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_q && (skid_valid_q || !out_free)) begin
-      skid_data_q <= read_data;
-      skid_last_q <= fetch_last_q;
+    if (!ports_open) begin
+      entry_valid_q <= '0;
+      oldest_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (push && free_entry == 1'(i)) begin
+          entry_valid_q[i] <= 1'b1;
+        end else if (pop && oldest_q == 1'(i)) begin
+          entry_valid_q[i] <= 1'b0;
+        end
+      end
+      oldest_q <= oldest_q ^ pop;
     end
   end
 
@@ -123,25 +142,26 @@ module top_record_fifo (
     if (!ports_open) begin
       out_valid_q <= 1'b0;
     end else if (out_free) begin
-      out_valid_q <= skid_valid_q | fetch_q;
+      out_valid_q <= ~buffer_empty | fetch_q;
     end
   end
+
+  // load enabled by the port, selected by flops
+  assign out_load = out_free & (~buffer_empty | fetch_q);
+  assign out_next_data = buffer_empty ? read_data : entry_data_q[oldest_q];
+  assign out_next_last = buffer_empty ? fetch_last_q : entry_last_q[oldest_q];
 
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
       out_last_q <= 1'b0;
-    end else if (out_free && skid_valid_q) begin
-      out_last_q <= skid_last_q;
-    end else if (out_free && fetch_q) begin
-      out_last_q <= fetch_last_q;
+    end else if (out_load) begin
+      out_last_q <= out_next_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free && skid_valid_q) begin
-      out_data_q <= skid_data_q;
-    end else if (out_free && fetch_q) begin
-      out_data_q <= read_data;
+    if (out_load) begin
+      out_data_q <= out_next_data;
     end
   end
 
@@ -149,7 +169,19 @@ module top_record_fifo (
   assign m_axis_det_tdata = {18'd0, out_data_q};
   assign m_axis_det_tuser = out_last_q;
   assign m_axis_det_tlast = out_last_q;
-  assign summary_left = out_valid_q & m_axis_det_tready & out_last_q;
+
+  // summary transfer, registered for the sequencer
+  logic summary_sent_q;
+
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      summary_sent_q <= 1'b0;
+    end else begin
+      summary_sent_q <= out_valid_q & m_axis_det_tready & out_last_q;
+    end
+  end
+
+  assign summary_left = summary_sent_q;
 
   // Hits may fill 31 entries, so a summary always finds one. The ready flop
   // looks one cycle ahead: at 31 entries it opens only for a summary that is
@@ -162,20 +194,14 @@ module top_record_fifo (
   endfunction
 
   logic summary_waiting;
-  logic ready_taken;
-  logic ready_held;
 
   assign summary_waiting = rec_valid & rec_last & ~rec_ready;
-  assign ready_taken = ready_after(occupancy, write_enable, issue_taken, summary_waiting);
-  assign ready_held = ready_after(occupancy, write_enable, issue_held, summary_waiting);
 
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
       rec_ready <= 1'b0;
-    end else if (m_axis_det_tready) begin
-      rec_ready <= ready_taken;
     end else begin
-      rec_ready <= ready_held;
+      rec_ready <= ready_after(occupancy, write_enable, issue, summary_waiting);
     end
   end
 
@@ -193,5 +219,6 @@ module top_record_fifo (
 
   no_write_clash : assert property (@(posedge clk) disable iff (!checks_on || !logic_rst_n) !(summary_write && angle_write));
   no_overflow : assert property (@(posedge clk) disable iff (!checks_on || !logic_rst_n) occupancy <= 6'd32);
+  no_buffer_overrun : assert property (@(posedge clk) disable iff (!checks_on || !ports_open) !(push && entry_valid_q[free_entry]));
 
 endmodule
