@@ -68,7 +68,8 @@ Ports
    * - ``m_axis_det_tready``
      - in
      - 1
-     - Record accepted when high together with ``tvalid``.
+     - Record accepted when high together with ``tvalid``. It reaches only the
+       output register's load and flops beside it.
    * - ``m_axis_det_tdata``
      - out
      - 64
@@ -582,8 +583,9 @@ Flow control and sequencing
      - every level is out of reset
 
 The test of a good tile starts when its load has ended with good framing and the
-summary of the previous tile has left on ``m_axis_det``. With an always-ready
-output this condition is met long before the load ends. During the test the
+summary of the previous tile has left on ``m_axis_det``, at the earliest in the
+cycle after that summary's transfer. With an always-ready output this condition
+is met long before the load ends. During the test the
 lanes read the tile, and the next load begins as soon as they have issued their
 last read, while ``u_angle`` and the record path still drain the tested tile.
 
@@ -596,6 +598,23 @@ stall.
 The tile period is the time from the first data beat of a tile to the first data
 beat of the next tile, with an always-valid input and an always-ready output.
 It is at most 6,400 cycles for P = 4 and 8,400 cycles for P = 2.
+
+Record output
+-------------
+
+``m_axis_det_tvalid``, ``tdata``, ``tuser`` and ``tlast`` come from one output
+register, and ``tvalid`` never waits for ``tready``. With an empty FIFO a
+record reaches ``tvalid`` three cycles after it moves on ``rec_*`` (see Cycle
+figures), as in release 1.4. While ``tready`` stays high, records leave one in
+each cycle for as long as the FIFO holds any.
+
+While ``tready`` is low the output keeps its record, and the top reads up to
+two more records from the FIFO into a buffer behind the output register. A
+record therefore leaves in every cycle from the first cycle in which ``tready``
+is high again, and the FIFO's 32 entries, the buffer and the output register
+hold up to 35 records of a tile while the output stalls. A stall of any length
+or pattern never loses or repeats a record. Hits are dropped only in the
+staging queue of ``u_angle`` (section Order and drops).
 
 Reset
 =====

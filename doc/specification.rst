@@ -214,6 +214,61 @@ Hit records always leave one entry free, so the summary has a place. Because a
 test starts only after the previous summary has left, the FIFO holds the
 records of one tested tile at a time.
 
+The read side has one read in flight, a two-entry buffer and the output
+register that drives ``m_axis_det``. A read is issued only while the buffer
+and the output register keep a place for its word through two cycles without a
+transfer. It is therefore held back when the buffer holds two words, or one
+word with another read in flight. Every word read is written into the buffer's
+free entry, but it is marked valid there only when the output register cannot
+take it in the same cycle. With an empty buffer a word goes straight to the
+output register, so the buffer adds no latency. The output register always
+takes the buffer's oldest word before the word just read.
+
+``m_axis_det_tready`` enables the output register's load and sets the buffer's
+valid bits and pointer. A flop beside them registers the transfer of a summary
+for the sequencer. No other logic sees the port, so the FIFO's read enable, the
+enable of its read clock gate and ``rec_ready`` come from flops alone. The read
+clock gate is clocked about 100 ps before the macro pin and needs about 63 ps
+of setup (section Record FIFO read enable). Driven from the port, its enable
+met the 937 ps clock by 72.4 ps and would miss 833 ps by about 32 ps. The
+buffer was added in release 2.0 for that reason.
+
+The port now loads the output register's 48 enables and the buffer's three
+control flops. In release 1.4 it also enabled the 46 data flops of a spare
+register, and those were its worst paths (31.6 ps at 937 ps in the top's
+sign-off report). The buffer's entries are written from the read in flight
+alone.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+With an always-ready output a read is issued in every cycle in which the FIFO
+is not empty, and records leave one in each cycle. While the output stalls,
+the FIFO goes on reading until the output register and both entries are full.
+When ``tready`` returns, the output register takes one buffered word in each
+cycle while reads resume behind them, so the output loses no cycle. A word is
+valid in exactly one place, the output register or one entry, and it leaves
+the output register only on a transfer. No record is therefore lost or sent
+twice, and ``tdata`` and ``tlast`` hold while ``tvalid`` is high and
+``tready`` low. ``rec_ready`` looks one cycle ahead at the FIFO's count and at
+the read about to be issued.
+
+The sequencer sees a summary leave one cycle after its transfer. A test or a
+misframed tile's summary that waits for it therefore starts one cycle later
+than in release 1.4. With an always-ready output neither waits.
+
+Reset of the output
+~~~~~~~~~~~~~~~~~~~
+
+The buffer's valid bits and pointer are cleared, like the output register's
+valid bit, while the ports are closed. That condition is taken straight from
+the synchronizer's output and holds until every stage of the reset tree has
+left reset, so ``m_axis_det_tvalid`` still falls at edge 3 and stays low until
+the whole design has left reset (section Reset of the interface
+specification). The FIFO's pointers, the read in flight and the output
+register's last bit reset with the top's logic. A word read between the ports
+closing and the logic entering reset is discarded with the rest of the FIFO.
+
 Throughput
 ==========
 
@@ -997,7 +1052,9 @@ that ``ren_in`` still needs must stand on the macro's branch after the fork to
 the gate. The gate's own setup at SS is about 63 ps, 8 ps more than the macro's.
 A gate clocked 100 ps before the macro pin then leaves about 1,290 - 100 - 8 -
 1,089 = 93 ps of setup slack on the enable, so the read port is gated. With the
-hold buffers ahead of the fork the slack would be about -60 ps.
+hold buffers ahead of the fork the slack would be about -60 ps. From release
+2.0 the read enable comes from flops and no longer starts at the port (section
+Record FIFO).
 
 Targets of release 1.2
 ----------------------
