@@ -1188,6 +1188,13 @@ utilization and channel widths, the SLVT share, and the floorplan and scan
 targets. The faults found in the reviews of the plan and the runs that cover
 them are listed in the design review.
 
+The record FIFO and its output buffer also have a unit bench (``make
+unit-record``). It drives them with back-pressure from none to long stalls, with
+a sink that raises ``tready`` only after ``tvalid``, and with resets while the
+buffer is full. It checks the order and tlast of every record, the stream
+rules, that the output never idles while ready with more than two records
+waiting, and that the sequencer sees each summary's transfer one cycle later.
+
 ECO for release 1.1
 ===================
 

@@ -24,8 +24,8 @@ $(VERILATOR) --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-styl
 done; test $$failed -eq 0
 endef
 
-.PHONY: unit unit-lane unit-angle bench-p2
-unit: unit-lane unit-angle
+.PHONY: unit unit-lane unit-angle unit-record bench-p2
+unit: unit-lane unit-angle unit-record
 
 # each partition at the package's size and at the other one, from a copy of the sizing package
 OTHER_CELLS_PER_CYCLE = $(if $(filter 4,$(CELLS_PER_CYCLE)),2,4)
@@ -49,3 +49,11 @@ $(UNIT_DIR)/bench_p2/cfar_sizing.sv: rtl/cfar_sizing.sv
 
 bench-p2: $(UNIT_DIR)/bench_p2/cfar_sizing.sv
 	$(call unit_bench,cfar_tb,$(UNIT_DIR)/bench_p2,$< $(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL))) $(UNIT_MODELS) tb/cfar_tb.sv,--timescale 1ns/1ps,$(BENCH_RUNS))
+
+# the top's record FIFO and output buffer under back-pressure, a waiting sink and resets
+RECORD_UNIT_RUNS = "+test=random +seed=1" "+test=random +seed=2" "+test=lazy" "+test=reset +seed=3"
+RECORD_UNIT_RTL = rtl/top_record_fifo.sv rtl/record_ram.sv rtl/clock_gate.sv \
+  rtl/models/fakeregfile_32x46.v rtl/models/ICGx1_ASAP7_75t_R.v
+
+unit-record:
+	$(call unit_bench,record_fifo_tb,$(UNIT_DIR)/record_fifo,$(RECORD_UNIT_RTL) tb/record_fifo_tb.sv,--timescale 1ns/1ps,$(RECORD_UNIT_RUNS))
