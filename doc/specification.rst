@@ -235,9 +235,9 @@ buffer was added in release 2.0 for that reason.
 
 The port now loads the output register's 48 enables and the buffer's three
 control flops. In release 1.4 it also enabled the 46 data flops of a spare
-register, and those were its worst paths (31.6 ps at 937 ps in the top's
-sign-off report). The buffer's entries are written from the read in flight
-alone.
+register, and those were its worst paths (31.6 ps at 937 ps in the layout's
+final timing at SS of release 1.4's top). The buffer's entries are written
+from the read in flight alone.
 
 Back-pressure
 ~~~~~~~~~~~~~
