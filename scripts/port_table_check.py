@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compare the flat arrival and required times of the port table's rebudget tables with a
-flat timing run's port table, and check each flat figure against the group's budget."""
+flat timing run's port table, and check each flat figure against the group's budget. The
+rebudget tables are those of one section, the released set's or a speed grade's."""
 
 import argparse
 import csv
@@ -24,14 +25,34 @@ def table_rows(lines):
     return rows
 
 
-def rebudget_tables(path):
-    """Port groups of the Rebudget section, by partition: names, direction, budget after,
-    and each instance's flat arrival and required time."""
-    text = Path(path).read_text()
-    section = text.split("\nRebudget\n", 1)
-    if len(section) < 2:
-        raise SystemExit(f"port_table_check: {path} has no Rebudget section")
-    body = section[1]
+NOT_MEASURED = "not measured"
+
+
+def section_lines(lines, title, path):
+    """The first and last line numbers of a section, up to the next heading of its level
+    or a higher one."""
+    def underline(number):
+        return (number + 1 < len(lines) and len(lines[number + 1]) >= 3
+                and lines[number].strip() != "" and set(lines[number + 1]) <= set("=-")
+                and len(set(lines[number + 1])) == 1)
+    starts = [number for number, line in enumerate(lines) if line == title and underline(number)]
+    if not starts:
+        raise SystemExit(f"port_table_check: {path} has no section {title}")
+    start = starts[0]
+    levels = "=" if lines[start + 1][0] == "=" else "=-"
+    end = next((number for number in range(start + 2, len(lines))
+                if underline(number) and lines[number + 1][0] in levels), len(lines))
+    return start, end
+
+
+def rebudget_tables(path, section="Rebudget"):
+    """Port groups of a rebudget section, by partition: names, direction, budget after,
+    and each instance's flat arrival and required time. A figure or budget that is not
+    measured yet reads as NOT_MEASURED, and a port group that an instance ties off or
+    leaves open as None."""
+    lines = Path(path).read_text().split("\n")
+    start, end = section_lines(lines, section, path)
+    body = "\n".join(lines[start:end])
     groups = []
     for block in re.split(r"\n\.\. list-table::", body)[1:]:
         rows = table_rows(block.split("\n\n\n")[0].splitlines())
@@ -41,13 +62,17 @@ def rebudget_tables(path):
         instances = [cell.strip("`") for cell in header[4:]]
         for row in rows[1:]:
             names = re.findall(r"``([^`]+)``", row[0])
+            after = NOT_MEASURED if row[3] == NOT_MEASURED else int(row[3])
             for instance, cell in zip(instances, row[4:]):
                 figures = re.match(r"^(\d+)\s*/\s*(\d+)$", cell)
-                groups.append({"names": names, "direction": row[1], "after": int(row[3]),
-                               "instance": instance,
-                               "figures": tuple(map(int, figures.groups())) if figures else None})
+                if figures:
+                    figures = tuple(map(int, figures.groups()))
+                elif cell == NOT_MEASURED:
+                    figures = NOT_MEASURED
+                groups.append({"names": names, "direction": row[1], "after": after,
+                               "instance": instance, "figures": figures})
     if not groups:
-        raise SystemExit(f"port_table_check: no flat figures found in {path}")
+        raise SystemExit(f"port_table_check: no flat figures found in section {section} of {path}")
     return groups
 
 
@@ -75,6 +100,7 @@ def main():
     parser.add_argument("ports", help="ports.tsv of a flat timing run")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")
+    parser.add_argument("--section", default="Rebudget", help="the section of the rebudget tables")
     parser.add_argument("--period", type=float, required=True, help="ps")
     parser.add_argument("--uncertainty", type=float, required=True, help="setup uncertainty, ps")
     parser.add_argument("--tolerance", type=float, default=0.5,
@@ -88,11 +114,15 @@ def main():
 
     failed = 0
     checked = 0
-    for group in rebudget_tables(args.table):
+    for group in rebudget_tables(args.table, args.section):
         label = f"{group['instance']} {','.join(group['names'])}"
         found = run_groups(run, group["instance"], group["names"])
         if len(found) != 1:
             print(f"FAIL  {label}: {len(found)} groups of the run match")
+            failed += 1
+            continue
+        if group["figures"] is not None and NOT_MEASURED in (group["figures"], group["after"]):
+            print(f"FAIL  {label}: the table's flat figures or budget after the rebudget are not measured yet")
             failed += 1
             continue
         row = found[0]

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Write a flat timing run's arrival and required times into the port table's rebudget
-tables, in place of the figures there. The budgets and the text are left as they are."""
+"""Write a flat timing run's arrival and required times into the rebudget tables of one
+section of the port table, in place of the figures there or of those not measured yet. The
+budgets and the text are left as they are."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
-from port_table_check import run_groups, run_rows
+from port_table_check import NOT_MEASURED, run_groups, run_rows, section_lines
 
 
 def main():
@@ -16,6 +17,7 @@ def main():
     parser.add_argument("ports", help="ports.tsv of a flat timing run")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")
+    parser.add_argument("--section", default="Rebudget", help="the section of the rebudget tables")
     args = parser.parse_args()
 
     run = run_rows(args.ports, args.mode, args.corner)
@@ -23,12 +25,12 @@ def main():
         sys.exit(f"port_table_update: {args.ports} has no rows of {args.mode} at {args.corner}")
 
     lines = Path(args.table).read_text().split("\n")
-    start = lines.index("Rebudget")
+    start, end = section_lines(lines, args.section, args.table)
     instances = []
     names = None
     cell = 0
     written = 0
-    for number in range(start, len(lines)):
+    for number in range(start, end):
         line = lines[number]
         row_start = re.match(r"^   \* - (.*)$", line)
         cell_line = re.match(r"^     - (.*)$", line)
@@ -46,7 +48,7 @@ def main():
             if cell >= 4:
                 instances.append(text.strip("`"))
             continue
-        if cell < 4 or not re.match(r"^\d+ / \d+$", text):
+        if cell < 4 or not (re.match(r"^\d+ / \d+$", text) or text == NOT_MEASURED):
             continue
         instance = instances[cell - 4]
         found = run_groups(run, instance, names)
