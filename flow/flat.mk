@@ -3,8 +3,10 @@
 # The targets read what the layout left in $(BUILD) and never rebuild it.
 # A level's views come from its own folder unless FLAT_VIEWS_<level> names another, and a
 # run on such views writes into a folder of its own name (FLAT_NAME).
+# FLAT_GRADE=1200 times the functional mode with the 1.2 GHz grade's constraints.
 FLAT_STAGE ?= final
-FLAT_NAME ?= $(FLAT_STAGE)
+FLAT_GRADE ?=
+FLAT_NAME ?= $(FLAT_STAGE)$(if $(FLAT_GRADE),_$(FLAT_GRADE))
 FLAT_BUILD = $(BUILD)/flat/$(FLAT_NAME)
 FLAT_LEVELS = $(TOP) $(TOP_PARTITIONS)
 flat_views = $(or $(FLAT_VIEWS_$(1)),$(BUILD)/$(1))
@@ -14,9 +16,11 @@ FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(
 flat_netlists = $(foreach level,$(FLAT_LEVELS),$(level)=$(call flat_views,$(level))/$(1).v)
 FLAT_PARASITICS = $(foreach level,$(FLAT_LEVELS),$(level)=$(call flat_views,$(level))/final.spef)
 
+flat_sdc = constraints/$(TOP)/$(1)$(if $(and $(FLAT_GRADE),$(filter func,$(1))),_$(FLAT_GRADE)).sdc
+
 # stage, mode, corner, netlists, parasitics, results
 flat_session = DESIGN=$(TOP) RESULTS=$(6) THREADS=$(THREADS) FLAT_STAGE=$(1) MODE=$(2) CORNER=$(3) \
-  SDC=constraints/$(TOP)/$(2).sdc NETLISTS="$(4)" PARASITICS="$(5)" \
+  SDC=$(call flat_sdc,$(2)) NETLISTS="$(4)" PARASITICS="$(5)" \
   $(PNR) flow/flat_timing.tcl > $(6)/$(2)_$(3).log 2>&1
 
 # Each session keeps its exit status, so that every mode and corner is reported before
@@ -61,20 +65,68 @@ flat-timing-bad:
 
 # The port table's flat arrival and required times, against this run at SS in the
 # functional mode, and the budgets between them. The bad input is the run at FF.
+# grade (empty for the released set), run folder
 PORT_TABLE = doc/port_table.rst
-port_table_check = $(PYTHON) scripts/port_table_check.py $(PORT_TABLE) $(FLAT_BUILD)/ports.tsv \
-  --period $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' constraints/cfar_angle/func.sdc) \
-  --uncertainty $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\).*/\1/p' constraints/cfar_angle/func.sdc)
+PORT_TABLE_SECTION = Rebudget
+PORT_TABLE_SECTION_1200 = Rebudget at 833 ps
+grade_sdc = constraints/cfar_angle/func$(if $(1),_$(1)).sdc
+port_table_check = $(PYTHON) scripts/port_table_check.py $(PORT_TABLE) $(2)/ports.tsv \
+  --section "$(PORT_TABLE_SECTION$(if $(1),_$(1)))" \
+  --period $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(call grade_sdc,$(1))) \
+  --uncertainty $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\).*/\1/p' $(call grade_sdc,$(1)))
+port_table_check_bad = out=$$($(call port_table_check,$(1),$(2)) --corner FF); status=$$?; \
+  echo "$$out" | grep -v "^ok"; \
+  [ $$status != 0 ] && echo "$$out" | tail -1 | grep -q "^port_table_check: [0-9]* figures compared, [0-9]* failed$$"
 
 .PHONY: port-table-check port-table-check-bad
 port-table-check:
-	@$(port_table_check)
+	@$(call port_table_check,,$(FLAT_BUILD))
 
 port-table-check-bad:
-	@out=$$($(port_table_check) --corner FF); status=$$?; echo "$$out" | grep -v "^ok"; \
-	[ $$status != 0 ] && echo "$$out" | tail -1 | grep -q "^port_table_check: [0-9]* figures compared, [0-9]* failed$$"
+	@$(call port_table_check_bad,,$(FLAT_BUILD))
 
 # writes this run's flat figures into the port table, which the check above then holds to it
 .PHONY: port-table-update
 port-table-update:
 	$(PYTHON) scripts/port_table_update.py $(PORT_TABLE) $(FLAT_BUILD)/ports.tsv
+
+# the 1.2 GHz grade: its flat timing, and its columns of the port table against that run
+FLAT_NAME_1200 ?= $(FLAT_STAGE)_1200
+FLAT_BUILD_1200 = $(BUILD)/flat/$(FLAT_NAME_1200)
+
+.PHONY: flat-timing-1200 port-table-check-1200 port-table-check-1200-bad port-table-update-1200
+flat-timing-1200:
+	+@$(MAKE) --no-print-directory FLAT_GRADE=1200 FLAT_NAME=$(FLAT_NAME_1200) flat-timing
+
+port-table-check-1200:
+	@$(call port_table_check,1200,$(FLAT_BUILD_1200))
+
+port-table-check-1200-bad:
+	@$(call port_table_check_bad,1200,$(FLAT_BUILD_1200))
+
+port-table-update-1200:
+	$(PYTHON) scripts/port_table_update.py $(PORT_TABLE) $(FLAT_BUILD_1200)/ports.tsv \
+	  --section "$(PORT_TABLE_SECTION_1200)"
+
+# the grade's first budgets, constraints and sign-off configurations, from the port table
+.PHONY: grade-budgets grade-budgets-check grade-budgets-check-bad
+grade-budgets:
+	$(PYTHON) scripts/grade_budgets.py --write
+
+grade-budgets-check:
+	@$(PYTHON) scripts/grade_budgets.py
+
+# Two bad inputs: the lane's grade configuration with the released budgets of its north
+# inputs, and budgets taken midway at the released period, which leave some groups more
+# time inside than the released set.
+GRADE_BAD = $(BUILD)/grade_budgets_bad
+grade-budgets-check-bad:
+	@rm -rf $(GRADE_BAD) && mkdir -p $(GRADE_BAD)
+	@cp signoff/cfar_lane_1200.toml signoff/cfar_angle_1200.toml signoff/cfar_top_1200.toml $(GRADE_BAD)
+	@sed -i 's/^input_ns = \[0.025, 0.55\]$$/input_ns = [0.025, 0.635]/' $(GRADE_BAD)/cfar_lane_1200.toml
+	@out=$$($(PYTHON) scripts/grade_budgets.py --config-dir $(GRADE_BAD)); status=$$?; \
+	echo "$$out" | grep "FAIL"; \
+	[ $$status != 0 ] && echo "$$out" | grep -q "^FAIL  $(GRADE_BAD)/cfar_lane_1200.toml: differs"
+	@out=$$($(PYTHON) scripts/grade_budgets.py --period 937); status=$$?; \
+	echo "$$out" | grep "not less time inside"; \
+	[ $$status != 0 ] && echo "$$out" | grep -q "FAIL: not less time inside"
