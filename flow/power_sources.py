@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Write the top's bump feed points, as the power grid stage found them, into the generated
-[power] table of the top's sign-off configuration, keeping the tables around it."""
+[power] table of each of the top's sign-off configurations, keeping the tables around it."""
 
 import argparse
 import sys
@@ -17,19 +17,8 @@ def point_lines(points):
             for start in range(0, len(texts), POINTS_PER_LINE)]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("sources", help="power_sources.toml of the power grid stage")
-    parser.add_argument("config", help="sign-off configuration to update")
-    args = parser.parse_args()
-
-    with open(args.sources, "rb") as stream:
-        sources = tomllib.load(stream).get("sources", {})
-    if not sources or any(not points for points in sources.values()):
-        print(f"power_sources: {args.sources} has no feed points for some net", file=sys.stderr)
-        return 1
-
-    config = Path(args.config)
+def write_table(sources, path):
+    config = Path(path)
     text = config.read_text()
     head, _, generated = text.partition(MARKER)
     head = head.rstrip("\n")
@@ -43,8 +32,8 @@ def main():
     tail = "\n".join(tail).strip("\n")
     for part in (head, tail):
         if "\n[power]" in "\n" + part:
-            print(f"power_sources: {args.config} has a [power] table besides the generated one", file=sys.stderr)
-            return 1
+            print(f"power_sources: {path} has a [power] table besides the generated one", file=sys.stderr)
+            return False
 
     lines = [head, "", MARKER, "[power]"]
     for net in sorted(sources):
@@ -58,8 +47,23 @@ def main():
     with open(config, "rb") as stream:
         written = tomllib.load(stream)["power"]["sources"]
     counts = ", ".join(f"{net} {len(points)}" for net, points in sorted(written.items()))
-    print(f"power_sources: {args.config}: feed points {counts}")
-    return 0
+    print(f"power_sources: {path}: feed points {counts}")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("sources", help="power_sources.toml of the power grid stage")
+    parser.add_argument("configs", nargs="+", help="sign-off configurations to update")
+    args = parser.parse_args()
+
+    with open(args.sources, "rb") as stream:
+        sources = tomllib.load(stream).get("sources", {})
+    if not sources or any(not points for points in sources.values()):
+        print(f"power_sources: {args.sources} has no feed points for some net", file=sys.stderr)
+        return 1
+
+    return 0 if all([write_table(sources, path) for path in args.configs]) else 1
 
 
 if __name__ == "__main__":

@@ -63,11 +63,11 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.stamp
 $(TOP_BUILD)/bumps.txt $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/pdn.odb
 	@test -f $@
 
-# The sign-off configuration carries the bump feed points in its [power] table, written
-# from the power grid stage's file and committed with it.
+# The sign-off configurations of both grades carry the bump feed points in their [power]
+# tables, written from the power grid stage's file and committed with them.
 .PHONY: power-sources
 power-sources: $(TOP_BUILD)/power_sources.toml flow/power_sources.py
-	$(PYTHON) flow/power_sources.py $< signoff/$(TOP).toml
+	$(PYTHON) flow/power_sources.py $< signoff/$(TOP).toml signoff/$(TOP)_1200.toml
 
 # placement: global placement, scan chains, repair, legal placement, timing at SS
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.odb FORCE
