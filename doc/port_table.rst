@@ -4,7 +4,7 @@ Partition port budgets
 
 Each partition type has one constraint set, which holds in every instance
 (``constraints/cfar_lane`` and ``constraints/cfar_angle``, one file for each
-mode). Every partition port is registered at its pin: an input reaches a flop in
+mode, and a functional file of the 1.2 GHz grade). Every partition port is registered at its pin: an input reaches a flop in
 the first stage and an output leaves a flop directly. A port budget is the
 delay outside the partition. It counts from the mean clock arrival at the
 partition's registers, so an instance's clock latency does not enter it and the
