@@ -15,6 +15,10 @@ include flow/spares.mk
 
 PARTITIONS = cfar_lane cfar_angle
 THREADS := 4
+
+# Every level is laid out with the 1.2 GHz grade's functional constraints and signed off
+# with both grades' sets. The shift set serves both.
+LAYOUT_SDC = func_1200
 OPENROAD ?= openroad
 # a Python with KLayout's module, for the GDS merges
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
@@ -40,7 +44,7 @@ $(if $(PNR),,$(error PNR, the place-and-route command, is not set))
 @echo "$(2) of $*"
 @start=$$(date +%s); \
 DESIGN=$* RESULTS=$(BUILD)/$* THREADS=$(THREADS) \
-NETLIST=$(BUILD)/$*/synth.v SDC=constraints/$*/func.sdc \
+NETLIST=$(BUILD)/$*/synth.v SDC=constraints/$*/$(LAYOUT_SDC).sdc \
 $(PNR) flow/$(1).tcl > $(BUILD)/$*/$(2).log 2>&1 || { tail -30 $(BUILD)/$*/$(2).log; exit 1; }; \
 echo "$(2) of $* took $$(( $$(date +%s) - start )) s"
 endef
@@ -55,7 +59,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 
 # placement: global placement, scan chains, repair, legal placement, abstract
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
-	$(call stamp,place,design place spares,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/checks.tcl \
+	$(call stamp,place,design place spares,$< constraints/$*/$(LAYOUT_SDC).sdc flow/platform.tcl flow/timing.tcl flow/checks.tcl \
 	  flow/place.tcl flow/spares.tcl flow/spare_grid.tcl flow/spare_reach.txt flow/scan_stitch.tcl)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
@@ -71,7 +75,7 @@ cts_script = $(if $(filter cfar_lane,$*),cts_lane,cts)
 cts_sources_cfar_lane = flow/macro_clocks.tcl
 
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
-	$(call stamp,cts,design cts,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/$(cts_script).tcl \
+	$(call stamp,cts,design cts,$< constraints/$*/$(LAYOUT_SDC).sdc flow/platform.tcl flow/timing.tcl flow/$(cts_script).tcl \
 	  $(cts_sources_$*) flow/cts_repair.tcl)
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
@@ -79,7 +83,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 
 # routing and fill
 $(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb FORCE
-	$(call stamp,route,design cts route,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/route.tcl \
+	$(call stamp,route,design cts route,$< constraints/$*/$(LAYOUT_SDC).sdc flow/platform.tcl flow/timing.tcl flow/route.tcl \
 	  flow/route_detail.tcl)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
@@ -90,7 +94,7 @@ $(BUILD)/%/route.def: $(BUILD)/%/route.odb
 
 # hand-off: DEF, netlist, abstract, parasitics
 $(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
-	$(call stamp,finish,design floorplan route finish,$< constraints/$*/func.sdc flow/platform.tcl flow/timing.tcl flow/finish.tcl)
+	$(call stamp,finish,design floorplan route finish,$< constraints/$*/$(LAYOUT_SDC).sdc flow/platform.tcl flow/timing.tcl flow/finish.tcl)
 
 $(BUILD)/%/final.def: $(BUILD)/%/final.stamp
 	$(call run_stage,finish,final)
@@ -155,7 +159,7 @@ final: $(addprefix final-,$(PARTITIONS))
 .PHONY: macro-clocks-bad
 macro-clocks-bad: $(BUILD)/cfar_lane/cts.odb
 	@mkdir -p $(BUILD)/macro_clocks_bad
-	@DESIGN=cfar_lane RESULTS=$(BUILD)/macro_clocks_bad THREADS=$(THREADS) SDC=constraints/cfar_lane/func.sdc \
+	@DESIGN=cfar_lane RESULTS=$(BUILD)/macro_clocks_bad THREADS=$(THREADS) SDC=constraints/cfar_lane/$(LAYOUT_SDC).sdc \
 	LANE_DB=$(BUILD)/cfar_lane/cts.odb $(PNR) tests/cases/macro_clocks_bad/run.tcl > $(BUILD)/macro_clocks_bad/run.log 2>&1; \
 	status=$$?; grep -h "^macro clocks bad" $(BUILD)/macro_clocks_bad/run.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^macro clocks bad: 4 of 4 faults found" $(BUILD)/macro_clocks_bad/run.log; then \

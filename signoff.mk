@@ -1,6 +1,7 @@
-# The whole sign-off: the lanes, the angle partition and the top on them, the sign-off
-# command on each level, one run at a time with the partitions first, then the project's
-# own checks.
+# The whole sign-off: the lanes, the angle partition and the top on them, built once with
+# the 1.2 GHz grade's constraints, then the sign-off command on each level with the locked
+# 937 ps sets and with the grade's, one run at a time with the partitions first, then the
+# project's own checks of both grades.
 SIGNOFF ?= signoff
 SIGNOFF_RUN_CORES ?= 8
 # Each whole run writes its figures to runs/signoff.csv.
@@ -8,10 +9,10 @@ SIGNOFF_FLAGS ?= --record
 # SIGNOFF_BUILD=true judges the layouts that the build folder holds, without a rebuild
 SIGNOFF_BUILD ?= $(MAKE)
 SIGNOFF_DIR = $(BUILD)/signoff/steps
-SIGNOFF_LEVELS = cfar_lane cfar_angle cfar_top
-SIGNOFF_OWN = flat-timing port-table-check scan-chip xcheck check-floorplan slvt-share \
-  top-views-check clock-figures macro-duty spare-check spare-check-bad abstract-check abstract-check-bad \
-  proof-lane-control
+SIGNOFF_LEVELS = cfar_lane cfar_angle cfar_top cfar_lane_1200 cfar_angle_1200 cfar_top_1200
+SIGNOFF_OWN = flat-timing port-table-check flat-timing-1200 port-table-check-1200 scan-chip xcheck check-floorplan \
+  slvt-share top-views-check clock-figures macro-duty spare-check spare-check-bad abstract-check abstract-check-bad \
+  proof-lane-control endpoint-slack-cfar_lane endpoint-slack-cfar_angle
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 # steps, in the order in which free job slots take them
@@ -41,11 +42,15 @@ signoff-final-top: signoff-final-cfar_lane signoff-final-cfar_angle
 signoff-cfar_lane: signoff-final-cfar_lane
 signoff-cfar_angle: signoff-final-cfar_angle | signoff-cfar_lane
 signoff-cfar_top: signoff-final-top | signoff-cfar_angle
-$(addprefix signoff-,$(SIGNOFF_OWN)): signoff-final-top | signoff-cfar_top
+signoff-cfar_lane_1200: signoff-final-cfar_lane | signoff-cfar_top
+signoff-cfar_angle_1200: signoff-final-cfar_angle | signoff-cfar_lane_1200
+signoff-cfar_top_1200: signoff-final-top | signoff-cfar_angle_1200
+$(addprefix signoff-,$(SIGNOFF_OWN)): signoff-final-top | signoff-cfar_top_1200
 
 # The own checks remake the stamps of the views that they read, so they run one at a
 # time, and the port table is checked against the flat timing of the same run.
 signoff-port-table-check: signoff-flat-timing
+signoff-port-table-check-1200: signoff-flat-timing-1200
 signoff_own_chain = $(if $(word 2,$(1)),$(eval signoff-$(word 2,$(1)): | signoff-$(word 1,$(1)))$(call signoff_own_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(call signoff_own_chain,$(SIGNOFF_OWN))
 

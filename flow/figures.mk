@@ -63,13 +63,14 @@ clock-figures-bad:
 	  && grep -qF "fault: u_banks.g_bank[1].u_bank.u_ram/clk is driven from u_banks.g_bank[0].u_bank.u_clock_gate.u_icg" $(CLOCK_BAD_LOG) \
 	  && grep -F "fault: u_banks.g_bank[2].u_bank.u_ram/clk arrives at" $(CLOCK_BAD_LOG) | grep -q "outside the registers'"
 
-# setup slack of every endpoint of a routed partition at SS, for the spares' slack reserve
+# setup slack of every endpoint of a routed partition at SS with the layout's constraints,
+# for the spares' slack reserve
 SLACK_LIMITS = 30 40 50 60 80 100
 .PHONY: endpoint-slack-cfar_lane endpoint-slack-cfar_angle
 endpoint-slack-cfar_lane endpoint-slack-cfar_angle: endpoint-slack-%:
 	$(if $(PNR),,$(error PNR, the place-and-route command, is not set))
 	@mkdir -p $(BUILD)/endpoint_slack
-	@DESIGN=$* RESULTS=$(BUILD)/endpoint_slack THREADS=$(THREADS) SDC=constraints/$*/func.sdc \
+	@DESIGN=$* RESULTS=$(BUILD)/endpoint_slack THREADS=$(THREADS) SDC=constraints/$*/$(LAYOUT_SDC).sdc \
 	SLACK_DB=$(BUILD)/$*/route.odb SPEF=$(BUILD)/$*/final.spef SLACK_LIMITS="$(SLACK_LIMITS)" \
 	$(PNR) flow/endpoint_slack.tcl > $(BUILD)/endpoint_slack/$*.log 2>&1 || { tail -20 $(BUILD)/endpoint_slack/$*.log; exit 1; }
 	@grep -h "^endpoint slack" $(BUILD)/endpoint_slack/$*.log

@@ -39,7 +39,7 @@ $(if $(PNR),,$(error PNR, the place-and-route command, is not set))
 @echo "$(2) of $(TOP)"
 @start=$$(date +%s); \
 DESIGN=$(TOP) RESULTS=$(TOP_BUILD) THREADS=$(THREADS) \
-NETLIST=$(TOP_BUILD)/synth.v SDC=constraints/$(TOP)/func.sdc \
+NETLIST=$(TOP_BUILD)/synth.v SDC=constraints/$(TOP)/$(LAYOUT_SDC).sdc \
 BLOCK_LEFS="$(TOP_BLOCK_LEFS)" BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
 $(PNR) flow/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }; \
 echo "$(2) of $(TOP) took $$(( $$(date +%s) - start )) s"
@@ -71,7 +71,7 @@ power-sources: $(TOP_BUILD)/power_sources.toml flow/power_sources.py
 
 # placement: global placement, scan chains, repair, legal placement, timing at SS
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.odb FORCE
-	$(call top_stamp,place,design floorplan pdn place spares route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/func.sdc \
+	$(call top_stamp,place,design floorplan pdn place spares route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/$(LAYOUT_SDC).sdc \
 	  flow/platform.tcl flow/timing.tcl flow/checks.tcl flow/place_top.tcl flow/spares.tcl flow/spare_grid.tcl \
 	  flow/spare_reach.txt)
 
@@ -83,7 +83,7 @@ $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.odb
 
 # clock tree: FIFO clock pins on the register tree, setup and hold repair
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb FORCE
-	$(call top_stamp,cts,design cts route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/func.sdc flow/platform.tcl \
+	$(call top_stamp,cts,design cts route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/$(LAYOUT_SDC).sdc flow/platform.tcl \
 	  flow/timing.tcl flow/macro_clocks.tcl flow/cts_top.tcl flow/cts_repair.tcl)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
@@ -91,7 +91,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 
 # routing: global route with repair, detailed route, fill
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb FORCE
-	$(call top_stamp,route,design cts route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/func.sdc flow/platform.tcl \
+	$(call top_stamp,route,design cts route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/$(LAYOUT_SDC).sdc flow/platform.tcl \
 	  flow/timing.tcl flow/route_top.tcl flow/route_detail.tcl)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
@@ -102,7 +102,7 @@ $(TOP_BUILD)/route.def: $(TOP_BUILD)/route.odb
 
 # hand-off: checks, DEF, netlist, parasitics, timing at SS and FF
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb FORCE
-	$(call top_stamp,final,design floorplan route finish,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/func.sdc flow/platform.tcl \
+	$(call top_stamp,final,design floorplan route finish,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/$(LAYOUT_SDC).sdc flow/platform.tcl \
 	  flow/timing.tcl flow/finish_top.tcl)
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp
