@@ -70,7 +70,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -min_size 200 -across
 
 # constraints
-read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The port budgets count from the registers' mean clock arrival, as the clock of an ideal
 # tree does. Without a latency here the estimate's tree would be taken off every output.

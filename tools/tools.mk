@@ -30,7 +30,7 @@ SYNTH_LEVELS = cfar_lane cfar_angle cfar_top
 # level, cells per cycle, output folder, sources
 define run_synthesis
 mkdir -p $(3)
-$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+SYNTH_SDC=constraints/$(1)/$(LAYOUT_SDC).sdc $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
 grep -hF "[FLOW-040]" $(3)/synth.log
 cat $(3)/synth_counts.txt
 endef
@@ -45,7 +45,7 @@ trial_sources = $(1)/cfar_sizing.sv $(filter-out rtl/cfar_sizing.sv,$(2))
 define level_rules
 $(BUILD)/$(1)/synth.stamp: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum tools/synth.tcl constraints/$(1)/func.sdc $$($(1)_RTL) > $$@.new
+	@sha256sum tools/synth.tcl constraints/$(1)/$$(LAYOUT_SDC).sdc $$($(1)_RTL) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
@@ -55,7 +55,7 @@ $(BUILD)/$(1)/trial/p%/cfar_sizing.sv: rtl/cfar_sizing.sv
 	@mkdir -p $$(@D)
 	$$(call sizing_copy,$$*,$$@)
 
-$(BUILD)/$(1)/trial/p%/synth.v: tools/synth.tcl constraints/$(1)/func.sdc $$($(1)_RTL) $(BUILD)/$(1)/trial/p%/cfar_sizing.sv
+$(BUILD)/$(1)/trial/p%/synth.v: tools/synth.tcl constraints/$(1)/$$(LAYOUT_SDC).sdc $$($(1)_RTL) $(BUILD)/$(1)/trial/p%/cfar_sizing.sv
 	$$(call run_synthesis,$(1),$$*,$(BUILD)/$(1)/trial/p$$*,$$(call trial_sources,$(BUILD)/$(1)/trial/p$$*,$$($(1)_RTL)))
 
 .PHONY: synth-$(1) synth-trial-$(1) eqcheck-$(1)
