@@ -14,7 +14,8 @@ CI_STEPS = place-cfar_lane signoff-cfar_top signoff-cfar_angle place-cfar_angle 
   route-cfar_lane route-cfar_angle early-cfar_top check-floorplan slvt-share equivalence-place-cfar_lane early-cfar_lane early-cfar_angle \
   signoff-cfar_lane xcheck xcheck-bad model flow-checks-bad \
   check-floorplan-bad slvt-share-bad clock-figures-bad clock-figures-angle-bad macro-duty macro-clocks-bad \
-  spare-check-placed spare-check-bad
+  spare-check-placed spare-check-bad early-cfar_lane_1200 early-cfar_angle_1200 early-cfar_top_1200 unit-record \
+  grade-budgets-check grade-budgets-check-bad
 
 # function
 ci_command_model = $(PYTHON) -m pytest -q tests/test_model.py
@@ -27,6 +28,11 @@ ci_command_signoff-cfar_angle = $(SIGNOFF) run signoff/cfar_angle.toml --only lo
 ci_command_xcheck = $(MAKE) xcheck
 
 ci_command_xcheck-bad = $(MAKE) xcheck-bad
+ci_command_unit-record = $(MAKE) unit-record
+
+# the grade's budgets and configurations against their generator
+ci_command_grade-budgets-check = $(MAKE) grade-budgets-check
+ci_command_grade-budgets-check-bad = $(MAKE) grade-budgets-check-bad
 
 # flow through placement, and the placed lane against its RTL
 ci_command_place-cfar_lane = $(MAKE) place-cfar_lane
@@ -43,11 +49,14 @@ ci_command_route-cfar_angle = $(MAKE) $(call ci_placed,cfar_angle) route-cfar_an
 ci_command_flow-checks-bad = $(MAKE) flow-checks-bad
 
 # constraints and taps of every placed level
-ci_early = $(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/place.def \
+ci_early = $(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(subst _1200,,$(1))/place.def \
   -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-$(1).early
 ci_command_early-cfar_lane = $(call ci_early,cfar_lane)
 ci_command_early-cfar_angle = $(call ci_early,cfar_angle)
 ci_command_early-cfar_top = $(call ci_early,cfar_top)
+ci_command_early-cfar_lane_1200 = $(call ci_early,cfar_lane_1200)
+ci_command_early-cfar_angle_1200 = $(call ci_early,cfar_angle_1200)
+ci_command_early-cfar_top_1200 = $(call ci_early,cfar_top_1200)
 
 # floorplan and scan targets, SLVT share
 ci_command_check-floorplan = $(MAKE) $(CI_TOP) $(call ci_placed,cfar_lane cfar_angle cfar_top) \
@@ -66,6 +75,9 @@ ci_command_spare-check-bad = $(MAKE) $(call ci_routed,cfar_lane) spare-check-bad
 ci-place-top: ci-place-cfar_lane ci-place-cfar_angle ci-synth-cfar_top
 ci-equivalence-place-cfar_lane ci-early-cfar_lane: ci-place-cfar_lane
 ci-early-cfar_angle: ci-place-cfar_angle
+ci-early-cfar_lane_1200: ci-place-cfar_lane
+ci-early-cfar_angle_1200: ci-place-cfar_angle
+ci-early-cfar_top_1200: ci-place-top
 ci-route-cfar_lane: ci-place-cfar_lane
 ci-macro-clocks-bad: ci-route-cfar_lane
 ci-spare-check-placed: ci-place-cfar_lane ci-place-cfar_angle
