@@ -26,7 +26,6 @@ module angle_window (
   // prefix_q[i] holds the sum of angles 0 to i, modulo 2^27. Only differences are used, and every
   // window sum fits in 27 bits, so the wrap never reaches a result.
   logic [15:0][26:0] prefix_q;
-  logic [15:0][19:0] guard_delay_q;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
@@ -36,7 +35,32 @@ module angle_window (
       prefix_q[12+j] <= 27'(partial_q[12+j]) + 27'(partial_q[3]) + 27'(partial_q[7])
                         + 27'(partial_q[11]);
     end
-    guard_delay_q <= guard_q;
+  end
+
+  // guard box along angle
+  // the box is summed beside the prefixes, so the last stage subtracts it as one operand.
+  // guard_half changes with a tile's first position, a cycle before that position gets here.
+  logic [15:0][19:0] guard_below;
+  logic [15:0][19:0] guard_above;
+  logic [15:0][21:0] guard_box_q;
+
+  always_comb begin
+    for (int a = 0; a < 16; a++) begin
+      guard_below[a] = '0;
+      guard_above[a] = '0;
+      if (guard_half && a > 0) begin
+        guard_below[a] = guard_q[a-1];
+      end
+      if (guard_half && a < 15) begin
+        guard_above[a] = guard_q[a+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 16; a++) begin
+      guard_box_q[a] <= 22'(guard_q[a]) + 22'(guard_below[a]) + 22'(guard_above[a]);
+    end
   end
 
   // window ends
@@ -64,28 +88,10 @@ module angle_window (
     end
   end
 
-  // guard box along angle
-  logic [15:0][19:0] guard_below;
-  logic [15:0][19:0] guard_above;
-
-  always_comb begin
-    for (int a = 0; a < 16; a++) begin
-      guard_below[a] = '0;
-      guard_above[a] = '0;
-      if (guard_half && a > 0) begin
-        guard_below[a] = guard_delay_q[a-1];
-      end
-      if (guard_half && a < 15) begin
-        guard_above[a] = guard_delay_q[a+1];
-      end
-    end
-  end
-
   // training sum: outer window less guard box
   always_ff @(posedge clk) begin
     for (int a = 0; a < 16; a++) begin
-      noise[a] <= window_high[a] - window_low[a] - 27'(guard_delay_q[a]) - 27'(guard_below[a])
-                  - 27'(guard_above[a]);
+      noise[a] <= window_high[a] - window_low[a] - 27'(guard_box_q[a]);
     end
   end
 
