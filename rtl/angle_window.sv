@@ -8,34 +8,62 @@ module angle_window (
 );
 
   // running sums inside each group of four angles
-  logic [15:0][25:0] partial_q;
+  // each register is only as wide as its sum, since synthesis keeps every register bit, zeros too.
+  logic [15:0][25:0] partial;
   logic [15:0][19:0] guard_q;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      partial_q[4*k] <= 26'(outer_sum[4*k]);
-      partial_q[4*k+1] <= 26'(outer_sum[4*k]) + 26'(outer_sum[4*k+1]);
-      partial_q[4*k+2] <= 26'(outer_sum[4*k]) + 26'(outer_sum[4*k+1]) + 26'(outer_sum[4*k+2]);
-      partial_q[4*k+3] <= 26'(outer_sum[4*k]) + 26'(outer_sum[4*k+1]) + 26'(outer_sum[4*k+2])
-                          + 26'(outer_sum[4*k+3]);
+  for (genvar k = 0; k < 4; k++) begin : g_group
+    logic [23:0] one_q;
+    logic [24:0] two_q;
+    logic [25:0] three_q;
+    logic [25:0] four_q;
+
+    always_ff @(posedge clk) begin
+      one_q <= outer_sum[4*k];
+      two_q <= 25'(outer_sum[4*k]) + 25'(outer_sum[4*k+1]);
+      three_q <= 26'(outer_sum[4*k]) + 26'(outer_sum[4*k+1]) + 26'(outer_sum[4*k+2]);
+      four_q <= 26'(outer_sum[4*k]) + 26'(outer_sum[4*k+1]) + 26'(outer_sum[4*k+2])
+                + 26'(outer_sum[4*k+3]);
     end
+
+    assign partial[4*k] = 26'(one_q);
+    assign partial[4*k+1] = 26'(two_q);
+    assign partial[4*k+2] = three_q;
+    assign partial[4*k+3] = four_q;
+  end
+
+  always_ff @(posedge clk) begin
     guard_q <= guard_sum;
   end
 
   // prefix sums over angle
-  // prefix_q[i] holds the sum of angles 0 to i, modulo 2^27. Only differences are used, and every
+  // prefix[i] holds the sum of angles 0 to i, modulo 2^27. Only differences are used, and every
   // window sum fits in 27 bits, so the wrap never reaches a result.
-  logic [15:0][26:0] prefix_q;
+  logic [15:0][26:0] prefix;
+  logic [23:0]       first_q;
+  logic [24:0]       second_q;
+  logic [25:0]       third_q;
+  logic [25:0]       fourth_q;
+  logic [15:4][26:0] prefix_q;
 
   always_ff @(posedge clk) begin
+    first_q <= 24'(partial[0]);
+    second_q <= 25'(partial[1]);
+    third_q <= partial[2];
+    fourth_q <= partial[3];
     for (int j = 0; j < 4; j++) begin
-      prefix_q[j] <= 27'(partial_q[j]);
-      prefix_q[4+j] <= 27'(partial_q[4+j]) + 27'(partial_q[3]);
-      prefix_q[8+j] <= 27'(partial_q[8+j]) + 27'(partial_q[3]) + 27'(partial_q[7]);
-      prefix_q[12+j] <= 27'(partial_q[12+j]) + 27'(partial_q[3]) + 27'(partial_q[7])
-                        + 27'(partial_q[11]);
+      prefix_q[4+j] <= 27'(partial[4+j]) + 27'(partial[3]);
+      prefix_q[8+j] <= 27'(partial[8+j]) + 27'(partial[3]) + 27'(partial[7]);
+      prefix_q[12+j] <= 27'(partial[12+j]) + 27'(partial[3]) + 27'(partial[7])
+                        + 27'(partial[11]);
     end
   end
+
+  assign prefix[0] = 27'(first_q);
+  assign prefix[1] = 27'(second_q);
+  assign prefix[2] = 27'(third_q);
+  assign prefix[3] = 27'(fourth_q);
+  assign prefix[15:4] = prefix_q;
 
   // guard box along angle
   // the box is summed beside the prefixes, so the last stage subtracts it as one operand.
@@ -79,9 +107,9 @@ module angle_window (
       window_low[a] = '0;
       for (int h = 0; h <= widest; h++) begin
         if (int'(outer_half) == h || (h == widest && int'(outer_half) > h)) begin
-          window_high[a] = prefix_q[a+h];
+          window_high[a] = prefix[a+h];
           if (a - h - 1 >= 0) begin
-            window_low[a] = prefix_q[a-h-1];
+            window_low[a] = prefix[a-h-1];
           end
         end
       end
