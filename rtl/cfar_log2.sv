@@ -78,9 +78,17 @@ module cfar_log2 #(
     endcase
   end
 
+  // mantissa plus correction carries into the exponent only at mantissa 127, where the
+  // correction is 1, so the exponent takes a plain increment beside the 7-bit add.
+  logic       exponent_carry;
+  logic [6:0] corrected;
+
+  assign exponent_carry = &mantissa_q;
+  assign corrected = mantissa_q + 7'(correction);
+
   always_ff @(posedge clk) begin
     if (nonzero_q) begin
-      log_value <= {lead_q, mantissa_q} + 12'(correction);
+      log_value <= {lead_q + KW'(exponent_carry), corrected};
     end else begin
       log_value <= '0;
     end
