@@ -1,6 +1,6 @@
 module angle_window (
   input  logic              clk,
-  input  logic [1:0]        outer_half,
+  input  logic [3:0]        outer_select,
   input  logic              guard_half,
   input  logic [15:0][23:0] outer_sum,
   input  logic [15:0][19:0] guard_sum,
@@ -94,23 +94,24 @@ module angle_window (
   // window ends
   // the window of angle a runs from a-Ha to a+Ha. Its sum is prefix[a+Ha] - prefix[a-Ha-1], with
   // prefix[-1] = 0. Angle a is tested only while Ha <= min(a, 15-a), so larger Ha reuse the widest
-  // legal window of that angle and the selects near the ends shrink.
+  // legal window of that angle and the selects near the ends shrink. Ha comes one-hot, decoded
+  // after the settings are taken and before the tile's first position reaches this stage.
   logic [15:0][26:0] window_high;
   logic [15:0][26:0] window_low;
 
   always_comb begin
     for (int a = 0; a < 16; a++) begin
-      int widest;
+      int   widest;
+      logic chosen;
       widest = a < 15 - a ? a : 15 - a;
       widest = widest < 3 ? widest : 3;
       window_high[a] = '0;
       window_low[a] = '0;
       for (int h = 0; h <= widest; h++) begin
-        if (int'(outer_half) == h || (h == widest && int'(outer_half) > h)) begin
-          window_high[a] = prefix[a+h];
-          if (a - h - 1 >= 0) begin
-            window_low[a] = prefix[a-h-1];
-          end
+        chosen = h < widest ? outer_select[h] : |(outer_select >> h);
+        window_high[a] = window_high[a] | ({27{chosen}} & prefix[a+h]);
+        if (a - h - 1 >= 0) begin
+          window_low[a] = window_low[a] | ({27{chosen}} & prefix[a-h-1]);
         end
       end
     end

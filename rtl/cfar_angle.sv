@@ -214,6 +214,7 @@ module cfar_angle #(
   logic [11:0]              estimate_bias_plain_q;
   logic [11:0]              estimate_bias_flagged_q;
   logic [15:0]              angle_inside_q;
+  logic [3:0]               angle_select_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
@@ -235,6 +236,7 @@ module cfar_angle #(
       mean_bias_q[a] <= 13'(plane_mean[a]) + 13'(training_log_q);
       angle_inside_q[a] <= a >= int'(angle_half_q) && a <= 15 - int'(angle_half_q);
     end
+    angle_select_q <= 4'b0001 << angle_half_q;
     cut_bias_plain_q <= 15'(training_log_q) - 15'(threshold_q) + 15'd1;
     cut_bias_flagged_q <= 15'(training_log_q) - 15'(threshold_q) - 15'(offset_q) + 15'd1;
     estimate_bias_plain_q <= -training_log_q;
@@ -285,12 +287,12 @@ module cfar_angle #(
   logic [15:0][26:0] noise;
 
   angle_window u_window (
-    .clk        (clk),
-    .outer_half (angle_half_q),
-    .guard_half (angle_guard_q),
-    .outer_sum  (outer_sum),
-    .guard_sum  (guard_sum),
-    .noise      (noise)
+    .clk          (clk),
+    .outer_select (angle_select_q),
+    .guard_half   (angle_guard_q),
+    .outer_sum    (outer_sum),
+    .guard_sum    (guard_sum),
+    .noise        (noise)
   );
 
   // per-angle logs and comparisons
