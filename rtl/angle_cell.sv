@@ -51,22 +51,23 @@ module angle_cell (
   // with C = L(N) - threshold - offset + 1, the test Lc >= max(L(noise) - L(N), mean) + offset + threshold
   // becomes Lc + C > L(noise) and Lc + C > mean + L(N), so the estimate itself is only formed for
   // the record, one stage later. The 1 in C makes the strict compare hold at equality.
-  logic [14:0]        cut_bias;
-  logic signed [15:0] biased_cut;
-  logic signed [15:0] noise_signed;
-  logic signed [15:0] mean_signed;
-  logic               below_mean;
+  // each test is the sign of one three-operand difference, so a single carry chain decides it.
+  logic [14:0] cut_bias;
+  logic [16:0] bias_wide;
+  logic [16:0] noise_margin;
+  logic [16:0] mean_margin;
+  logic        below_mean;
 
   assign cut_bias = row_flag ? cut_bias_flagged : cut_bias_plain;
-  assign biased_cut = signed'({4'b0000, cut_log_5} + {cut_bias[14], cut_bias});
-  assign noise_signed = signed'({4'b0000, noise_log});
-  assign mean_signed = signed'({3'b000, mean_bias});
+  assign bias_wide = {{2{cut_bias[14]}}, cut_bias};
+  assign noise_margin = 17'(noise_log) - 17'(cut_log_5) - bias_wide;
+  assign mean_margin = 17'(mean_bias) - 17'(cut_log_5) - bias_wide;
   assign below_mean = {1'b0, noise_log} < mean_bias;
 
   logic [11:0] floored_q;
 
   always_ff @(posedge clk) begin
-    hit <= biased_cut > noise_signed && biased_cut > mean_signed;
+    hit <= noise_margin[16] && mean_margin[16];
     floor_bit <= below_mean;
     floored_q <= below_mean ? mean_bias[11:0] : noise_log[11:0];
     flag_bit <= row_flag;
