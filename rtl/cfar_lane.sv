@@ -61,19 +61,24 @@ module cfar_lane #(
   end
 
   // windows, taken at test start
-  logic [1:0] guard_range_q;
+  // The range guard is kept as the two row enables of the guard box, decoded ahead of
+  // the register, because its fan-out into every slot's guard sum sets the critical path.
+  logic       guard_near_q;
+  logic       guard_far_q;
   logic [2:0] outer_range_q;
   logic       guard_doppler_q;
   logic [2:0] outer_doppler_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      guard_range_q <= 2'd1;
+      guard_near_q <= 1'b1;
+      guard_far_q <= 1'b0;
       outer_range_q <= 3'd3;
       guard_doppler_q <= 1'b1;
       outer_doppler_q <= 3'd3;
     end else if (ctl_start) begin
-      guard_range_q <= cfg_gr;
+      guard_near_q <= cfg_gr != 2'd0;
+      guard_far_q <= cfg_gr[1];
       outer_range_q <= cfg_hr;
       guard_doppler_q <= cfg_gd;
       outer_doppler_q <= cfg_hd;
@@ -223,7 +228,8 @@ module cfar_lane #(
       .CELLS_PER_CYCLE (P)
     ) u_slot (
       .clk           (clk),
-      .guard_range   (guard_range_q),
+      .guard_near    (guard_near_q),
+      .guard_far     (guard_far_q),
       .outer_range   (outer_range_q),
       .guard_doppler (guard_doppler_q),
       .enter_live    (enter_live),

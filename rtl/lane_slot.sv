@@ -2,7 +2,8 @@ module lane_slot #(
   parameter int CELLS_PER_CYCLE = 4
 ) (
   input  logic        clk,
-  input  logic [1:0]  guard_range,
+  input  logic        guard_near,
+  input  logic        guard_far,
   input  logic [2:0]  outer_range,
   input  logic        guard_doppler,
   input  logic        enter_live,
@@ -108,10 +109,10 @@ module lane_slot #(
   logic [17:0] far_low;
   logic [19:0] guard_next;
 
-  assign near_high = rows_q[PHASES] & {18{guard_range != 2'd0}};
-  assign near_low = rows_q[3 * PHASES] & {18{guard_range != 2'd0}};
-  assign far_high = rows_q[0] & {18{guard_range[1]}};
-  assign far_low = rows_q[4 * PHASES] & {18{guard_range[1]}};
+  assign near_high = rows_q[PHASES] & {18{guard_near}};
+  assign near_low = rows_q[3 * PHASES] & {18{guard_near}};
+  assign far_high = rows_q[0] & {18{guard_far}};
+  assign far_low = rows_q[4 * PHASES] & {18{guard_far}};
   assign guard_next = 20'(rows_q[2 * PHASES]) + 20'(near_high) + 20'(near_low) + 20'(far_high) + 20'(far_low);
 
   // cell under test
