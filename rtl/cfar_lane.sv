@@ -62,23 +62,24 @@ module cfar_lane #(
 
   // windows, taken at test start
   // The range guard is kept as the two row enables of the guard box, decoded ahead of
-  // the register, because its fan-out into every slot's guard sum sets the critical path.
-  logic       guard_near_q;
-  logic       guard_far_q;
-  logic [2:0] outer_range_q;
-  logic       guard_doppler_q;
-  logic [2:0] outer_doppler_q;
+  // the register and held once for each slot, because its fan-out into the guard sums
+  // sets the critical path.
+  logic [P-1:0] guard_near_q;
+  logic [P-1:0] guard_far_q;
+  logic [2:0]   outer_range_q;
+  logic         guard_doppler_q;
+  logic [2:0]   outer_doppler_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      guard_near_q <= 1'b1;
-      guard_far_q <= 1'b0;
+      guard_near_q <= '1;
+      guard_far_q <= '0;
       outer_range_q <= 3'd3;
       guard_doppler_q <= 1'b1;
       outer_doppler_q <= 3'd3;
     end else if (ctl_start) begin
-      guard_near_q <= cfg_gr != 2'd0;
-      guard_far_q <= cfg_gr[1];
+      guard_near_q <= {P{cfg_gr != 2'd0}};
+      guard_far_q <= {P{cfg_gr[1]}};
       outer_range_q <= cfg_hr;
       guard_doppler_q <= cfg_gd;
       outer_doppler_q <= cfg_hd;
@@ -228,8 +229,8 @@ module cfar_lane #(
       .CELLS_PER_CYCLE (P)
     ) u_slot (
       .clk           (clk),
-      .guard_near    (guard_near_q),
-      .guard_far     (guard_far_q),
+      .guard_near    (guard_near_q[j]),
+      .guard_far     (guard_far_q[j]),
       .outer_range   (outer_range_q),
       .guard_doppler (guard_doppler_q),
       .enter_live    (enter_live),

@@ -24,7 +24,7 @@ module lane_slot #(
   // every second cycle, so each delay of one position is two registers long.
   localparam int PHASES = 4 / CELLS_PER_CYCLE;
   localparam int DIFFERENCE_DEPTH = 16 * PHASES;
-  localparam int ROWS_DEPTH = 4 * PHASES + 1;
+  localparam int ROWS_DEPTH = 4 * PHASES;
   localparam int CUT_DEPTH = 2 * PHASES + 2;
 
   // entering minus leaving row
@@ -102,18 +102,28 @@ module lane_slot #(
   end
 
   // guard box
-  // rows_q[k * PHASES] holds range bin r + 2 - k of the position being finished.
+  // rows_q[k * PHASES] holds range bin r + 2 - k of the position being finished. The
+  // four older rows of the box are added one cycle ahead from the taps before them, so
+  // only the newest far row is added in the last cycle.
   logic [17:0] near_high;
   logic [17:0] near_low;
-  logic [17:0] far_high;
   logic [17:0] far_low;
+  logic [19:0] guard_older;
+  logic [19:0] guard_older_q;
+  logic [17:0] far_high;
   logic [19:0] guard_next;
 
-  assign near_high = rows_q[PHASES] & {18{guard_near}};
-  assign near_low = rows_q[3 * PHASES] & {18{guard_near}};
+  assign near_high = rows_q[PHASES - 1] & {18{guard_near}};
+  assign near_low = rows_q[3 * PHASES - 1] & {18{guard_near}};
+  assign far_low = rows_q[4 * PHASES - 1] & {18{guard_far}};
+  assign guard_older = 20'(rows_q[2 * PHASES - 1]) + 20'(near_high) + 20'(near_low) + 20'(far_low);
+
+  always_ff @(posedge clk) begin
+    guard_older_q <= guard_older;
+  end
+
   assign far_high = rows_q[0] & {18{guard_far}};
-  assign far_low = rows_q[4 * PHASES] & {18{guard_far}};
-  assign guard_next = 20'(rows_q[2 * PHASES]) + 20'(near_high) + 20'(near_low) + 20'(far_high) + 20'(far_low);
+  assign guard_next = guard_older_q + 20'(far_high);
 
   // cell under test
   logic [CUT_DEPTH-1:0][15:0] centre_q;
