@@ -5,6 +5,7 @@ source [file join $flow_dir timing.tcl]
 read_db [file join $results place.odb]
 read_constraints $::env(SDC)
 set_dont_use $design(dont_use)
+set_dont_use $design(setup_cells)
 set block [ord::get_db_block]
 
 # macro clock pins

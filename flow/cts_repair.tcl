@@ -1,9 +1,7 @@
 # setup, then hold with the shift paths
 # Hold repair pads only the ends that miss its margin. By default it pads those that
 # meet it too, which took 1,900 buffers more at the top.
-with_spare_flops_held {
-  repair_timing -setup
-}
+repair_setup
 with_shift_paths {
   repair_timing -hold -hold_margin $cts(hold_margin) -hold_missed_only
 }

@@ -11,6 +11,7 @@ foreach lib $::env(BLOCK_LIBS) {
 }
 read_constraints $::env(SDC)
 set_dont_use $design(dont_use)
+set_dont_use $design(setup_cells)
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(min_clock_layer)-$route(max_layer)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -5,6 +5,7 @@ source [file join $flow_dir checks.tcl]
 read_db [file join $results floorplan.odb]
 read_constraints $::env(SDC)
 set_dont_use $design(dont_use)
+set_dont_use $design(setup_cells)
 check_macro_placement
 
 # one tie cell for each constant load

@@ -13,6 +13,7 @@ read_constraints $::env(SDC)
 set_layer_rc -layer M8 -resistance $pdn(m8_resistance)
 set_layer_rc -layer M9 -resistance $pdn(m9_resistance)
 set_dont_use $design(dont_use)
+set_dont_use $design(setup_cells)
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(min_clock_layer)-$route(max_layer)
 check_macro_placement
 

@@ -6,6 +6,7 @@ read_db [file join $results cts.odb]
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_dont_use $design(dont_use)
+set_dont_use $design(setup_cells)
 
 # layers
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(min_clock_layer)-$route(max_layer)
@@ -19,9 +20,7 @@ read_constraints $::env(SDC)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-with_spare_flops_held {
-  repair_timing -setup
-}
+repair_setup
 with_shift_paths {
   repair_timing -hold -hold_margin $cts(hold_margin) -hold_missed_only
 }

@@ -11,6 +11,7 @@ foreach lib $::env(BLOCK_LIBS) {
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_dont_use $design(dont_use)
+set_dont_use $design(setup_cells)
 
 # layers
 # The partitions' abstracts obstruct M1 to M6 over their whole outlines, so top nets
@@ -30,9 +31,7 @@ read_constraints $::env(SDC)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-with_spare_flops_held {
-  repair_timing -setup
-}
+repair_setup
 
 # detailed route, repair and fill
 source [file join $flow_dir route_detail.tcl]

@@ -86,10 +86,14 @@ proc with_shift_paths {body} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Setup repair also sizes cells on paths that meet, spare flops among them, and these must
-# keep their master. They are held only while it runs, since a dont_touch flop stops the
-# tree builder and hold repair may need to pad their scan inputs.
-proc with_spare_flops_held {body} {
+# Setup repair may take the cells of design(setup_cells), which every other step leaves
+# alone: super-low Vt on a late path is cheaper in area than a larger cell or a buffer, but
+# as a port or hold buffer it only makes short paths faster. Setup repair also sizes cells
+# on paths that meet, spare flops among them, and these must keep their master. They are
+# held only while it runs, since a dont_touch flop stops the tree builder and hold repair
+# may need to pad their scan inputs.
+proc repair_setup {} {
+  global design
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -99,7 +103,10 @@ proc with_spare_flops_held {body} {
   if {[llength $flops] > 0} {
     set_dont_touch [get_cells $flops]
   }
-  uplevel 1 $body
+  unset_dont_use $design(setup_cells)
+  set_dont_use $design(dont_use)
+  repair_timing -setup
+  set_dont_use $design(setup_cells)
   if {[llength $flops] > 0} {
     unset_dont_touch [get_cells $flops]
   }

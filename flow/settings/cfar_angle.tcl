@@ -49,6 +49,11 @@ set floorplan(m6_offset) $lane(m6_offset)
 set place(density) 0.55
 set spares(pitch) 16.0
 
+# clock tree
+# Most hold buffers pad the queue's entry-to-entry shifts and the lane inputs, and each ps
+# of margin costs about 23 um2 of a core that the floorplan check holds to 53%.
+set cts(hold_margin) 8
+
 # routing
 set route(max_layer) M6
 # M6 takes the long buses along x and few pins, so it keeps more of its tracks for the

@@ -1,6 +1,7 @@
 # design
 set design(vts) {R L SL}
 set design(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG* SDFL*}
+set design(setup_cells) {*_ASAP7_75t_SL}
 set design(clock_wire_layer) M5
 
 # taps
