@@ -11,16 +11,19 @@ number of cells that each lane tests per cycle, and is 4. It changes the tile
 period, some latencies and which hits are dropped under load, and nothing else
 that is seen at the ports.
 
-This document describes release 1.4. Release 1.4 differs from release 1.3 only
-in bit 40 of the summary record (section Summary record), and was made as a
-metal-only ECO on the routed angle partition of release 1.3. Release 1.3 has the
-function of release 1.1, which differs from release 1.0 only in the hit test and
-in the range of a hit's estimate (section Detection). The ports, the order,
-drops, framing, flow control and reset rules are those of release 1.0.
+This document describes release 2.0. Its function is that of release 1.4,
+whose overflow bit in the summary record (section Summary record) is now part
+of the sources. Release 2.0 changes only the read side of the record output
+(section Record output), which moves the start of a test that waits for a
+summary by one cycle. No other latency at any port of the top or of a
+partition changes. Release 1.4 differs from release 1.3 only in bit 40 of the
+summary record. Release 1.3 has the function of release 1.1, which differs from
+release 1.0 only in the hit test and in the range of a hit's estimate (section
+Detection). The ports, the order, drops, framing, flow control and reset rules
+are those of release 1.0.
 
 The reference model in ``model/cfar_model.py`` implements the rules of release
-1.3 bit-exactly. With the ECO's patches applied (``eco/``), it implements those
-of release 1.4, and its output is what the testbench of each release expects.
+2.0 bit-exactly, and its output is what the testbench expects.
 
 Ports
 =====
@@ -36,7 +39,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Clock, 937 ps in functional mode, 10 ns in scan shift.
+     - Clock, 937 ps or, in the speed grade of 1.2 GHz, 833 ps in functional
+       mode, and 10 ns in scan shift.
    * - ``rst_n``
      - in
      - 1
@@ -583,17 +587,20 @@ Flow control and sequencing
      - every level is out of reset
 
 The test of a good tile starts when its load has ended with good framing and the
-summary of the previous tile has left on ``m_axis_det``, at the earliest in the
-cycle after that summary's transfer. With an always-ready output this condition
-is met long before the load ends. During the test the
-lanes read the tile, and the next load begins as soon as they have issued their
+summary of the previous tile has left on ``m_axis_det``. A test that waits for
+that summary starts at the earliest in the second cycle after the cycle of its
+transfer, one cycle later than in release 1.4, because the top registers the
+transfer before the sequencer sees it. With an always-ready output this
+condition is met long before the load ends. During the test the lanes read the
+tile, and the next load begins as soon as they have issued their
 last read, while ``u_angle`` and the record path still drain the tested tile.
 
 A tile with a framing error is not tested. The top writes its summary itself
 (sent 0, dropped 0, framing flag high, its own sequence number and TUSER and
 reject flags). It waits for the summaries of all earlier tiles to leave first,
 so this summary keeps its place after their records even under an output
-stall.
+stall. Like a test, it is written at the earliest in the second cycle after the
+last of those summaries has moved.
 
 The tile period is the time from the first data beat of a tile to the first data
 beat of the next tile, with an always-valid input and an always-ready output.
@@ -603,18 +610,39 @@ Record output
 -------------
 
 ``m_axis_det_tvalid``, ``tdata``, ``tuser`` and ``tlast`` come from one output
-register, and ``tvalid`` never waits for ``tready``. With an empty FIFO a
-record reaches ``tvalid`` three cycles after it moves on ``rec_*`` (see Cycle
-figures), as in release 1.4. While ``tready`` stays high, records leave one in
-each cycle for as long as the FIFO holds any.
+register. Behind it a two-entry buffer takes the records that the FIFO has read
+while the output register was full. ``m_axis_det_tready`` loads only flops (the
+output register, the buffer's valid bits and pointer, and a flop that registers
+a summary's transfer), so the FIFO's read and ``rec_ready`` never depend on it
+in the same cycle.
 
-While ``tready`` is low the output keeps its record, and the top reads up to
-two more records from the FIFO into a buffer behind the output register. A
-record therefore leaves in every cycle from the first cycle in which ``tready``
-is high again, and the FIFO's 32 entries, the buffer and the output register
-hold up to 35 records of a tile while the output stalls. A stall of any length
-or pattern never loses or repeats a record. Hits are dropped only in the
-staging queue of ``u_angle`` (section Order and drops).
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Case
+     - Behaviour
+   * - a record moving on ``rec_*`` to ``m_axis_det_tvalid``, FIFO and buffer
+       empty
+     - 3 cycles, as in release 1.4. The buffer adds no latency.
+   * - ``tvalid`` and ``tready``
+     - ``tvalid`` never waits for ``tready``, and is lowered only after a
+       transfer or in reset.
+   * - ``tready`` high with records waiting
+     - one record moves in each cycle, including the first cycle in which
+       ``tready`` is high after a stall.
+   * - ``tready`` low
+     - the output register keeps its record, and up to two more are read into
+       the buffer. Up to three records wait outside the FIFO, 35 in all with
+       its 32 entries.
+   * - a summary's transfer to a test or a misframed tile's summary that
+       waits for it
+     - one cycle later than in release 1.4 (sections Flow control and
+       sequencing and Cycle figures).
+
+A stall of any length or pattern never loses, repeats or reorders a record.
+Hits are dropped only in the staging queue of ``u_angle`` (section Order and
+drops).
 
 Reset
 =====
@@ -1006,7 +1034,7 @@ Cycle figures
 
 Each interval counts the cycles from the cycle in which its first event is seen
 to the cycle in which its second is seen. The figures are read from the RTL. All
-but the last were also seen in a simulation of a configuration beat and two
+but the last two were also seen in a simulation of a configuration beat and two
 tiles at each size.
 
 .. list-table::
@@ -1041,6 +1069,10 @@ tiles at each size.
    * - read of V(r) to its write in the column-sum RAM
      - 3
      - 3
+   * - a summary's transfer on ``m_axis_det`` to ``ctl_start`` high at the lane
+       pins, for a test that waits for it (3 in release 1.4)
+     - 4
+     - 4
 
 The test of a good tile also waits for the previous summary to leave on
 ``m_axis_det``, which with an always-ready output has happened before the tile's
