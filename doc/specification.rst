@@ -1582,59 +1582,10 @@ an input, when a spare flop has lost its master, place, clock or chain, or when 
 largest distance from a standard cell to the nearest unused spare of any kind
 exceeds the reach. It is seen to fail once on each of these (``tests/cases``).
 
-Spare check after an ECO
-------------------------
-
-An ECO'd level is checked with the settings and grid of the level that it starts
-from, against the start's spare list (``spares.tsv`` of the start's routed
-database), and with a list of its own in ``flow/settings``, named for the level
-(``cfar_angle_eco2_spares.txt``). Each line of that list gives ``used`` or
-``freed`` and one instance name, separated by a tab, and ``#`` begins a comment.
-For the spare check the list takes the place of the ``[frozen]`` table's
-``except``.
-
-The spares that an ECO uses leave holes in the grid by design, so after an ECO
-the reach is a reported figure and not a rule. For each kind the check gives the
-largest distance from a standard cell to the nearest unused spare and the number
-of standard cells beyond the reach of 19.5 um. Release 1.3's layouts have no list
-and keep the reach as a rule. The unused spares keep every other rule of the
-section Spare check.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Cell
-     - Must hold
-   * - used gate
-     - master and centre as in the start's list, output driving at least one
-       pin
-   * - used ``dff``
-     - master and centre as in the start's list, D off the group's tie net, QN
-       driving a pin besides the chain's next SI, clock, scan enable and chain
-       as for an unused flop
-   * - used ``tielo``, ``tiehi``
-     - master and centre as in the start's list, output driving a pin outside
-       the group's unused spares
-   * - freed cell
-     - output open, each input on its net in the start's layout or on the
-       output of a tie cell that the list names as used
-
-A list that names an unused spare as used fails, because an unused flop drives
-only its chain and an unused ``TIELOx1`` only its own group. A name that is no
-spare of the layout, a spare listed as freed and a line of any other form fail as
-well. A freed cell is a cell of the design that the ECO disconnected. It stays in
-place with its output open and is listed apart from the used spares. Its inputs
-may go to the tie cell of a group that the ECO uses, and that tie cell is then
-listed as used. Tied to the ``TIELOx1`` of a group that the ECO does not use, it
-fails twice, once as a freed cell and once through the tie cell, which then feeds
-a pin outside its group.
-
-The ECO'd level's ``spares.tsv`` marks each spare ``used`` or ``unused`` and
-lists the freed cells after the spares, marked ``freed``. It is the hand-off's
-spare list after the ECO. The check reads cells, places and nets but no wires
-(``make spare-check-cfar_angle_eco2``), and it is seen to fail once on each rule
-(``make spare-check-eco-bad``).
+Release 1.4 checked its ECO'd angle partition with a list of its own, which
+named the spares used and the cells freed by the change, and reported the reach
+there as a figure rather than a rule. That check builds from release 1.4's
+commit (Naseberry-CFAR release notes, section Release 1.4).
 
 Overflow bit
 ============
@@ -1660,9 +1611,9 @@ in its mask. And ``dropped_q`` cannot wrap within a tile, which holds at most
 Release 1.4 made the change as a metal-only ECO on release 1.3's routed angle
 partition, with five spare cells of group ``g05``, and kept the RTL change as a
 patch to a copy of the sources (Naseberry-CFAR release notes, section Release
-1.4, and run record Overflow ECO of cfar_angle, 1.4). From release 2.0 the
-register is part of ``rtl/angle_queue.sv`` and is synthesized and laid out with
-the rest of the partition.
+1.4, and run record Overflow ECO of cfar_angle, 1.4). Release 1.4 builds from
+its commit. From release 2.0 the register is part of ``rtl/angle_queue.sv`` and
+is synthesized and laid out with the rest of the partition.
 
 Speed grade of 1.2 GHz
 ======================
@@ -1672,9 +1623,8 @@ cube beat a cycle needs 1.2 GHz (833 ps). The engine takes the same place in
 that SoC's floorplan. Release 2.0 therefore has one layout of each level, built
 with constraint sets for 833 ps, and signs it off at both periods: at 833 ps as
 the speed grade, and at 937 ps with the locked constraint sets, so that the
-present SoC takes the same views. This section was written before any layout
-at 833 ps was built. Figures that only the RTL and the layouts of release 2.0
-can give are marked "to be filled in".
+present SoC takes the same views. Figures that only the routed layouts of
+release 2.0 can give are marked "to be filled in".
 
 Targets
 -------
@@ -1769,11 +1719,10 @@ the top is laid out again, its spare flops are placed within the register
 arrivals at SS and FF. Release 1.3 balanced them at SS only, and the sign-off
 command's clock skew at the top rose to 43.3 ps.
 
-The ports close from the synchronizer output within three edges of ``rst_n``
-falling and stay closed for at least six edges after it rises, as the locked
-testbench checks (Naseberry-CFAR interface, section Reset). The reset may reach
-the partitions through more registered stages, as long as every level still
-leaves reset on the same edge.
+The reset tree is release 1.4's. The ports close from the synchronizer output
+at edge 3 after ``rst_n`` falls, and every level leaves reset at edge 6 after
+it rises, as the locked testbench checks (Naseberry-CFAR interface, section
+Reset).
 
 Timing work
 -----------
@@ -1811,6 +1760,50 @@ therefore goes in this order.
    allowance changes the outline or the scan ports, and is a change of this
    specification.
 
+The changes to the RTL of release 2.0 move logic across registers or shorten
+it, and add no stage at any port. The lane's guard sum and the record output
+each add registers inside a unit, and the latencies at the partition ports are
+those of release 1.4 (Naseberry-CFAR interface, section Cycle figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Level
+     - Unit
+     - Change
+   * - ``cfar_angle``
+     - ``angle_window``
+     - The guard box is summed in the prefix stage into ``guard_box_q``, so the
+       noise stage subtracts one operand for it instead of three (32 flops
+       more). The running-sum and prefix registers are only as wide as their
+       sums (19 flops less).
+   * - ``cfar_angle``
+     - derived settings
+     - The angle half-width is kept as a one-hot select (``angle_select_q``,
+       4 flops), so the window ends take an and-or select.
+   * - ``cfar_angle``
+     - ``cfar_log2``, also in the top
+     - The exponent takes a plain increment on an all-ones mantissa beside a
+       7-bit correction add, instead of a 12-bit add.
+   * - ``cfar_angle``
+     - ``angle_cell``
+     - Each hit test is the sign of one three-operand difference instead of
+       an add and a compare.
+   * - ``cfar_lane``
+     - window register, ``lane_slot``
+     - The range guard is decoded into the near and far row enables of the
+       guard box before its register, held once for each slot. The four older
+       rows of the guard box are summed one cycle ahead into
+       ``guard_older_q``, so the last cycle adds only the newest far row.
+   * - ``cfar_top``
+     - ``top_record_fifo``
+     - The two-entry buffer of section Record output below.
+
+After synthesis the angle partition holds 7,752 flops, a lane 4,138 (4,124
+before release 2.0) and the top's own logic 3,326 (3,276 before), without
+spare flops.
+
 The other budgets keep their structure at 833 ps.
 
 .. list-table::
@@ -1831,7 +1824,7 @@ The other budgets keep their structure at 833 ps.
        1.4's flat timing the end lane's hop across the inner lane arrives at
        334 ps against 637 ps required at 833 ps, so it stays one cycle
    * - detection outputs
-     - straight from flops, with ``m_axis_det_tready`` registered at the port
+     - straight from flops, and ``m_axis_det_tready`` loads only flops
        (section Record output below)
    * - partition ports
      - inputs registered in the first stage, outputs straight from flops
@@ -1843,42 +1836,50 @@ In releases 1.0 to 1.4, ``m_axis_det_tready`` selects the record FIFO's read
 and the enable of its read clock gate. The gate is clocked about 100 ps before
 the FIFO's clock pin and needs about 63 ps of setup (section Record FIFO read
 enable). Its enable met setup by 72.4 ps at 937 ps and would miss by about
-32 ps at 833 ps. The top therefore registers ``tready`` at the port and places
-a two-entry output buffer between the FIFO and the output register.
+32 ps at 833 ps. Release 2.0 therefore takes the read and the gate's enable
+from flops alone and places a two-entry buffer between the FIFO and the output
+register (section Record FIFO).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
    * - Item
      - Rule
    * - ``m_axis_det_tready``
-     - drives flops only, within 833 - 470 - 28 = 335 ps. No path runs from the
-       port to the FIFO's read or to its read clock gate
-   * - FIFO read, read gate enable
-     - worked out from flops alone, the registered ``tready`` and the state of
-       the buffer
+     - loads only flops within 833 - 470 - 28 = 335 ps: the output register's
+       load enable, the buffer's valid bits and pointer, and the flop that
+       registers a summary's transfer for the sequencer. No path runs from
+       the port to the FIFO's read, its read clock gate or ``rec_ready``
+   * - FIFO read, read gate enable, ``rec_ready``
+     - from flops alone, the FIFO's pointers, the read in flight and the
+       buffer's valid bits
    * - output buffer
-     - two entries, which hold the records read while the port did not take
-       them. No record is lost, repeated or reordered
+     - two entries, which hold the records read while the output register
+       was full. No record is lost, repeated or reordered
    * - ``m_axis_det_tvalid``, ``tdata``, ``tuser``, ``tlast``
-     - straight from flops
-   * - valid flops of the buffer and the port
-     - cleared from the synchronizer output, so ``m_axis_det_tvalid`` still
-       falls at edge 3 after ``rst_n`` falls
-   * - rate
-     - one record a cycle while ``m_axis_det_tready`` stays high and the FIFO
-       holds records
+     - straight from the output register
+   * - valid bits of the buffer and the output register
+     - cleared while the ports are closed, from the synchronizer output, so
+       ``m_axis_det_tvalid`` still falls at edge 3 after ``rst_n`` falls and
+       stays low until every level is out of reset
    * - latency, a record moving on ``rec_*`` to ``m_axis_det_tvalid`` with an
        empty FIFO
-     - 3 cycles in releases 1.0 to 1.4. Release 2.0: to be filled in from the
-       RTL
-   * - ready, ``m_axis_det_tready`` rising to the first record moving, with
-       records in the FIFO
-     - to be filled in from the RTL
+     - 3 cycles, as in releases 1.0 to 1.4. A word read into an empty buffer
+       goes straight to the output register
+   * - ready, ``m_axis_det_tready`` high with records waiting
+     - ``tvalid`` never waits for ``tready``. One record moves in each cycle
+       in which ``tready`` is high, including the first cycle after a stall
+   * - stall
+     - up to 3 records wait outside the FIFO, 35 in all
+   * - a summary's transfer to the start of a test or of a misframed tile's
+       summary that waits for it
+     - one cycle later than in release 1.4, because the transfer is
+       registered before the sequencer sees it
 
 Hits still fill at most 31 FIFO entries, so a summary always finds a place, and
-a test still starts only after the previous summary has moved at the port.
+a test still starts only after the previous summary has moved at the port. The
+record FIFO's unit bench (section Verification) covers these rules.
 
 Power goals
 -----------
