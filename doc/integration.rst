@@ -53,18 +53,47 @@ of the 2.0 layouts come later, and the places that wait for them are marked
        - ``signoff/cfar_lane_1200.toml``, ``cfar_angle_1200.toml``,
          ``cfar_top_1200.toml``
 
-  The hand-off delivers the stand-alone SDC of both grades (file names to be
-  filled in).
-- The record output registers ``m_axis_det_tready`` at the port and holds up
-  to two records in a buffer behind the record FIFO. The stream keeps its
-  AXI4-Stream rules and its order, and ``m_axis_det_tvalid`` still falls at
-  edge 3 of a reset (Naseberry-CFAR interface, section Reset). The latency from a record on
-  ``rec_*`` to ``m_axis_det_tvalid`` with an empty FIFO is to be filled in
-  (3 cycles in release 1.4), and so is the number of cycles from
-  ``m_axis_det_tready`` rising to the first record moving.
-- The edge after ``rst_n`` rises at which every level leaves reset is to be
-  filled in (the sixth in release 1.4), since the reset may reach the
-  partitions through more registered stages.
+  ``make handoff`` resolves the stand-alone SDC of the locked 937 ps sets
+  alone (section Hand-off views). The grade's functional constraints are
+  ``constraints/LEVEL/func_1200.sdc`` in the repository, and their stand-alone
+  form is not yet part of the hand-off.
+- The record output holds up to two records in a buffer between the record
+  FIFO and the output register, and ``m_axis_det_tready`` loads only flops.
+  The stream keeps its AXI4-Stream rules and its order (Naseberry-CFAR
+  interface, section Record output).
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 50 25 25
+
+     * - Figure
+       - Release 1.4
+       - Release 2.0
+     * - a record on ``rec_*`` to ``m_axis_det_tvalid``, FIFO empty
+       - 3 cycles
+       - 3 cycles
+     * - records moving while ``tready`` is high, also in the first cycle
+         after a stall
+       - one a cycle
+       - one a cycle
+     * - ``tvalid`` waits for ``tready``
+       - never
+       - never
+     * - records held outside the FIFO during a stall
+       - 2
+       - 3
+     * - a summary's transfer to ``ctl_start`` at the lane pins, for a test
+         that waits for it
+       - 3 cycles
+       - 4 cycles
+
+  A test, or a misframed tile's summary, that waits for the previous summary
+  therefore starts one cycle after it did in release 1.4. With an
+  always-ready output nothing waits, and the tile period is unchanged.
+- The reset tree is release 1.4's. ``m_axis_det_tvalid`` and
+  ``s_axis_cube_tready`` fall at edge 3 of a reset, and every level leaves
+  reset at the sixth edge after ``rst_n`` rises (Naseberry-CFAR interface,
+  section Reset).
 - Partition port budgets gains the grade's columns: each budget before and
   after the grade's rebudget and the flat arrival in each lane instance (to
   be filled in).
@@ -261,10 +290,13 @@ the top's own views below. ``make handoff-1.0`` there writes release 1.0's.
 From release 1.2, ``make handoff`` writes release 1.2's views in
 ``build/handoff`` in the same form: the new lanes, release 1.1's angle
 partition, the new top and the top's own views below. From release 1.3 it writes every level's new
-views and each level's spare list (``LEVEL/LEVEL_spares.tsv``). From release 1.4
-it writes the lanes' and the top's layout of release 1.3 with the ECO'd angle
-partition, the top merged on it, and the partition's change list, and
-``make handoff-1.3`` writes release 1.3's views in ``build/handoff_1.3``.
+views and each level's spare list (``LEVEL/LEVEL_spares.tsv``). Release 1.4's
+hand-off, with the ECO'd angle partition and its change list, builds from
+release 1.4's commit 9be6664. In release 2.0, ``make handoff`` writes every
+level from its own build folder (``build/cfar_lane``, ``build/cfar_angle`` and
+``build/cfar_top``), the one layout that both grades judge. The SDC files are
+resolved from the locked 937 ps sets (``constraints/LEVEL/func.sdc`` and
+``shift.sdc``), and the Liberty views are written with ``func.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -661,11 +693,11 @@ check (``make spare-check``) reads that list, judges only the other spares,
 and gives the reach over the spares that remain. A spare used from a partition
 changes that partition's GDS, netlist, SPEF and Liberty, not its abstract.
 
-After an ECO the check reads the ECO's own list of used and freed cells
-instead, holds each used spare to its master, place and use, and reports the
-reach as a figure (specification, section Spare check after an ECO). The
-ECO'd level's spare list marks each spare used or unused and lists the freed
-cells.
+Release 1.4's ECO was checked with a list of its own of the used and freed
+cells, which held each used spare to its master, place and use and reported
+the reach as a figure. That check builds from release 1.4's commit. The
+spares of the release 2.0 layouts are on the same grid as release 1.3's, and
+no ECO has used them.
 
 What was not run or not checked
 ===============================
@@ -692,13 +724,20 @@ What was not run or not checked
   of releases 1.1 and 1.2 were read by OpenROAD alone, and only in the
   functional mode.
   No SoC placement, grid or routing was tried on the abstract.
-- No metal-only ECO has been made on the spare cells of release 1.3. The
-  project's spare check holds their wiring, places and reach, but no change
-  has been routed to them.
-- The top's spare flops are clocked from a tree of their own, balanced with
-  the registers at SS only. They come up to 16 ps after the top's latest
-  register there, so an ECO that uses one of them should time it at every
+- No metal-only ECO has been made on the spare cells of release 2.0. Release
+  1.4's ECO used five spares of group ``g05`` of release 1.3's angle
+  partition, and builds from its own commit. The project's spare check
+  (``make spare-check``) judges the wiring, places and reach of the 2.0
+  spares, but no change has been routed to them.
+- In release 1.3 the top's spare flops were clocked from a tree of their own,
+  balanced with the registers at SS only, and came up to 16 ps after the
+  top's latest register there. For release 2.0 the specification requires
+  them within the register arrivals at SS and FF (Naseberry-CFAR
+  specification, section Speed grade of 1.2 GHz), and no routed 2.0 layout
+  has shown that yet. An ECO that uses one of them should time it at every
   corner.
+- ``make handoff`` does not yet resolve the stand-alone SDC of the 833 ps
+  sets, so those were not timed against the project's own.
 - The three SPEF files of a level are equal, because the kit's extraction rules
   hold one model.
 - The delivered SDC files were timed against the project's own in OpenROAD
