@@ -31,9 +31,9 @@ off ``signoff/cfar_lane.toml`` (release 1.3's lane, unchanged),
 Closed:
 
 - The interface's section Summary record gives bit 40 ``overflow`` for release
-  1.4 and release 1.3's 0. The specification's section ECO for release 1.4,
-  written from release 1.3's routed database before an ECO database was
-  judged: the register form over the 16-bit compare, the record register's
+  1.4 and release 1.3's 0. The specification's section ECO for release 1.4
+  (section Overflow bit from release 2.0), written from release 1.3's routed
+  database before an ECO database was judged: the register form over the 16-bit compare, the record register's
   select read at SS (the change goes into its hold term, away from the hit
   data that sets its 71.2 ps), the five spares of ``g05`` with their pins, no
   freed gate, thirteen changed nets and the masks expected.

@@ -4,7 +4,9 @@ Overflow ECO of cfar_angle, 1.4
 
 Release 1.4 sets summary bit 40 (``overflow``) when the tile's dropped field is
 not 0. The change is a metal-only ECO on release 1.3's routed ``cfar_angle``
-(Naseberry-CFAR specification, section ECO for release 1.4). ``make
+(Naseberry-CFAR specification, section Overflow bit, which release 1.4's
+commit 9be6664 holds as section ECO for release 1.4). The make targets,
+scripts and configurations named here are that commit's. ``make
 eco2-final`` first compares release 1.3's angle and top final DEF and GDS, as
 the unchanged rules rebuild them, with the release's checksums (``make
 base-check``), then runs ``flow/eco2_angle.tcl`` on ``build/cfar_angle/route.odb``
