@@ -1,7 +1,8 @@
 # hand-off views for chip integration
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LEVELS = $(TOP_PARTITIONS) $(TOP)
-HANDOFF_MODES = func shift
+# func is the locked 937 ps set, func_1200 the 1.2 GHz grade's, and shift serves both
+HANDOFF_MODES = func func_1200 shift
 HANDOFF_CORNERS = SS TT FF
 # every SDC sources this helper of the sign-off command for the mean clock arrival
 SDC_HELPER = /opt/signoff/sdc.tcl
