@@ -657,11 +657,17 @@ Rebudget at 833 ps
 ------------------
 
 The budgets are set once more from the first flat timing of the 2.0 layouts at
-833 ps (``make flat-timing-1200``), in the same way as the rebudget above, and
-one set then holds in every instance. That timing has not been run yet, so the
-budgets after the rebudget and the flat figures at 833 ps are marked as not
-measured, and ``make port-table-check-1200`` fails until they are written
-(``make port-table-update-1200``).
+833 ps (``make flat-timing-1200``), midway between the latest arrival and the
+earliest required time over every instance, as for the first budgets, and one
+set then holds in every instance. A budget that would leave a partition as much
+time inside as the released set does is raised to the nearest one that leaves
+less: the lane's ``sum_*`` (midway 275 ps, set to 290 ps) and the angle
+partition's ``rec_*`` (480 ps, set to 510 ps). ``make grade-rebudget`` wrote
+the budgets after the rebudget once, from the flat figures that ``make
+port-table-update-1200`` had written into this section from the first run, and
+the partitions were then laid out again with them. From then on the generator
+takes those budgets from this table, and the flat figures below are those of
+the layouts built with them.
 
 .. list-table::
    :header-rows: 1
@@ -678,42 +684,42 @@ measured, and ``make port-table-check-1200`` fails until they are written
    * - ``rst_n``, ``wr_*``, ``cfg_*``, ``ctl_start``
      - in
      - 550
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 575
+     - 514 / 629
+     - 197 / 634
+     - 229 / 634
+     - 501 / 633
    * - ``ctl_done``
      - out
      - 510
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 505
+     - 192 / 409
+     - 179 / 710
+     - 178 / 705
+     - 196 / 548
    * - ``sum_valid``, ``sum_data``
      - out
      - 325
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 290
+     - 405 / 664
+     - 401 / 736
+     - 404 / 725
+     - 405 / 665
    * - ``ft_in_valid``, ``ft_in_data``
      - in
      - 490
-     - not measured
+     - 535
      - \-
-     - not measured
-     - not measured
+     - 405 / 664
+     - 405 / 664
      - \-
    * - ``ft_out_valid``, ``ft_out_data``
      - out
      - 285
-     - not measured
+     - 275
      - \-
-     - not measured
-     - not measured
+     - 380 / 682
+     - 383 / 681
      - \-
 
 .. list-table::
@@ -728,35 +734,35 @@ measured, and ``make port-table-check-1200`` fails until they are written
    * - ``sum0_*``
      - in
      - 510
-     - not measured
-     - not measured
+     - 510
+     - 357 / 664
    * - ``sum1_*``
      - in
      - 510
-     - not measured
-     - not measured
+     - 510
+     - 156 / 695
    * - ``sum2_*``
      - in
      - 510
-     - not measured
-     - not measured
+     - 510
+     - 160 / 676
    * - ``sum3_*``
      - in
      - 510
-     - not measured
-     - not measured
+     - 510
+     - 360 / 658
    * - ``rst_n``, ``cfg_*``, ``stat_*``
      - in
      - 455
-     - not measured
-     - not measured
+     - 470
+     - 282 / 655
    * - ``rec_valid``, ``rec_data``, ``rec_last``
      - out
      - 560
-     - not measured
-     - not measured
+     - 510
+     - 202 / 454
    * - ``rec_ready``
      - in
      - 240
-     - not measured
-     - not measured
+     - 245
+     - 149 / 334

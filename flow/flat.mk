@@ -109,21 +109,25 @@ port-table-update-1200:
 	  --section "$(PORT_TABLE_SECTION_1200)"
 
 # the grade's first budgets, constraints and sign-off configurations, from the port table
-.PHONY: grade-budgets grade-budgets-check grade-budgets-check-bad
+.PHONY: grade-budgets grade-rebudget grade-budgets-check grade-budgets-check-bad
 grade-budgets:
 	$(PYTHON) scripts/grade_budgets.py --write
+
+# once, from the first flat timing at 833 ps that port-table-update-1200 wrote in
+grade-rebudget:
+	$(PYTHON) scripts/grade_budgets.py --write --rebudget
 
 grade-budgets-check:
 	@$(PYTHON) scripts/grade_budgets.py
 
-# Two bad inputs: the lane's grade configuration with the released budgets of its north
-# inputs, and budgets taken midway at the released period, which leave some groups more
-# time inside than the released set.
+# Two bad inputs: the lane's grade configuration with the released budget on its first
+# functional input, and budgets taken midway at the released period, which leave some
+# groups more time inside than the released set.
 GRADE_BAD = $(BUILD)/grade_budgets_bad
 grade-budgets-check-bad:
 	@rm -rf $(GRADE_BAD) && mkdir -p $(GRADE_BAD)
 	@cp signoff/cfar_lane_1200.toml signoff/cfar_angle_1200.toml signoff/cfar_top_1200.toml $(GRADE_BAD)
-	@sed -i 's/^input_ns = \[0.025, 0.55\]$$/input_ns = [0.025, 0.635]/' $(GRADE_BAD)/cfar_lane_1200.toml
+	@sed -i '0,/^input_ns = \[0.025, 0\.[0-9]*\]$$/s//input_ns = [0.025, 0.635]/' $(GRADE_BAD)/cfar_lane_1200.toml
 	@out=$$($(PYTHON) scripts/grade_budgets.py --config-dir $(GRADE_BAD)); status=$$?; \
 	echo "$$out" | grep "FAIL"; \
 	[ $$status != 0 ] && echo "$$out" | grep -q "^FAIL  $(GRADE_BAD)/cfar_lane_1200.toml: differs"

@@ -36,13 +36,13 @@ set_input_delay {*}$outside -min $earliest_change $lane_inputs
 
 # test settings, statistics and reset from the north strip
 set north_inputs [get_ports {rst_n cfg_* stat_*}]
-set_input_delay {*}$outside -max 455 $north_inputs
+set_input_delay {*}$outside -max 470 $north_inputs
 set_input_delay {*}$outside -min $earliest_change $north_inputs
 
 # records to the FIFO in the east channel
-set_output_delay {*}$outside -max 560 [get_ports {rec_valid rec_data rec_last}]
+set_output_delay {*}$outside -max 510 [get_ports {rec_valid rec_data rec_last}]
 set_output_delay {*}$outside -min [expr {-$earliest_change}] [get_ports {rec_valid rec_data rec_last}]
-set_input_delay {*}$outside -max 240 [get_ports rec_ready]
+set_input_delay {*}$outside -max 245 [get_ports rec_ready]
 set_input_delay {*}$outside -min $earliest_change [get_ports rec_ready]
 
 # scan ports

@@ -39,23 +39,23 @@ set earliest_change 25
 
 # write bus, windows, test start and reset from the north strip
 set north_inputs [get_ports {rst_n wr_* cfg_* ctl_start}]
-set_input_delay {*}$outside -max 550 $north_inputs
+set_input_delay {*}$outside -max 575 $north_inputs
 set_input_delay {*}$outside -min $earliest_change $north_inputs
 
 # reads done to the north strip
-set_output_delay {*}$outside -max 510 [get_ports ctl_done]
+set_output_delay {*}$outside -max 505 [get_ports ctl_done]
 set_output_delay {*}$outside -min [expr {-$earliest_change}] [get_ports ctl_done]
 
 # window sums to the neighbour lane or the channel register
-set_output_delay {*}$outside -max 325 [get_ports sum_*]
+set_output_delay {*}$outside -max 290 [get_ports sum_*]
 set_output_delay {*}$outside -min [expr {-$earliest_change}] [get_ports sum_*]
 
 # feedthrough from the end lane, across this lane
-set_input_delay {*}$outside -max 490 [get_ports ft_in_*]
+set_input_delay {*}$outside -max 535 [get_ports ft_in_*]
 set_input_delay {*}$outside -min $earliest_change [get_ports ft_in_*]
 
 # feedthrough to the angle partition
-set_output_delay {*}$outside -max 285 [get_ports ft_out_*]
+set_output_delay {*}$outside -max 275 [get_ports ft_out_*]
 set_output_delay {*}$outside -min [expr {-$earliest_change}] [get_ports ft_out_*]
 
 # scan ports
