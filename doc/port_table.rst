@@ -538,6 +538,114 @@ partition port budgets, and each shift-mode set serves both grades. The top's
 stream budgets stay at 375 ps and 470 ps in both grades, because the cube fabric
 and the channel to the DSP cluster do not get shorter with the period.
 
+Release 1.4 flat figures
+------------------------
+
+The first budgets of the grade are derived from release 1.4's flat timing at 937 ps, which
+the tables of the rebudget above held before the 2.0 layouts were measured. They are
+kept here as they stood (release 1.0's budgets before and after the rebudget, then the
+flat arrival and required time in each instance, in ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 10 10 12 12 12 12
+
+   * - Lane ports
+     - Dir
+     - Before
+     - After
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+   * - ``rst_n``, ``wr_*``, ``cfg_*``, ``ctl_start``
+     - in
+     - 560
+     - 635
+     - 516 / 688
+     - 214 / 702
+     - 200 / 700
+     - 509 / 689
+   * - ``ctl_done``
+     - out
+     - 495
+     - 510
+     - 201 / 493
+     - 190 / 683
+     - 188 / 839
+     - 205 / 610
+   * - ``sum_valid``, ``sum_data``
+     - out
+     - 725
+     - 390
+     - 332 / 734
+     - 329 / 845
+     - 329 / 829
+     - 332 / 735
+   * - ``ft_in_valid``, ``ft_in_data``
+     - in
+     - 270
+     - 535
+     - \-
+     - 334 / 741
+     - 334 / 741
+     - \-
+   * - ``ft_out_valid``, ``ft_out_data``
+     - out
+     - 475
+     - 355
+     - \-
+     - 366 / 778
+     - 368 / 797
+     - \-
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 14 14 24
+
+   * - Angle partition ports
+     - Dir
+     - Before
+     - After
+     - ``u_angle``
+   * - ``sum0_*``
+     - in
+     - 520
+     - 550
+     - 350 / 767
+   * - ``sum1_*``
+     - in
+     - 520
+     - 550
+     - 159 / 792
+   * - ``sum2_*``
+     - in
+     - 520
+     - 550
+     - 164 / 767
+   * - ``sum3_*``
+     - in
+     - 520
+     - 550
+     - 353 / 782
+   * - ``rst_n``, ``cfg_*``, ``stat_*``
+     - in
+     - 560
+     - 495
+     - 269 / 743
+   * - ``rec_valid``, ``rec_data``, ``rec_last``
+     - out
+     - 460
+     - 610
+     - 220 / 380
+   * - ``rec_ready``
+     - in
+     - 420
+     - 300
+     - 161 / 423
+
+
 First budgets
 -------------
 
