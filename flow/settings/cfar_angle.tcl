@@ -52,7 +52,7 @@ set spares(pitch) 16.0
 # clock tree
 # Most hold buffers pad the queue's entry-to-entry shifts and the lane inputs, and each ps
 # of margin costs about 23 um2 of a core that the floorplan check holds to 53%.
-set cts(hold_margin) 8
+set cts(hold_margin) 7
 
 # routing
 set route(max_layer) M6
