@@ -363,15 +363,12 @@ budget, taken over all four.
 The tables give each budget before and after the rebudget, and the flat arrival
 and required time in each instance as arrival / required, in ps after the
 instance's mean clock arrival. A dash marks a port group that the instance ties
-off or leaves open. The flat figures are those of release 1.4: release 1.3's
-layouts with the overflow ECO in the angle partition (``make flat-timing-eco2``,
-func at SS, written by ``make port-table-update FLAT_NAME=eco2`` and held to
-that run by ``make port-table-check-eco2``). Release 1.3's differ in one
-figure: ``u_angle``'s record outputs arrived at 208 ps, 12 ps before release
-1.4's 220 ps, since the ECO hangs a spare NAND2 about 10 um away on the QN of
-``rec_data[40]``'s register. The budgets are release 1.0's. Every arrival
-lies within its budget after the rebudget, in every instance, with the one
-constraint set.
+off or leaves open. The flat figures are those of the release 2.0 layouts with
+the locked 937 ps sets (``make flat-timing``, func at SS, written by ``make
+port-table-update`` and held to that run by ``make port-table-check``).
+Release 1.4's are kept in section Release 1.4 flat figures. The budgets are
+release 1.0's. Every arrival lies within its budget after the rebudget, in
+every instance, with the one constraint set.
 
 .. list-table::
    :header-rows: 1
@@ -389,41 +386,41 @@ constraint set.
      - in
      - 560
      - 635
-     - 516 / 688
-     - 214 / 702
-     - 200 / 700
-     - 509 / 689
+     - 502 / 738
+     - 209 / 745
+     - 222 / 744
+     - 510 / 742
    * - ``ctl_done``
      - out
      - 495
      - 510
-     - 201 / 493
-     - 190 / 683
-     - 188 / 839
-     - 205 / 610
+     - 180 / 478
+     - 166 / 819
+     - 166 / 814
+     - 178 / 632
    * - ``sum_valid``, ``sum_data``
      - out
      - 725
      - 390
-     - 332 / 734
-     - 329 / 845
-     - 329 / 829
-     - 332 / 735
+     - 332 / 786
+     - 332 / 840
+     - 332 / 838
+     - 333 / 788
    * - ``ft_in_valid``, ``ft_in_data``
      - in
      - 270
      - 535
      - \-
-     - 334 / 741
-     - 334 / 741
+     - 333 / 787
+     - 331 / 787
      - \-
    * - ``ft_out_valid``, ``ft_out_data``
      - out
      - 475
      - 355
      - \-
-     - 366 / 778
-     - 368 / 797
+     - 392 / 768
+     - 394 / 805
      - \-
 
 .. list-table::
@@ -439,37 +436,37 @@ constraint set.
      - in
      - 520
      - 550
-     - 350 / 767
+     - 380 / 759
    * - ``sum1_*``
      - in
      - 520
      - 550
-     - 159 / 792
+     - 175 / 811
    * - ``sum2_*``
      - in
      - 520
      - 550
-     - 164 / 767
+     - 175 / 806
    * - ``sum3_*``
      - in
      - 520
      - 550
-     - 353 / 782
+     - 383 / 795
    * - ``rst_n``, ``cfg_*``, ``stat_*``
      - in
      - 560
      - 495
-     - 269 / 743
+     - 302 / 747
    * - ``rec_valid``, ``rec_data``, ``rec_last``
      - out
      - 460
      - 610
-     - 220 / 380
+     - 208 / 579
    * - ``rec_ready``
      - in
      - 420
      - 300
-     - 161 / 423
+     - 140 / 451
 
 At the rebudget, the end lanes received the write bus about 310 ps later than
 the inner lanes, which set the budget of the north inputs, while the lanes' own
@@ -793,41 +790,41 @@ the layouts built with them.
      - in
      - 550
      - 575
-     - 514 / 629
-     - 197 / 634
-     - 229 / 634
-     - 501 / 633
+     - 502 / 634
+     - 209 / 641
+     - 222 / 640
+     - 510 / 638
    * - ``ctl_done``
      - out
      - 510
      - 505
-     - 192 / 409
-     - 179 / 710
-     - 178 / 705
-     - 196 / 548
+     - 180 / 374
+     - 166 / 715
+     - 166 / 710
+     - 178 / 528
    * - ``sum_valid``, ``sum_data``
      - out
      - 325
      - 290
-     - 405 / 664
-     - 401 / 736
-     - 404 / 725
-     - 405 / 665
+     - 332 / 682
+     - 332 / 736
+     - 332 / 734
+     - 333 / 684
    * - ``ft_in_valid``, ``ft_in_data``
      - in
      - 490
      - 535
      - \-
-     - 405 / 664
-     - 405 / 664
+     - 333 / 683
+     - 331 / 683
      - \-
    * - ``ft_out_valid``, ``ft_out_data``
      - out
      - 285
      - 275
      - \-
-     - 380 / 682
-     - 383 / 681
+     - 392 / 664
+     - 394 / 701
      - \-
 
 .. list-table::
@@ -843,34 +840,34 @@ the layouts built with them.
      - in
      - 510
      - 510
-     - 357 / 664
+     - 380 / 655
    * - ``sum1_*``
      - in
      - 510
      - 510
-     - 156 / 695
+     - 175 / 707
    * - ``sum2_*``
      - in
      - 510
      - 510
-     - 160 / 676
+     - 175 / 702
    * - ``sum3_*``
      - in
      - 510
      - 510
-     - 360 / 658
+     - 383 / 691
    * - ``rst_n``, ``cfg_*``, ``stat_*``
      - in
      - 455
      - 470
-     - 282 / 655
+     - 302 / 643
    * - ``rec_valid``, ``rec_data``, ``rec_last``
      - out
      - 560
      - 510
-     - 202 / 454
+     - 208 / 475
    * - ``rec_ready``
      - in
      - 240
      - 245
-     - 149 / 334
+     - 140 / 347
