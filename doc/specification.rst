@@ -1921,11 +1921,23 @@ the spare check's 19.5 um rule stay.
      - ``cfar_lane``
      - ``cfar_angle``
    * - endpoints below 50 ps of setup slack
-     - to be filled in
-     - to be filled in
+     - 0 of 9,531 (worst 50.9 ps)
+     - 105 of 15,584 (worst 16.2 ps)
+   * - endpoints below 40 and 30 ps
+     - 0 and 0
+     - 62 and 22
    * - reach that the grade leaves
-     - to be filled in
-     - to be filled in
+     - 19.5 um
+     - 19.5 um, except on the paths to the endpoints below 50 ps
+
+The figures come from ``make endpoint-slack-cfar_lane`` and
+``endpoint-slack-cfar_angle`` on the routed partitions with the grade's sets.
+Every lane endpoint keeps the 50 ps reserve, so the lane's reach stays. In the
+angle partition 0.67% of the endpoints keep less. The reach for a smaller reserve follows from the same
+estimate (``make spare-reach SPARE_RESERVE_PS=N``): 15.5 um for 40 ps, 11.4 um
+for 30 ps and 7.4 um for 20 ps. A spare on a path to one of those endpoints
+must therefore lie closer, or the change must be timed at 833 ps before it is
+taken.
 
 First port budgets
 ------------------
@@ -1948,7 +1960,10 @@ the first budgets alone. Each of the grade's budgets leaves the partition less
 time inside than the locked 937 ps set, so a layout that meets 833 ps also
 meets the locked sets. Those must still hold on the 2.0 layouts in flat timing.
 Partition port budgets gains the grade's columns: each budget before and after
-the rebudget and the flat arrival in each lane instance (to be filled in). The
+the rebudget and the flat arrival in each lane instance. Two budgets of the
+rebudget were raised above the midpoint so that the partition keeps less time
+inside than the released set (lane ``sum_*`` to 290 ps, angle ``rec_*`` to
+510 ps). The
 top's budgets toward the cube fabric and the DSP stay 375 ps and 470 ps in both
 grades.
 
