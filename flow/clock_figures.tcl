@@ -131,24 +131,66 @@ set summary [format "clock figures %s: %d registers at %.1f to %.1f ps (mean %.1
   $label [llength $registers] $lowest $highest $mean $skew [lindex $levels 0] [lindex $levels end]]
 puts $summary
 set lines [list $summary]
+set windows [dict create SS [list $lowest $highest]]
+
+# register arrival at FF
+lassign [register_clock_arrivals clk FF] fast_lowest fast_mean fast_highest
+set line [format "clock figures %s: registers at FF from %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+  $label $fast_lowest $fast_highest $fast_mean [expr {$fast_highest - $fast_lowest}]]
+puts $line
+lappend lines $line
+dict set windows FF [list $fast_lowest $fast_highest]
+
+# register skew at both corners
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set window_faults {}
+dict for {corner window} $windows {
+  lassign $window earliest latest
+  if {$latest - $earliest > $skew_limit} {
+    lappend window_faults [format "register skew at %s %.1f ps exceeds %.1f ps" $corner \
+      [expr {$latest - $earliest}] $skew_limit]
+  }
+}
 
 # spare flops, which the register figures leave out
-set spare_arrivals {}
+# Each must lie within the registers' arrivals at both corners, or the sign-off skew,
+# which counts them, grows beyond the registers'.
+set spare_pins {}
 foreach iterm $registers {
   set inst [$iterm getInst]
   if {[string match spare_* [$inst getName]]} {
-    set arrival [clock_pin_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] clk SS]
-    if {$arrival eq ""} {
-      error "spare flop [$inst getName] has no clock arrival"
-    }
-    lappend spare_arrivals $arrival
+    lappend spare_pins [plain [$inst getName]] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
 }
-if {[llength $spare_arrivals] > 0} {
-  set line [format "clock figures %s: %d spare flops at %.1f to %.1f ps" $label [llength $spare_arrivals] \
+dict for {corner window} $windows {
+  if {[dict size $spare_pins] == 0} {
+    break
+  }
+  lassign $window earliest latest
+  set spare_arrivals {}
+  set outside {}
+  dict for {name pin} $spare_pins {
+    set arrival [clock_pin_arrival $pin clk $corner]
+    if {$arrival eq ""} {
+      error "spare flop $name has no clock arrival at $corner"
+    }
+    lappend spare_arrivals $arrival
+    if {$arrival < $earliest || $arrival > $latest} {
+      lappend outside [format "%s %.1f ps" $name $arrival]
+    }
+  }
+  set at [expr {$corner eq "SS" ? "at" : "at $corner from"}]
+  set line [format "clock figures %s: %d spare flops %s %.1f to %.1f ps" $label [llength $spare_arrivals] $at \
     [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals]]
   puts $line
   lappend lines $line
+  if {[llength $outside] > 0} {
+    lappend window_faults [format "%d spare flops lie outside the registers' %.1f to %.1f ps at %s: %s" \
+      [llength $outside] $earliest $latest $corner [join $outside {, }]]
+  }
+}
+foreach fault $window_faults {
+  puts "clock figures $label failed: $fault"
 }
 
 # copied tree buffers
@@ -414,6 +456,9 @@ if {$require_gates && !$no_macros} {
 }
 if {$require_gates && [llength $copies] > 0} {
   error "[llength $copies] copied tree buffers in $label"
+}
+if {[llength $window_faults] > 0} {
+  error "[llength $window_faults] register skew or spare flop faults in $label"
 }
 if {$no_macros} {
   puts "clock figures $label: passes, no macro clock pins to check"

@@ -21,12 +21,14 @@ macro-duty: $(DUTY_DIR)/workload.log scripts/macro_duty.py
 	$(PYTHON) scripts/macro_duty.py $< $(DUTY_DIR)/duty.tsv --liberty $(PLATFORM_DIR)/lib/NLDM \
 	  --period $(DUTY_PERIOD) $(addprefix --expect ,$(DUTY_PINS))
 
-# clock figures of a routed level at SS with its final parasitics
-# The rules read what the layout left and never rebuild it. CLOCK_LEVEL_<level> names
+# clock figures of a routed level at SS and FF with its final parasitics
+# The rules read what the layout left and never rebuild it. The register skew limit is the
+# specification's, in ps, at both corners. CLOCK_LEVEL_<level> names
 # another build of a level, such as a release's, and CLOCK_NAME the folder of the figures.
 # CLOCK_GATES=report lists the macro pins' gates without requiring them, for a release
 # whose macros are not gated.
 CLOCK_NAME ?= current
+CLOCK_SKEW_LIMIT = 30
 CLOCK_GATES ?= required
 CLOCK_FIGURES_DIR = $(BUILD)/clock_figures/$(CLOCK_NAME)
 CLOCK_LEVEL_cfar_lane ?= $(BUILD)/cfar_lane
@@ -39,7 +41,7 @@ define clock_figures_session
 $(if $(PNR),,$(error PNR, the place-and-route command, is not set))
 @mkdir -p $(4)
 @DESIGN=$(1) RESULTS=$(4) THREADS=$(THREADS) SDC=$(or $(6),constraints/$(1)/func.sdc) CLOCK_DB=$(2) SPEF=$(3) \
-CLOCK_FIGURES=$(4) CLOCK_LABEL=$(1) CLOCK_GATES=$(CLOCK_GATES) CLOCK_NETLIST=$(5) BLOCK_LIBS="$(CLOCK_LIBS_$(1))" \
+CLOCK_FIGURES=$(4) CLOCK_LABEL=$(1) CLOCK_GATES=$(CLOCK_GATES) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_NETLIST=$(5) BLOCK_LIBS="$(CLOCK_LIBS_$(1))" \
 $(PNR) flow/clock_figures.tcl > $(4)/clock_figures.log 2>&1
 endef
 
@@ -86,3 +88,17 @@ clock-figures-angle-bad:
 	[ $$status != 0 ] \
 	  && grep -qF "clock figures cfar_angle: no macro clock pins" $(CLOCK_ANGLE_BAD_LOG) \
 	  && grep -qF "clock figures cfar_angle failed: copied tree buffers clkbuf_macro_0" $(CLOCK_ANGLE_BAD_LOG)
+
+# A small angle partition whose registers are clocked one and four buffers below the root,
+# and whose spare flop hangs on the port's net. The check must give the register skew at
+# SS and the spare flop at both corners.
+CLOCK_SPARE_BAD = tests/cases/clock_figures_spare_bad
+CLOCK_SPARE_BAD_LOG = $(BUILD)/clock_figures/spare_bad/clock_figures.log
+.PHONY: clock-figures-spare-bad
+clock-figures-spare-bad:
+	$(call clock_figures_session,cfar_angle,,,$(BUILD)/clock_figures/spare_bad,$(CLOCK_SPARE_BAD)/angle.v,$(CLOCK_SPARE_BAD)/angle.sdc); \
+	status=$$?; grep -h "^clock figures" $(CLOCK_SPARE_BAD_LOG); \
+	[ $$status != 0 ] \
+	  && grep -qF "clock figures cfar_angle failed: register skew at SS" $(CLOCK_SPARE_BAD_LOG) \
+	  && grep -F "clock figures cfar_angle failed: 1 spare flops lie outside" $(CLOCK_SPARE_BAD_LOG) | grep -qF "at SS: spare_g01_dff_1" \
+	  && grep -F "clock figures cfar_angle failed: 1 spare flops lie outside" $(CLOCK_SPARE_BAD_LOG) | grep -qF "at FF: spare_g01_dff_1"
