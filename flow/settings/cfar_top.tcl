@@ -129,7 +129,8 @@ set cts(delay_tolerance) 8
 # 7 to 8 ps later against the east half's than the tree stage sees. The wider spacing on
 # the upper half of the levels took 2 to 3 ps off the routed spread.
 set cts(register_ndr) half
-set cts(branch_buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(branch_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts(branch_window) 5.0
 # Hold repair stops at its margin, and with the partitions' 10 ps the top's worst hold
 # came to +10.0 ps, so the top keeps 0.2 ps more.
