@@ -13,7 +13,7 @@ CI_TOP = TOP_ABSTRACT_STAGE=place
 CI_STEPS = place-cfar_lane signoff-cfar_top signoff-cfar_angle place-cfar_angle synth-cfar_top place-top \
   route-cfar_lane route-cfar_angle early-cfar_top check-floorplan slvt-share equivalence-place-cfar_lane early-cfar_lane early-cfar_angle \
   signoff-cfar_lane xcheck xcheck-bad model flow-checks-bad \
-  check-floorplan-bad slvt-share-bad clock-figures-bad clock-figures-angle-bad macro-duty macro-clocks-bad \
+  check-floorplan-bad slvt-share-bad clock-figures-bad clock-figures-angle-bad clock-figures-spare-bad macro-duty macro-clocks-bad \
   spare-check-placed spare-check-bad early-cfar_lane_1200 early-cfar_angle_1200 early-cfar_top_1200 unit-record \
   grade-budgets-check grade-budgets-check-bad
 
@@ -65,6 +65,7 @@ ci_command_slvt-share = $(MAKE) $(CI_TOP) $(call ci_placed,cfar_lane cfar_angle 
 ci_command_check-floorplan-bad = $(MAKE) check-floorplan-bad
 ci_command_clock-figures-bad = $(MAKE) clock-figures-bad
 ci_command_clock-figures-angle-bad = $(MAKE) clock-figures-angle-bad
+ci_command_clock-figures-spare-bad = $(MAKE) clock-figures-spare-bad
 ci_command_macro-clocks-bad = $(MAKE) $(call ci_placed,cfar_lane) -o $(BUILD)/cfar_lane/cts.odb macro-clocks-bad
 ci_command_macro-duty = $(MAKE) macro-duty
 ci_command_slvt-share-bad = $(MAKE) slvt-share-bad
