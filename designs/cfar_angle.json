@@ -75,7 +75,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cfar_angle/func.sdc"
+      "constraints/cfar_angle/func_1200.sdc"
     ]
   },
   "goal": {

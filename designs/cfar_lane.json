@@ -78,7 +78,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cfar_lane/func.sdc"
+      "constraints/cfar_lane/func_1200.sdc"
     ]
   },
   "goal": {

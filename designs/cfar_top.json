@@ -80,7 +80,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cfar_top/func.sdc"
+      "constraints/cfar_top/func_1200.sdc"
     ]
   },
   "goal": {
