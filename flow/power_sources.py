@@ -3,6 +3,7 @@
 [power] table of each of the top's sign-off configurations, keeping the tables around it."""
 
 import argparse
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -23,19 +24,22 @@ def write_table(sources, path):
     head, _, generated = text.partition(MARKER)
     head = head.rstrip("\n")
     tail = []
+    kept = []
     in_table = True
     for line in generated.split("\n")[1:]:
         if in_table and line.startswith("[") and line.strip() != "[power]":
             in_table = False
         if not in_table:
             tail.append(line)
+        elif re.match(r"^\w+ = ", line):
+            kept.append(line)
     tail = "\n".join(tail).strip("\n")
     for part in (head, tail):
         if "\n[power]" in "\n" + part:
             print(f"power_sources: {path} has a [power] table besides the generated one", file=sys.stderr)
             return False
 
-    lines = [head, "", MARKER, "[power]"]
+    lines = [head, "", MARKER, "[power]"] + kept
     for net in sorted(sources):
         lines.append(f"sources.{net} = [")
         body = point_lines(sources[net])

@@ -229,15 +229,22 @@ def ns(picoseconds):
     return f"{picoseconds / 1000:g}"
 
 
-def grade_config(level, config_text, budgets):
+def grade_config(level, config_text, budgets, period):
     """The released configuration with the grade's limits, constraints and budgets. The
     shift mode keeps the released budgets, since its constraints serve both grades. The
-    power goal is in the grade's locked limits, and the top takes its partitions' grade
-    runs as their sign-off reports."""
+    power goal is in the grade's locked limits, the power workload runs the bench's clock
+    at the grade's period, and the top takes its partitions' grade runs as their sign-off
+    reports."""
     source = f"signoff/{level}.toml"
+    workload = f'workload = "test=workload +period_ns={period / 1000:g}"'
     output = []
+    power_seen = False
     for block in toml_blocks(config_text):
         header, values = block_table(block)
+        if header == "[power]":
+            power_seen = True
+            at = block.index("[power]") + 1
+            block = block[:at] + [workload] + block[at:]
         if block[0].startswith("include = "):
             sources = source + (" and the port table" if budgets else "")
             block = [f'include = "signoff/{level}_{GRADE}.limits.toml"',
@@ -269,6 +276,8 @@ def grade_config(level, config_text, budgets):
                 else:
                     continue
         output.append("\n".join(block))
+    if not power_seen:
+        output.append("\n".join(["# the workload at the grade's period", "[power]", workload]))
     return "\n\n".join(output) + "\n"
 
 
@@ -370,7 +379,7 @@ def main():
             budgets_by_level[level] = budgets
         outputs[root / f"constraints/{level}/func_{GRADE}.sdc"] = grade_sdc(level, sdc_text, budgets, period)
         config_text = (root / f"signoff/{level}.toml").read_text()
-        outputs[root / args.config_dir / f"{level}_{GRADE}.toml"] = grade_config(level, config_text, budgets)
+        outputs[root / args.config_dir / f"{level}_{GRADE}.toml"] = grade_config(level, config_text, budgets, period)
     outputs[table_path] = port_table(table_path.read_text(), budgets_by_level, period)
 
     print(f"{'level':11} {'ports':36} {'dir':4} {'arrival':>8} {'required':>9} {'budget':>7} "

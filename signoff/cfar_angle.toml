@@ -126,14 +126,14 @@ what = "unread_input"
 names = ["sum1_valid", "sum2_valid", "sum3_valid"]
 reason = "the four lanes start together over links of equal latency, so sum0_valid stands for all four; the other valid bits feed only the assertion that they agree, which synthesis does not keep"
 
-# release 1.0's partition RTL, with its strict compare and 11-bit estimate, must fail the
-# top-level bench's run at equality and the partition bench's
+# release 1.0's strict compare must fail the top-level bench's run at equality and the
+# partition bench's
 [[fault]]
-patch = "tests/faults/angle_rtl_1_0.patch"
+patch = "tests/faults/angle_strict_compare.patch"
 fails = "bench:run/test=equality"
 
 [[fault]]
-name = "angle_rtl_1_0_partition_bench"
-patch = "tests/faults/angle_rtl_1_0.patch"
+name = "angle_strict_compare_partition_bench"
+patch = "tests/faults/angle_strict_compare.patch"
 command = "make unit-angle"
 says = "+test=equality +seed=1: FAIL"
