@@ -8,6 +8,11 @@ report_stage global_route
 detailed_route -output_drc [file join $results route_drc.rpt] \
   -bottom_routing_layer $route(min_layer) -top_routing_layer $route(max_layer)
 
+# a level's own step on the detailed route, ahead of its repair
+if {[info procs after_detailed_route] ne ""} {
+  after_detailed_route
+}
+
 # repair on extracted wires, hold with the shift paths
 # The mean clock arrival that the port budgets count from is taken again on them.
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
