@@ -1,6 +1,7 @@
 set corners {SS FF}
 source [file join [file dirname [info script]] platform.tcl]
 source [file join $flow_dir timing.tcl]
+source [file join $flow_dir macro_clocks.tcl]
 
 read_db [file join $results cts.odb]
 foreach lib $::env(BLOCK_LIBS) {
@@ -32,6 +33,68 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_setup
+
+# spare flop tree on extracted wires
+# The spares' tree was sized on estimates, which make its long strip wires 15 to 48 ps
+# slower than they are routed, by different amounts per branch. Once routed, its buffers
+# are sized again at SS and FF until every spare lies within the registers' arrivals,
+# and the changed cells are legalized and their nets routed again. Hold repair on the
+# shift paths, which pass through the spares, comes after.
+proc after_detailed_route {} {
+  global route platform_dir
+  set block [ord::get_db_block]
+  set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+  for {set round 1} {$round <= $route(spare_rounds)} {incr round} {
+    extract_parasitics -for_timing
+    read_constraints $::env(SDC)
+    lassign [size_spare_tree clkbuf_spare_root $route(spare_margin) $route(spare_buffers)] changed excess
+    if {[dict size $changed] == 0} {
+      break
+    }
+    set places [dict create]
+    foreach inst [$block getInsts] {
+      dict set places $inst [$inst getLocation]
+    }
+    global_route -start_incremental
+    dict for {inst master} $changed {
+      $inst swapMaster $master
+    }
+    detailed_placement
+    global_route -end_incremental
+
+    # wires of the resized and moved cells' nets
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      if {[dict exists $changed $inst] || [$inst getLocation] ne [dict get $places $inst]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets $net 1
+          }
+        }
+      }
+    }
+    foreach net [dict keys $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts [format "spare tree: round %d resizes %d buffers and routes %d nets again" $round \
+      [dict size $changed] [dict size $nets]]
+    detailed_route -output_drc [file join $::results route_drc.rpt] \
+      -bottom_routing_layer $route(min_layer) -top_routing_layer $route(max_layer)
+  }
+
+  # spares against the registers on the new wires
+  extract_parasitics -for_timing
+  read_constraints $::env(SDC)
+  foreach corner {SS FF} {
+    lassign [register_clock_arrivals clk $corner] earliest mean latest
+    set arrivals [lmap pin [get_pins spare_*/CLK] {clock_pin_arrival $pin clk $corner}]
+    puts [format "spare tree: at %s registers %.1f to %.1f ps, spare flops %.1f to %.1f ps" $corner \
+      $earliest $latest [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
 
 # detailed route, repair and fill
 source [file join $flow_dir route_detail.tcl]

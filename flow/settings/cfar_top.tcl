@@ -142,3 +142,12 @@ set route(max_layer) M7
 # Above M3 the strip's wires are long and its cells' pins few, so these layers keep more
 # of their tracks for the global route.
 set route(upper_layers) M4-M7
+
+# spare flop tree on the routed wires
+# Its buffers take sizes from the list until every spare flop lies this many ps inside
+# the registers' arrivals at SS and FF, in at most this many rounds of routing.
+set route(spare_margin) 2.0
+set route(spare_rounds) 2
+set route(spare_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
