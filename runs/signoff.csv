@@ -12,6 +12,18 @@ cfar_angle,setup_slack_ns,0.033447
 cfar_angle,synth_cells,28536
 cfar_angle,timed_endpoints,38922
 cfar_angle,wire_length_um,182844
+cfar_angle_1200,bench_tile_cycles,6171
+cfar_angle_1200,cell_area_um2,5402.95
+cfar_angle_1200,core_area_um2,10285.5
+cfar_angle_1200,die_area_um2,10742.8
+cfar_angle_1200,excepted_endpoints,40
+cfar_angle_1200,exceptions,3
+cfar_angle_1200,hold_slack_ns,0.006019
+cfar_angle_1200,period_ns,0.833
+cfar_angle_1200,setup_slack_ns,0.011952
+cfar_angle_1200,synth_cells,29307
+cfar_angle_1200,timed_endpoints,39040
+cfar_angle_1200,wire_length_um,186176
 cfar_angle_eco1,bench_tile_cycles,6171
 cfar_angle_eco1,cell_area_um2,5319.69
 cfar_angle_eco1,core_area_um2,10285.5
