@@ -386,41 +386,41 @@ every instance, with the one constraint set.
      - in
      - 560
      - 635
-     - 502 / 738
-     - 209 / 745
-     - 222 / 744
-     - 510 / 742
+     - 560 / 740
+     - 210 / 745
+     - 235 / 744
+     - 535 / 745
    * - ``ctl_done``
      - out
      - 495
      - 510
-     - 180 / 478
-     - 166 / 819
+     - 185 / 505
      - 166 / 814
-     - 178 / 632
+     - 166 / 825
+     - 191 / 616
    * - ``sum_valid``, ``sum_data``
      - out
      - 725
      - 390
      - 332 / 786
-     - 332 / 840
-     - 332 / 838
-     - 333 / 788
+     - 332 / 842
+     - 332 / 845
+     - 332 / 786
    * - ``ft_in_valid``, ``ft_in_data``
      - in
      - 270
      - 535
      - \-
      - 333 / 787
-     - 331 / 787
+     - 332 / 787
      - \-
    * - ``ft_out_valid``, ``ft_out_data``
      - out
      - 475
      - 355
      - \-
-     - 392 / 768
-     - 394 / 805
+     - 392 / 769
+     - 394 / 814
      - \-
 
 .. list-table::
@@ -436,37 +436,37 @@ every instance, with the one constraint set.
      - in
      - 520
      - 550
-     - 380 / 759
+     - 378 / 759
    * - ``sum1_*``
      - in
      - 520
      - 550
-     - 175 / 811
+     - 176 / 811
    * - ``sum2_*``
      - in
      - 520
      - 550
-     - 175 / 806
+     - 177 / 806
    * - ``sum3_*``
      - in
      - 520
      - 550
-     - 383 / 795
+     - 376 / 796
    * - ``rst_n``, ``cfg_*``, ``stat_*``
      - in
      - 560
      - 495
-     - 302 / 747
+     - 283 / 745
    * - ``rec_valid``, ``rec_data``, ``rec_last``
      - out
      - 460
      - 610
-     - 208 / 579
+     - 209 / 548
    * - ``rec_ready``
      - in
      - 420
      - 300
-     - 140 / 451
+     - 160 / 452
 
 At the rebudget, the end lanes received the write bus about 310 ps later than
 the inner lanes, which set the budget of the north inputs, while the lanes' own
@@ -790,41 +790,41 @@ the layouts built with them.
      - in
      - 550
      - 575
-     - 502 / 634
-     - 209 / 641
-     - 222 / 640
-     - 510 / 638
+     - 560 / 636
+     - 210 / 641
+     - 235 / 640
+     - 535 / 641
    * - ``ctl_done``
      - out
      - 510
      - 505
-     - 180 / 374
-     - 166 / 715
+     - 185 / 401
      - 166 / 710
-     - 178 / 528
+     - 166 / 721
+     - 191 / 512
    * - ``sum_valid``, ``sum_data``
      - out
      - 325
      - 290
      - 332 / 682
-     - 332 / 736
-     - 332 / 734
-     - 333 / 684
+     - 332 / 738
+     - 332 / 741
+     - 332 / 682
    * - ``ft_in_valid``, ``ft_in_data``
      - in
      - 490
      - 535
      - \-
      - 333 / 683
-     - 331 / 683
+     - 332 / 683
      - \-
    * - ``ft_out_valid``, ``ft_out_data``
      - out
      - 285
      - 275
      - \-
-     - 392 / 664
-     - 394 / 701
+     - 392 / 665
+     - 394 / 710
      - \-
 
 .. list-table::
@@ -840,34 +840,34 @@ the layouts built with them.
      - in
      - 510
      - 510
-     - 380 / 655
+     - 378 / 655
    * - ``sum1_*``
      - in
      - 510
      - 510
-     - 175 / 707
+     - 176 / 707
    * - ``sum2_*``
      - in
      - 510
      - 510
-     - 175 / 702
+     - 177 / 702
    * - ``sum3_*``
      - in
      - 510
      - 510
-     - 383 / 691
+     - 376 / 692
    * - ``rst_n``, ``cfg_*``, ``stat_*``
      - in
      - 455
      - 470
-     - 302 / 643
+     - 283 / 641
    * - ``rec_valid``, ``rec_data``, ``rec_last``
      - out
      - 560
      - 510
-     - 208 / 475
+     - 209 / 444
    * - ``rec_ready``
      - in
      - 240
      - 245
-     - 140 / 347
+     - 160 / 348
