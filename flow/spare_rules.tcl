@@ -66,8 +66,9 @@ proc spare_output_net {inst} {
 }
 
 # Follows a net back to its source through cells whose master matches one of the
-# patterns, each entered by the named input. Inverters (INV*) count as a pass where the
-# patterns name them, and an odd number of them makes the source {inverted ...}.
+# patterns, each entered by the named input. Inverters (INV* and the repairs' CKINV*)
+# count as a pass where the patterns name them, and an odd number of them makes the source
+# {inverted ...}.
 # Returns {port NAME}, {cell INST PIN}, {open} for no net or no driver, or {loop}.
 proc spare_trace_back {net passes} {
   set inversions 0
@@ -102,7 +103,7 @@ proc spare_trace_back {net passes} {
     if {$through eq ""} {
       return [spare_source $inversions [list cell $inst [[$driver getMTerm] getName]]]
     }
-    if {[string match INV* $master]} {
+    if {[string match INV* $master] || [string match CKINV* $master]} {
       incr inversions
     }
     set net [spare_input_net $inst $through]
@@ -144,7 +145,7 @@ proc spare_chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" && [spare_is_scan_flop $inst]} {
         lappend chain "[spare_plain [$inst getName]]/SI"
-      } elseif {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
         set next [spare_output_net $inst]
         if {$next ne "NULL"} {
           lappend nets $next
@@ -174,13 +175,13 @@ proc spare_flop_faults {inst master clock_port} {
   }
 
   # scan enable from its port through buffers and inverter pairs
-  set source [spare_trace_back [spare_input_net $inst SE] {BUF* A INV* A}]
+  set source [spare_trace_back [spare_input_net $inst SE] {BUF* A INV* A CKINV* A}]
   if {$source ne {port scan_en}} {
     lappend faults [spare_fault flop_chain $name "$name/SE is not on scan_en: [spare_source_text $source]"]
   }
 
   # scan input from a scan_in port or the QN of a scan flop
-  set source [spare_trace_back [spare_input_net $inst SI] {BUF* A INV* A}]
+  set source [spare_trace_back [spare_input_net $inst SI] {BUF* A INV* A CKINV* A}]
   lassign $source type object pin
   set chained [expr {($type eq "port" && [string match scan_in* $object]) \
     || ($type eq "cell" && $pin eq "QN" && [spare_is_scan_flop $object])}]
