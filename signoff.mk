@@ -45,7 +45,8 @@ signoff-cfar_top: signoff-final-top | signoff-cfar_angle
 signoff-cfar_lane_1200: signoff-final-cfar_lane | signoff-cfar_top
 signoff-cfar_angle_1200: signoff-final-cfar_angle | signoff-cfar_lane_1200
 signoff-cfar_top_1200: signoff-final-top | signoff-cfar_angle_1200
-$(addprefix signoff-,$(SIGNOFF_OWN)): signoff-final-top | signoff-cfar_top_1200
+# The own checks read only the layouts, so they run beside the sign-off runs.
+$(addprefix signoff-,$(SIGNOFF_OWN)): signoff-final-top
 
 # The own checks remake the stamps of the views that they read, so they run one at a
 # time, and the port table is checked against the flat timing of the same run.
