@@ -53,10 +53,10 @@ of the 2.0 layouts come later, and the places that wait for them are marked
        - ``signoff/cfar_lane_1200.toml``, ``cfar_angle_1200.toml``,
          ``cfar_top_1200.toml``
 
-  ``make handoff`` resolves the stand-alone SDC of the locked 937 ps sets
-  alone (section Hand-off views). The grade's functional constraints are
-  ``constraints/LEVEL/func_1200.sdc`` in the repository, and their stand-alone
-  form is not yet part of the hand-off.
+  ``make handoff`` resolves the stand-alone SDC of both grades for each level
+  and corner: ``LEVEL_func_CORNER.sdc`` from the locked 937 ps set,
+  ``LEVEL_func_1200_CORNER.sdc`` from the grade's and ``LEVEL_shift_CORNER.sdc``
+  for scan shift, which serves both (section Hand-off views).
 - The record output holds up to two records in a buffer between the record
   FIFO and the output register, and ``m_axis_det_tready`` loads only flops.
   The stream keeps its AXI4-Stream rules and its order (Naseberry-CFAR
@@ -95,8 +95,9 @@ of the 2.0 layouts come later, and the places that wait for them are marked
   reset at the sixth edge after ``rst_n`` rises (Naseberry-CFAR interface,
   section Reset).
 - Partition port budgets gains the grade's columns: each budget before and
-  after the grade's rebudget and the flat arrival in each lane instance (to
-  be filled in).
+  after the grade's rebudget and the flat arrival in each lane instance. The
+  locked 937 ps budgets are unchanged, and every grade budget leaves a
+  partition less time inside than they do.
 - The power of each level at both periods, the IR drop and the clock arrivals
   of section Clock are to be filled in from the 2.0 layouts. The power goals
   are 47 mW a lane and 208 mW at the top at 937 ps, and 49.5 mW and 220.3 mW
@@ -214,7 +215,8 @@ are not yet built, writes the views below and gathers them in
 the form that ``sha256sum -c`` reads. Every step is stamped by the content of
 what it reads, like the layout stages, so a second run with nothing changed
 copies nothing. LEVEL stands for ``cfar_lane``, ``cfar_angle`` or
-``cfar_top``, MODE for ``func`` or ``shift`` and CORNER for SS, TT or FF.
+``cfar_top``, MODE for ``func`` (the locked 937 ps set), ``func_1200`` (the
+1.2 GHz grade's) or ``shift`` (both grades) and CORNER for SS, TT or FF.
 
 .. list-table::
    :header-rows: 1
