@@ -843,3 +843,50 @@ finding has been run.
        No link stage is added on a miss against the first budgets alone.
      - The port table's columns of the grade, before and after its rebudget.
      - open (not yet run)
+   * - G6
+     - Found while building: with SLVT allowed in every layout step, the port
+       buffers became BUFx3 in SLVT and the faster ports and registers took
+       2,109 hold buffers against release 1.3's 1,756. The angle partition
+       came to 53.41% against the floorplan check's 53%.
+     - high
+     - SLVT only in setup repair (``design(setup_cells)``), and a hold margin
+       of 7 ps in the angle partition, where each picosecond of margin cost
+       about 23 um2. The partition is at 52.94%.
+     - The floorplan check, the flat hold at FF with both grades' sets, and
+       the sign-off hold of ``cfar_angle`` and ``cfar_angle_1200``.
+     - open (not yet run)
+   * - G7
+     - Found while building: the top's spare flops hang on a tree of their
+       own, sized on placement estimates. Routed, its long wires were 15 to
+       48 ps faster than estimated, by subtree, and 34 spare flops fell
+       outside the registers' arrivals at FF (13 at SS).
+     - medium
+     - After the detailed route the spare tree's buffers are sized again on
+       extracted wires at SS and FF, and their nets are routed again. The
+       spare flops lie at 354.0 to 376.1 ps at SS and 206.2 to 217.0 ps at FF,
+       inside the registers' 351.7 to 380.0 ps and 202.3 to 219.2 ps.
+     - ``make clock-figures`` at SS and FF, which now fails on a spare flop
+       outside the registers' arrivals or a register skew over 30 ps, and its
+       bad case (``make clock-figures-spare-bad``).
+     - open (not yet run)
+   * - G8
+     - Found at the first sign-off run of ``cfar_angle_1200``: the power
+       workload ran the testbench's clock at its default of 937 ps, so power
+       and IR drop were not judged at 833 ps.
+     - medium
+     - The grade's configurations run the workload with
+       ``+period_ns=0.833``.
+     - The sign-off power and IR of the three grade configurations.
+     - open (not yet run)
+   * - G9
+     - Found at the rebudget: midway between the flat arrival and the
+       required time at 833 ps, the lane's ``sum_*`` (275 ps) and the angle
+       partition's ``rec_*`` (480 ps) would leave the partition more time
+       inside than the locked 937 ps set, so meeting 833 ps would no longer
+       imply meeting 937 ps there.
+     - medium
+     - Such a budget is raised to the nearest one that leaves less time
+       inside (290 ps and 510 ps).
+     - ``make grade-budgets-check`` and its bad case, and flat timing with
+       the locked sets.
+     - open (not yet run)
