@@ -1804,6 +1804,23 @@ After synthesis the angle partition holds 7,752 flops, a lane 4,138 (4,124
 before release 2.0) and the top's own logic 3,326 (3,276 before), without
 spare flops.
 
+The layout stages take SLVT cells in setup repair only (``design(setup_cells)``
+of the settings). Port buffers, hold buffers and the repairs of slew and hold
+keep the RVT and LVT cells of release 1.3, since a faster port or hold buffer
+only asks for more hold padding. The angle partition's hold margin is 7 ps and
+the other levels' 10 ps. Each picosecond of it costs the angle partition about
+23 um2, most of which pads the queue's entry-to-entry shifts and the lane
+inputs, and 7 ps keeps the partition under the floorplan check's 53%.
+
+The top's spare flops hang on a tree of their own. Its buffers are sized once
+more after the detailed route, on extracted wires at SS and at FF, so that
+every spare flop lies at least 2 ps inside the registers' arrivals at both
+corners, and their nets are routed again. ``make clock-figures`` gives the
+register and spare flop arrivals of every level at SS and FF and fails where
+the register skew at either corner exceeds 30 ps or a spare flop lies outside
+the registers' arrivals (``make clock-figures-spare-bad`` holds it to a small
+case of each).
+
 The other budgets keep their structure at 833 ps.
 
 .. list-table::
