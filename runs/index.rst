@@ -636,3 +636,73 @@ cells for 1.3 <spare_cells.rst>`_). No RTL file changes after that fold.
      - 0
      - 10,743 die
      - 858b34f
+   * - `Trial at 833 ps <grade_trial.rst>`_
+     - ``cfar_lane``
+     - place, grade's first sets
+     - +15.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 52% placed
+     - b3b134c
+   * - `Trial at 833 ps <grade_trial.rst>`_
+     - ``cfar_angle``
+     - place, grade's first sets
+     - -13.3
+     - -50.8
+     - n/a
+     - n/a
+     - n/a
+     - 51% placed
+     - b3b134c
+   * - `Trial at 833 ps <grade_trial.rst>`_
+     - ``cfar_top``
+     - place on placed abstracts
+     - -18.8
+     - -45.6
+     - n/a
+     - n/a
+     - n/a
+     - 82,375
+     - b3b134c
+   * - `Trial at 833 ps <grade_trial.rst>`_
+     - ``cfar_angle``
+     - route, SLVT in every step
+     - +22.0 (flow)
+     - 0
+     - +10.0 (flow)
+     - n/a
+     - 0
+     - 5,493 cells, 53.41%
+     - 6aefb04
+   * - `Closure of the 1.2 GHz grade <grade_closure.rst>`_
+     - ``cfar_angle_1200``
+     - whole sign-off run, power, IR and faults failed
+     - +12.0
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - 5,403 cells
+     - before adac34e
+   * - `Closure of the 1.2 GHz grade <grade_closure.rst>`_
+     - all, flat
+     - final, 937 ps sets
+     - +112.8
+     - 0
+     - +7.1
+     - n/a
+     - n/a
+     - 97,361 die
+     - adac34e
+   * - `Closure of the 1.2 GHz grade <grade_closure.rst>`_
+     - all, flat
+     - final, 833 ps sets
+     - +8.8
+     - 0
+     - +7.1
+     - n/a
+     - n/a
+     - 97,361 die
+     - adac34e
