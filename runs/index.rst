@@ -674,7 +674,7 @@ cells for 1.3 <spare_cells.rst>`_). No RTL file changes after that fold.
      - +10.0 (flow)
      - n/a
      - 0
-     - 5,493 cells, 53.41%
+     - 5,493, 53.41%
      - 6aefb04
    * - `Closure of the 1.2 GHz grade <grade_closure.rst>`_
      - ``cfar_angle_1200``
@@ -684,7 +684,7 @@ cells for 1.3 <spare_cells.rst>`_). No RTL file changes after that fold.
      - +6.0
      - n/a
      - 0
-     - 5,403 cells
+     - 5,403 cells only
      - before adac34e
    * - `Closure of the 1.2 GHz grade <grade_closure.rst>`_
      - all, flat
