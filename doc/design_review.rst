@@ -755,8 +755,9 @@ Change after release 1.4: a 1.2 GHz speed grade
 Release 2.0 adds a speed grade of 833 ps (1.2 GHz) on the released outline,
 pins and bumps, with one layout of each level signed off at both periods. Its
 review worked cases through the change with the requirements, the plan and the
-released project (G1 to G5). Nothing has been built at 833 ps yet, so no
-finding has been run.
+released project (G1 to G5). G6 to G9 were found while the layouts were built.
+The status column gives the run of release 2.0 that covers each
+(commit adac34e, run record Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -788,7 +789,7 @@ finding has been run.
        from the hold buffers.
      - The floorplan check and the chain lengths at the first placement at
        833 ps, before routing.
-     - open (not yet run)
+     - passed at 2.0: no stage added, 7,752 flops in the angle partition and 4,138 in a lane; floorplan check 52.51% and 52.94%, chains of 209 to 390 flops, on the routed layouts rather than the trial placement
    * - G2
      - The plan gave ``m_axis_det_tready`` 833 - 470 - 28 = 335 ps to a
        register. The port also selects the record FIFO's read and the enable
@@ -803,7 +804,7 @@ finding has been run.
        edges, and the outputs still leave from flops.
      - The grade's sign-off gating and setup slack on the read gate at SS, and
        the locked testbench's ``stall`` and ``reset`` runs.
-     - open (not yet run)
+     - passed at 2.0: the read gate's enable comes from flops, ``cfar_top_1200`` passes the sign-off gating and setup checks, and the locked bench's ``stall`` and ``reset`` runs pass
    * - G3
      - The plan scaled the whole of release 1.2's power goals by 937/833. The
        sign-off command adds a fixed figure for each macro whatever the clock
@@ -816,7 +817,7 @@ finding has been run.
        grade's locked limits hold these.
      - The grade's power goals at sign-off (``cfar_lane_1200``,
        ``cfar_top_1200``).
-     - open (not yet run)
+     - passed at 2.0: lane 47.26 mW, top 210.03 mW at 833 ps
    * - G4
      - The spare reach of 19.5 um rests on a 50 ps slack reserve shown at
        937 ps. At 833 ps every endpoint that had less than 154 ps keeps less
@@ -827,7 +828,7 @@ finding has been run.
        the specification states the reach that the grade leaves. A later
        metal-only ECO is judged at both periods.
      - Endpoint slack at 833 ps on the 2.0 partitions, in the run record.
-     - open (not yet run)
+     - passed at 2.0: lane 0 of 9,531 endpoints below 50 ps, angle 105 of 15,584, stated in the specification
    * - G5
      - The port table's derivation takes its wire speed from the period,
        (T - U - t\ :sub:`cq` - t\ :sub:`su` - m) / 170 um, so at 833 ps it
@@ -842,7 +843,7 @@ finding has been run.
        context, and are set once more from the first flat timing at 833 ps.
        No link stage is added on a miss against the first budgets alone.
      - The port table's columns of the grade, before and after its rebudget.
-     - open (not yet run)
+     - passed at 2.0: port table columns of the grade, ``port-table-check-1200`` 23 of 23
    * - G6
      - Found while building: with SLVT allowed in every layout step, the port
        buffers became BUFx3 in SLVT and the faster ports and registers took
@@ -854,7 +855,7 @@ finding has been run.
        about 23 um2. The partition is at 52.94%.
      - The floorplan check, the flat hold at FF with both grades' sets, and
        the sign-off hold of ``cfar_angle`` and ``cfar_angle_1200``.
-     - open (not yet run)
+     - passed at 2.0: 52.94%, flat hold +7.1 ps at FF, sign-off hold +6.0 ps at both periods
    * - G7
      - Found while building: the top's spare flops hang on a tree of their
        own, sized on placement estimates. Routed, its long wires were 15 to
@@ -868,7 +869,7 @@ finding has been run.
      - ``make clock-figures`` at SS and FF, which now fails on a spare flop
        outside the registers' arrivals or a register skew over 30 ps, and its
        bad case (``make clock-figures-spare-bad``).
-     - open (not yet run)
+     - passed at 2.0: ``make clock-figures`` and ``clock-figures-spare-bad``
    * - G8
      - Found at the first sign-off run of ``cfar_angle_1200``: the power
        workload ran the testbench's clock at its default of 937 ps, so power
@@ -877,7 +878,7 @@ finding has been run.
      - The grade's configurations run the workload with
        ``+period_ns=0.833``.
      - The sign-off power and IR of the three grade configurations.
-     - open (not yet run)
+     - passed at 2.0: power and IR judged at 833 ps in the three grade configurations
    * - G9
      - Found at the rebudget: midway between the flat arrival and the
        required time at 833 ps, the lane's ``sum_*`` (275 ps) and the angle
@@ -889,4 +890,4 @@ finding has been run.
        inside (290 ps and 510 ps).
      - ``make grade-budgets-check`` and its bad case, and flat timing with
        the locked sets.
-     - open (not yet run)
+     - passed at 2.0: ``grade-budgets-check`` and its bad case, flat setup +112.8 ps with the locked sets

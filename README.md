@@ -13,36 +13,39 @@ SoC with faster cube memory. Each level then has one layout, built with the
 pins and bumps, so that both SoCs take the same views. The earlier releases are
 described in the [release notes](doc/release_notes.rst).
 
-![cfar_top of release 1.3, finished, without the supply mesh](doc/images/cfar_top.png)
+![cfar_top of release 2.0, finished, without the supply mesh](doc/images/cfar_top.png)
 
 ## Targets
 
-The 937 ps column is judged with the locked constraint sets and
+Release 2.0 has one layout of each level, built with the 1.2 GHz grade's
+constraint sets. The 937 ps column is judged with the locked constraint sets and
 `signoff/cfar_lane.toml`, `signoff/cfar_angle.toml` and `signoff/cfar_top.toml`,
-the 833 ps column with the grade's constraint sets and `signoff/cfar_lane_1200.toml`,
+the 833 ps column with the grade's sets and `signoff/cfar_lane_1200.toml`,
 `signoff/cfar_angle_1200.toml` and `signoff/cfar_top_1200.toml`. Each
-configuration includes the locked limits file of its name. No layout of release
-2.0 has been built, so the last column gives the figures of release 1.4 at
-937 ps (commit 9be6664, [runs/release_1_4.rst](runs/release_1_4.rst)), whose
-layouts were built for 937 ps alone. SRAM timing and power rest on the kit's
-typical-only views, so figures that include them are estimates.
+configuration includes the locked limits file of its name. The measured figures
+come from `make signoff` on a clean checkout of commit adac34e
+([runs/release_2_0.rst](runs/release_2_0.rst)), setup and hold from the
+sign-off command and flat timing from the project's own check. SRAM timing and
+power rest on the kit's typical-only views, so figures that include them are
+estimates.
 
-| target | 937 ps | 833 ps | release 1.4, measured at 937 ps |
-| --- | --- | --- | --- |
-| setup at SS (0.63 V, 100 C), 5% OCV, 28 ps uncertainty | slack >= 0 with the locked sets | slack >= 0 with the grade's sets | lane +41.8 ps, angle +33.4 ps, top +35.2 ps; flat +26.3 ps |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | slack >= 0 | lane +8.0 ps, angle +9.2 ps, top +8.1 ps; flat +10.0 ps |
-| scan shift clock | 10 ns | 10 ns | all 112 chains shift |
-| cube input and detection output delays outside the die | 375 ps and 470 ps | 375 ps and 470 ps | met at sign-off |
-| power over the top-level workload | lane at most 47 mW, top at most 208 mW | lane at most 49.5 mW, top at most 220.3 mW | lane 45.08 mW, angle 11.60 mW, top 199.01 mW |
-| static IR drop | 0.5% a partition, 2.5% top | 0.5% a partition, 2.5% top | lane 0.17%, angle 0.11%, top 1.33% |
-| tile period, P = 4 | at most 6,400 cycles (6.00 us) | at most 6,400 cycles (5.33 us) | 6,171 cycles |
-| die area | at most 99,100 um2 | at most 99,100 um2 | 97,361 um2, 703.68 x 138.36 um |
-| cells, locked ceilings | lane 40,000, angle 44,000, top 22,000 | the same | lane 15,561, angle 32,920, top 15,310 with spares |
-| routing layers | partitions M1 to M6, top signals M7, supply M8 and M9 | the same | met at sign-off |
-| utilization of the partitions | 51% to 53% | 51% to 53% | lane 52.37%, angle 52.67% |
-| SLVT share | at most 35% | at most 35% | lane 0.9%, angle 0.7% |
-| register skew, own figure | at most 30 ps | at most 30 ps | lane 20.3 ps, angle 21.1 ps, top 28.4 ps (spare flops apart) |
-| scan chains | at most 400 flops | at most 400 flops | 112 chains of 209 to 389 flops |
+| target | limit at 937 ps | limit at 833 ps | 2.0 at 937 ps | 2.0 at 833 ps |
+| --- | --- | --- | --- | --- |
+| setup at SS (0.63 V, 100 C), 5% OCV, 28 ps uncertainty | slack >= 0 | slack >= 0 | lane +91.7 ps, angle +114.2 ps, top +157.3 ps; flat +112.8 ps | lane +46.5 ps, angle +12.0 ps, top +53.3 ps; flat +8.8 ps |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | slack >= 0 | lane +7.8 ps, angle +6.0 ps, top +8.6 ps; flat +7.1 ps | lane +7.8 ps, angle +6.0 ps, top +8.6 ps; flat +7.1 ps |
+| scan shift clock | 10 ns | 10 ns | all 112 chains shift | the same |
+| cube input and detection output delays outside the die | 375 ps and 470 ps | 375 ps and 470 ps | met at sign-off | met at sign-off |
+| power over the top-level workload | lane at most 47 mW, top at most 208 mW | lane at most 49.5 mW, top at most 220.3 mW | lane 45.16 mW, angle 11.72 mW, top 199.48 mW | lane 47.26 mW, angle 13.18 mW, top 210.03 mW |
+| static IR drop | 0.5% a partition, 2.5% top | the same | lane 0.17%, angle 0.12%, top 1.33% | lane 0.18%, angle 0.13%, top 1.39% |
+| tile period, P = 4 | at most 6,400 cycles (6.00 us) | at most 6,400 cycles (5.33 us) | 6,171 cycles | 6,171 cycles |
+| tile period, P = 2 (`make bench-p2`) | at most 8,400 cycles | the same | 8,222 cycles | 8,222 cycles |
+| die area | at most 99,100 um2 | the same | 97,361 um2, release 1.3's outline | the same |
+| cells, locked ceilings | lane 40,000, angle 44,000, top 22,000 | the same | lane 15,755, angle 33,031, top 15,427 with spares, 111,478 placed | the same layout |
+| routing layers | partitions M1 to M6, top signals M7, supply M8 and M9 | the same | met at sign-off | the same |
+| utilization of the partitions | 51% to 53% | the same | lane 52.51%, angle 52.94% | the same |
+| SLVT share | at most 35% | the same | lane 2.7%, angle 5.1%, top 1.2% | the same |
+| register skew, own figure | at most 30 ps | the same | lane 22.3 ps, angle 19.7 ps, top 28.3 ps at SS; top's spare flops inside the registers' arrivals at SS and FF | the same |
+| scan chains | at most 400 flops | the same | 112 chains of 209 to 390 flops | the same |
 
 The grade's power goals keep release 1.2's energy per cycle above the fixed
 macro figures that the sign-off command adds (specification, section Speed
@@ -50,49 +53,61 @@ grade of 1.2 GHz).
 
 ## Release 2.0
 
-Release 2.0 is not signed off. The last signed-off release is 1.4, commit
-9be6664, which builds from its release commit (`make signoff` there). Releases
-1.0 to 1.3 build from theirs (174a158, ef74e24, d59b99d and 2b9d05c).
+Release 2.0 is commit adac34e. From a clean checkout of it, `make -j 3
+signoff` gave SIGNOFF PASS on all six configurations (`cfar_lane`, `cfar_angle`, `cfar_top`, `cfar_lane_1200`, `cfar_angle_1200` and `cfar_top_1200`) in 5,972 s, and every own check of both grades
+passed (run record [Release 2.0](runs/release_2_0.rst)). The figures of this
+README come from that run, and the documents were completed in the commits
+after it, which change no source, script or configuration. Releases 1.0 to 1.4
+build from their release commits (174a158, ef74e24, d59b99d, 2b9d05c and
+9be6664), and their sections are in the [release notes](doc/release_notes.rst).
+
+The grade's RTL is frozen at commit b70a219. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 Closed:
 
-- Release 1.4's change is folded into the sources (commit 79d01bc).
-  `angle_queue` keeps the register `overflow_q`, set by a drop and cleared at
-  `close` and at reset, and sends it in bit 40 of a tested tile's summary
-  record. The model, its tests, the top-level testbench and the angle
-  partition's bench expect it. Release 1.4's ECO flow, its patches, the
-  configurations `cfar_angle_eco2` and `cfar_top_eco2` and the patched copy in
-  `build/eco2` leave with the fold.
-- The locked limits of the grade's three configurations
-  (`signoff/cfar_*_1200.limits.toml`) are in the repository beside those of the
-  937 ps configurations.
-- The specification's section Speed grade of 1.2 GHz, the design review's G1
-  to G5 and the integration notes' section Changes in release 2.0 were written
-  before any layout at 833 ps. The figures and latencies that only the 2.0 RTL
-  and layouts can give are marked there as to be filled in.
+- Release 1.4's overflow bit is folded into the sources (commit 79d01bc), and
+  release 1.4's ECO flow, patches and configurations left with it.
+- The grade's constraint sets: first budgets midway between release 1.4's flat
+  arrival and the required time at 833 ps, then set once more from the first
+  flat timing at 833 ps, with two budgets raised so that every one leaves a
+  partition less time inside than the locked set (`make grade-budgets-check`,
+  port table checks of both grades, 23 of 23 each).
+- Timing at 833 ps without a register stage or a new port latency: five RTL
+  changes in the angle partition, two in the lane, the record output's
+  two-entry buffer at the top, SLVT in setup repair, and the angle partition's
+  hold margin at 7 ps for the floorplan check's 53%
+  ([trial and fixes](runs/grade_trial.rst), [closure](runs/grade_closure.rst)).
+- The top's spare flops lie inside the registers' arrivals at SS and FF, sized
+  on extracted wires after the detailed route, and `make clock-figures` fails
+  otherwise.
+- The hand-off holds both grades' stand-alone constraint sets, each timed by
+  `make handoff-sdc-check` as the project's own (27 of 27 same).
+- Design review G1 to G9 ([design review](doc/design_review.rst)).
 
 Open:
 
-- Nothing has been built or measured at 833 ps. The grade's constraint sets,
-  its sign-off configurations, the timing work on the RTL and the record
-  output's register slice are not yet run through the flow, and G1 to G5 are
-  open.
-- No layout of release 2.0 is signed off, at 833 ps or at 937 ps.
-- The spare reach that the grade leaves is not yet stated. The reach of
-  19.5 um rests on a 50 ps slack reserve shown at 937 ps, and a later
-  metal-only ECO must be judged at both periods.
-- The top's spare flops of release 1.3's layout, which release 1.4 keeps, are
-  balanced with the registers at SS only (sign-off top clock skew 43.3 ps).
-  The 2.0 top is to place them within the register arrivals at SS and FF.
+- The release runs (`signoff run --release`) of the six configurations were started after `make signoff`; the run record lists those that finished before this README was written, and any that did not stays open.
+- The angle partition keeps 105 of its 15,584 endpoints below the 50 ps reserve
+  at 833 ps (worst 16.2 ps), so a metal-only ECO near them must be timed at
+  833 ps. The lane keeps the 19.5 um reach (specification, section Spare reach
+  at 833 ps).
+- The angle partition's hold margin is 7 ps, and its sign-off hold is +6.0 ps at
+  both periods, the smallest of the three levels.
+- The trial's chain lengths and floorplan check ran on the routed 2.0
+  layouts, not on the trial placement.
 - For a metal-only ECO, the `[frozen]` table's `except` and the spare check's
-  list of used spares are written apart, and nothing compares them.
+  list of used spares are written apart, and nothing compares them. The spare
+  check after an ECO of release 1.4 builds from its commit.
 - SRAM timing and power rest on the kit's typical-only views, and so do the
   savings of release 1.2's clock gating. A compiled SRAM that gates its own
   clock inside would save less.
 - Mutants that survive the top-level bench, the top's IR drop, which depends
   on how the sign-off analysis loads a partition, and the DRC deck run on a
   sample of windows are as in release 1.0 ([release notes](doc/release_notes.rst)).
-  The kit has no LVS deck and no antenna rules.
+  The kit has no LVS deck and no antenna rules. One hand-made mutant of the
+  record buffer survives every bench (`rec_ready` ignoring the same cycle's
+  read reopens a full FIFO a cycle late and loses no record).
 - No shift-mode timing view of the top was written, and no chip-level tool has
   read the top's LEF.
 
@@ -106,20 +121,22 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command: model tests, bench, coverage and mutants of the top and the angle partition, bench and coverage of the lane, placement of every level, routing of the partitions, equivalence of the placed lane, early sign-off of every level, the spare check on the placed partitions, the enable duty, and the project's own checks with their bad cases; ends with `N passed, N failed` |
+| `make ci` | the test command: model tests, bench, coverage and mutants of the top and the angle partition, bench and coverage of the lane, the record FIFO's unit bench, placement of every level, routing of the partitions, equivalence of the placed lane, early sign-off of every level in both grades, the spare check on the placed partitions, the enable duty, the grade's budgets against their generator, and the project's own checks with their bad cases; ends with `N passed, N failed` |
 | `make synth` | synthesized netlists of the three levels |
-| `make final` | both partitions to GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, with their spare cells |
+| `make final` | both partitions to GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, with their spare cells, laid out with the 833 ps sets |
 | `make final-top` | the top to GDS on the finished partitions |
 | `make top-views`, `make top-views-check` | the top's LEF and Liberty, and a wrapper of two engines timed from them against the top's own slacks |
-| `make flat-timing`, `make port-table-check`, `make port-table-update` | the three levels timed flat at SS and FF in both modes, the port table against that run, and the run's figures written into the port table |
-| `make clock-figures`, `make macro-duty` | clock figures of every level and the macro clock check, and each macro's enable duty in the workload |
+| `make flat-timing`, `make port-table-check`, `make port-table-update` | the three levels timed flat at SS and FF in both modes with the locked 937 ps sets, the port table against that run, and the run's figures written into the port table |
+| `make flat-timing-1200`, `make port-table-check-1200`, `make port-table-update-1200` | the same with the 833 ps sets, against the port table's grade section |
+| `make grade-budgets`, `make grade-budgets-check`, `make grade-rebudget` | the grade's constraint sets, sign-off configurations and port table budgets from the released ones and release 1.4's flat figures, compared or written; the rebudget from the first flat timing at 833 ps, run once |
+| `make clock-figures`, `make macro-duty` | clock figures of every level at SS and FF, the register skew and spare flop check and the macro clock check, and each macro's enable duty in the workload |
 | `make spare-check`, `make spare-check-bad` | the spare check of every routed level, which writes each level's spare list, and its bad cases |
 | `make spare-reach`, `make endpoint-slack-LEVEL` | the spares' reach for the specification's slack reserve, and the endpoint slack of a routed partition behind it |
 | `make abstract-check` | both partitions' abstracts against the released ones, by checksum |
-| `make handoff` | the views for chip integration in `build/handoff`, with the top's LEF and Liberty, the spare lists, stand-alone SDC and a list of SHA-256 checksums |
-| `make handoff-sdc-check` | each delivered SDC timed against the project's own, both modes at SS, TT and FF |
-| `make signoff` | every level built from the sources, the sign-off command on each configuration, one run at a time with the partitions first, then the project's own checks. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
-| `make unit`, `make bench-p2` | partition unit benches, and the top-level bench at two cells per cycle |
+| `make handoff` | the views for chip integration in `build/handoff`, with the top's LEF and Liberty, the spare lists, stand-alone SDC of both grades and a list of SHA-256 checksums |
+| `make handoff-sdc-check` | each delivered SDC timed against the project's own, the functional mode of each grade and the shift mode at SS, TT and FF |
+| `make signoff` | every level built from the sources, the sign-off command on the six configurations, one run at a time with the partitions first, and beside them the project's own checks of both grades. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
+| `make unit`, `make bench-p2` | partition and record FIFO unit benches, and the top-level bench at two cells per cycle |
 | `make xcheck`, `make scan`, `make scan-chip` | four-state reset check, scan shift through every chain |
 | `make proof-lane-control` | proof that the surviving mutant of the lane's `held_centre_q` changes no control output |
 | `make check-floorplan`, `make slvt-share` | floorplan, scan and Vt targets |
@@ -136,4 +153,4 @@ is redone when a checksum of its inputs changes.
 - [Port budgets](doc/port_table.rst), before and after the rebudget, with the flat arrivals
 - [Integration notes](doc/integration.rst)
 - [Release notes](doc/release_notes.rst) of releases 1.0 to 1.4
-- [Runs](runs/index.rst), with the release records of [1.4](runs/release_1_4.rst), [1.3](runs/release_1_3.rst), [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst) and [1.0](runs/release.rst), and the records of the [overflow ECO](runs/eco_overflow.rst), the [spare cells](runs/spare_cells.rst) and the [power recovery](runs/power_recovery.rst)
+- [Runs](runs/index.rst), with the records of the [trial at 833 ps](runs/grade_trial.rst) and the [grade's closure](runs/grade_closure.rst), the release records of [2.0](runs/release_2_0.rst), [1.4](runs/release_1_4.rst), [1.3](runs/release_1_3.rst), [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst) and [1.0](runs/release.rst), and the records of the [overflow ECO](runs/eco_overflow.rst), the [spare cells](runs/spare_cells.rst) and the [power recovery](runs/power_recovery.rst)
