@@ -21,9 +21,9 @@ cube memory is LPDDR5X-9600. Each level has one layout, built with the 833 ps
 constraint sets and signed off twice: at 937 ps with the locked constraint sets,
 for the present SoC, and at 833 ps with the grade's sets (Naseberry-CFAR
 specification, section Speed grade of 1.2 GHz). The function is release 1.4's,
-with the overflow bit of the summary record now part of the sources. Figures
-of the 2.0 layouts come later, and the places that wait for them are marked
-"to be filled in". For the chip team the change shows in these places.
+with the overflow bit of the summary record now part of the sources. The
+figures below come from the release run of commit adac34e. For the chip team
+the change shows in these places.
 
 - The outline of every level, every pin, the bump positions, the layers and
   the die area are release 1.3's, so both partitions' LEF abstracts equal the
@@ -98,10 +98,38 @@ of the 2.0 layouts come later, and the places that wait for them are marked
   after the grade's rebudget and the flat arrival in each lane instance. The
   locked 937 ps budgets are unchanged, and every grade budget leaves a
   partition less time inside than they do.
-- The power of each level at both periods, the IR drop and the clock arrivals
-  of section Clock are to be filled in from the 2.0 layouts. The power goals
-  are 47 mW a lane and 208 mW at the top at 937 ps, and 49.5 mW and 220.3 mW
-  at 833 ps.
+- The power over the top-level workload and the static IR drop of each level
+  at both periods, from the sign-off runs (the goals are 47 mW a lane and
+  208 mW at the top at 937 ps, and 49.5 mW and 220.3 mW at 833 ps).
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - Level
+       - Power at 937 ps
+       - Power at 833 ps
+       - IR at 937 ps
+       - IR at 833 ps
+     * - ``cfar_lane``
+       - 45.16 mW
+       - 47.26 mW
+       - 0.17%
+       - 0.18%
+     * - ``cfar_angle``
+       - 11.72 mW
+       - 13.18 mW
+       - 0.12%
+       - 0.13%
+     * - ``cfar_top``
+       - 199.48 mW
+       - 210.03 mW
+       - 1.33%
+       - 1.39%
+
+- The partitions' registers and the top's spare flops moved with the new
+  trees (section Clock). The top's spare flops now lie inside its registers'
+  arrivals at SS and FF.
 
 Changes in release 1.4
 ======================
@@ -581,18 +609,21 @@ is as follows.
      - TT (ps)
      - FF (ps)
    * - ``cfar_lane``
-     - 215
-     - 158
-     - 125
+     - 206
+     - not measured
+     - 121
    * - ``cfar_angle``
-     - 218
-     - 162
-     - 130
+     - 213
+     - not measured
+     - 128
    * - ``cfar_top``
-     - 371
-     - 269
-     - 210
+     - 369
+     - not measured
+     - 212
 
+These are release 2.0's, from ``make clock-figures`` on the release run's
+layouts, which reports SS and FF. Release 1.3 had 215, 158 and 125 ps at the
+lanes, 218, 162 and 130 ps at ``u_angle`` and 371, 269 and 210 ps at the top.
 Release 1.1 had 211, 155 and 123 ps at the lanes and 461, 339 and 270 ps at
 the top. Timed flat at SS in release 1.2, the clock reaches the lanes'
 registers 388 ps after the top's ``clk`` pin on average (mean of early and late
@@ -622,9 +653,9 @@ first placement, so the RTL ties every ``scan_out`` low and only the netlists
 from placement on carry chains. ``scan_en`` drives the scan flops and the test
 enable of every clock gate. It is held low in the functional mode. In the shift
 mode ``scan_en`` is high and ``clk`` runs at 10 ns, and every chain shifts from
-its ``scan_in`` to its ``scan_out`` pin without another control. In release 1.3
-a lane's 20 chains hold 209 or 210 flops, ``u_angle``'s 20 chains 388 or 389
-and the top's 12 chains 272 to 282, spare flops included. No chain starts on a
+its ``scan_in`` to its ``scan_out`` pin without another control. In release 2.0
+a lane's 20 chains hold 209 or 210 flops, ``u_angle``'s 20 chains 389 or 390
+and the top's 12 chains 278 to 286, spare flops included. No chain starts on a
 spare flop at the top. ``make scan`` shifts a pattern through all 112 chains of the
 final netlists.
 

@@ -1623,8 +1623,8 @@ cube beat a cycle needs 1.2 GHz (833 ps). The engine takes the same place in
 that SoC's floorplan. Release 2.0 therefore has one layout of each level, built
 with constraint sets for 833 ps, and signs it off at both periods: at 833 ps as
 the speed grade, and at 937 ps with the locked constraint sets, so that the
-present SoC takes the same views. Figures that only the routed layouts of
-release 2.0 can give are marked "to be filled in".
+present SoC takes the same views. The figures of the 2.0 layouts come from
+its release run (run record Release 2.0).
 
 Targets
 -------
