@@ -23,11 +23,11 @@ checkout of that commit with an empty build folder.
      - 700 s
      - 59 files in ``build/handoff``: GDS, netlist, SPEF at SS, TT and FF, the spare lists and the stand-alone SDC of both grades of each level, the partitions' LEF and Liberty, the top's DEF, LEF and Liberty, the port table
    * - ``make handoff-sdc-check``
-     - not finished when this record was written
-     - (27 of 27 same on the working build's identical layouts)
+     - 1,437 s
+     - 27 of 27 delivered SDC time as the project's own (three levels, ``func``, ``func_1200`` and ``shift``, SS, TT and FF)
    * - ``make bench-p2``
-     - not finished when this record was written
-     - (12 of 12 runs and 8,222 cycles a tile on the working build)
+     - 21 s
+     - 12 of 12 runs pass, tile period 8,222 cycles at two cells a cycle
    * - ``signoff run signoff/LEVEL.toml --release -j 8``, the six configurations one at a time
      - not finished when this record was written
      - open
