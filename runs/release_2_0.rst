@@ -28,7 +28,13 @@ checkout of that commit with an empty build folder.
    * - ``make bench-p2``
      - 21 s
      - 12 of 12 runs pass, tile period 8,222 cycles at two cells a cycle
-   * - ``signoff run signoff/LEVEL.toml --release -j 8``, the six configurations one at a time
+   * - ``signoff run signoff/cfar_lane_1200.toml --release -j 8``
+     - 596 s
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run signoff/cfar_angle_1200.toml --release -j 8``
+     - 1,184 s
+     - SIGNOFF PASS, 28 passed
+   * - the release runs of ``cfar_top_1200``, ``cfar_lane``, ``cfar_angle`` and ``cfar_top``, one at a time after these
      - not finished when this record was written
      - open
 
