@@ -37,7 +37,10 @@ checkout of that commit with an empty build folder.
    * - ``signoff run signoff/cfar_top_1200.toml --release -j 8``
      - 1,313 s
      - SIGNOFF PASS, 30 passed
-   * - the release runs of ``cfar_lane``, ``cfar_angle`` and ``cfar_top``, one at a time after these
+   * - ``signoff run signoff/cfar_lane.toml --release -j 8``
+     - 534 s
+     - SIGNOFF PASS, 29 passed
+   * - the release runs of ``cfar_angle`` and ``cfar_top``, one at a time after these
      - not finished when this record was written
      - open
 
