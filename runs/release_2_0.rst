@@ -40,7 +40,10 @@ checkout of that commit with an empty build folder.
    * - ``signoff run signoff/cfar_lane.toml --release -j 8``
      - 534 s
      - SIGNOFF PASS, 29 passed
-   * - the release runs of ``cfar_angle`` and ``cfar_top``, one at a time after these
+   * - ``signoff run signoff/cfar_angle.toml --release -j 8``
+     - 1,070 s
+     - SIGNOFF PASS, 28 passed
+   * - the release run of ``cfar_top``, after these
      - not finished when this record was written
      - open
 

@@ -87,7 +87,7 @@ Closed:
 
 Open:
 
-- Release runs (`signoff run --release`, one at a time after `make signoff`): `cfar_lane_1200`, `cfar_angle_1200` and `cfar_top_1200` gave SIGNOFF PASS, so the grade passes its release bars, and so did `cfar_lane`; those of `cfar_angle` and `cfar_top` had not finished when this README was written.
+- Release runs (`signoff run --release`, one at a time after `make signoff`): `cfar_lane_1200`, `cfar_angle_1200` and `cfar_top_1200` gave SIGNOFF PASS, so the grade passes its release bars, and so did `cfar_lane` and `cfar_angle`; that of `cfar_top` had not finished when this README was written.
 - The angle partition keeps 105 of its 15,584 endpoints below the 50 ps reserve
   at 833 ps (worst 16.2 ps), so a metal-only ECO near them must be timed at
   833 ps. The lane keeps the 19.5 um reach (specification, section Spare reach
