@@ -7,7 +7,8 @@ grade's constraint sets, on release 1.3's outline, pins and bumps, and signs
 each layout off at 937 ps with the locked sets and at 833 ps with the grade's
 (`Trial at 833 ps and the fixes by path group <grade_trial.rst>`_, `Closure of
 the 1.2 GHz grade <grade_closure.rst>`_). Its runs were made in one clean
-checkout of that commit with an empty build folder.
+checkout of that commit with an empty build folder, the release runs one at a
+time after ``make signoff``, beside the hand-off and its check.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +44,9 @@ checkout of that commit with an empty build folder.
    * - ``signoff run signoff/cfar_angle.toml --release -j 8``
      - 1,070 s
      - SIGNOFF PASS, 28 passed
-   * - the release run of ``cfar_top``, after these
-     - not finished when this record was written
-     - open
+   * - ``signoff run signoff/cfar_top.toml --release -j 8``
+     - 1,258 s
+     - SIGNOFF PASS, 30 passed
 
 The layouts of this run are byte-identical to those of the working build from
 which the documents' figures were first taken (route DEF of every level,

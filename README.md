@@ -83,11 +83,15 @@ Closed:
   otherwise.
 - The hand-off holds both grades' stand-alone constraint sets, each timed by
   `make handoff-sdc-check` as the project's own (27 of 27 same).
+- Release runs (`signoff run --release`, one at a time after `make signoff`):
+  SIGNOFF PASS on all six configurations. `make handoff` wrote 59 files,
+  `make handoff-sdc-check` found 27 of 27 delivered SDC the same as the
+  project's own, and `make bench-p2` passed 12 of 12 runs at 8,222 cycles a
+  tile, all in the same clean checkout.
 - Design review G1 to G9 ([design review](doc/design_review.rst)).
 
 Open:
 
-- Release runs (`signoff run --release`, one at a time after `make signoff`): `cfar_lane_1200`, `cfar_angle_1200` and `cfar_top_1200` gave SIGNOFF PASS, so the grade passes its release bars, and so did `cfar_lane` and `cfar_angle`; that of `cfar_top` had not finished when this README was written.
 - The angle partition keeps 105 of its 15,584 endpoints below the 50 ps reserve
   at 833 ps (worst 16.2 ps), so a metal-only ECO near them must be timed at
   833 ps. The lane keeps the 19.5 um reach (specification, section Spare reach
