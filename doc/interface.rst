@@ -160,8 +160,10 @@ belong to no tile.
        summary with the framing flag high.
 
 Every tile, good or not, gives one summary record and takes one sequence
-number. A lost or extra beat therefore costs one tile and never shifts the
-cells of later tiles.
+number. A lost beat inside a tile, or an extra beat, costs one tile. A lost beat
+that carries ``tlast`` joins the tile and the next source tile into one
+misframed tile, with one summary and one sequence number. No lost or extra beat
+shifts the cells of later tiles.
 
 Configuration beats
 -------------------
@@ -554,7 +556,8 @@ never waits. The queue holds up to four positions and follows these rules.
 - A position stays in the queue until its last record has moved into the
   output register of ``rec_*``. A record that leaves in the same cycle does not
   make room.
-- Records leave lowest angle first, one in each cycle.
+- Records leave lowest angle first, one in each cycle. A position written in a
+  cycle sends its first record in the next cycle at the earliest.
 - The summary is loaded into the output register at the earliest two cycles
   after the 2,048th position reaches the queue, once the queue is empty and the
   output register is free.
@@ -578,11 +581,15 @@ Flow control and sequencing
    * - test of a good tile
      - from its last data beat until every lane has issued its last bank read
        (see Cycle figures)
-   * - after a configuration beat
-     - the dB fields are converted into the pending copy (see Cycle figures)
+   * - after a configuration beat, legal or not
+     - for the six cycles after the packet's edge, so the next beat can move at
+       the seventh edge. A legal packet's dB fields are converted into the
+       pending copy in that time (see Cycle figures).
    * - after the ``tlast`` of a short or misframed tile
      - the summaries of all earlier tiles have left on ``m_axis_det``, and
-       the top has written this tile's summary into the record FIFO
+       the top has written this tile's summary into the record FIFO. The next
+       beat can move at the third edge after the later of this ``tlast`` and
+       the transfer of the last earlier summary.
    * - reset
      - every level is out of reset
 
@@ -604,7 +611,9 @@ last of those summaries has moved.
 
 The tile period is the time from the first data beat of a tile to the first data
 beat of the next tile, with an always-valid input and an always-ready output.
-It is at most 6,400 cycles for P = 4 and 8,400 cycles for P = 2.
+It is at most 6,400 cycles for P = 4 and 8,400 cycles for P = 2. A
+configuration packet between two tiles adds seven cycles to the period: its
+beat and the six cycles after it.
 
 Record output
 -------------
@@ -697,8 +706,8 @@ of reset.
        register
 
 Now let edge 1 be the first rising edge at which ``rst_n`` is high. Every level
-leaves reset at edge 6, and ``s_axis_cube_tready`` is high after edge 6 at the
-earliest, so the first beat can move at edge 7. That beat is the first beat of a
+leaves reset at edge 6, and ``s_axis_cube_tready`` is high after edge 6, so the
+first beat can move at edge 7. That beat is the first beat of a
 tile. No port accepts or offers a transfer while the logic behind it is in
 reset.
 
@@ -1044,7 +1053,8 @@ tiles at each size.
    * - Interval
      - P = 4
      - P = 2
-   * - ``s_axis_cube_tready`` low after a configuration beat
+   * - cycles with ``s_axis_cube_tready`` low after a configuration beat,
+       legal or not
      - 6
      - 6
    * - a good tile's last data beat to ``ctl_start`` high at the lane pins
