@@ -15,7 +15,7 @@ CI_STEPS = place-cfar_lane signoff-cfar_top signoff-cfar_angle place-cfar_angle 
   signoff-cfar_lane xcheck xcheck-bad model flow-checks-bad \
   check-floorplan-bad slvt-share-bad clock-figures-bad clock-figures-angle-bad clock-figures-spare-bad macro-duty macro-clocks-bad \
   spare-check-placed spare-check-bad early-cfar_lane_1200 early-cfar_angle_1200 early-cfar_top_1200 unit-record \
-  grade-budgets-check grade-budgets-check-bad
+  grade-budgets-check grade-budgets-check-bad bench-p2 bench-p2-bad
 
 # function
 ci_command_model = $(PYTHON) -m pytest -q tests/test_model.py
@@ -29,6 +29,8 @@ ci_command_xcheck = $(MAKE) xcheck
 
 ci_command_xcheck-bad = $(MAKE) xcheck-bad
 ci_command_unit-record = $(MAKE) unit-record
+ci_command_bench-p2 = $(MAKE) bench-p2
+ci_command_bench-p2-bad = $(MAKE) bench-p2-bad
 
 # the grade's budgets and configurations against their generator
 ci_command_grade-budgets-check = $(MAKE) grade-budgets-check
@@ -80,6 +82,7 @@ ci-early-cfar_lane_1200: ci-place-cfar_lane
 ci-early-cfar_angle_1200: ci-place-cfar_angle
 ci-early-cfar_top_1200: ci-place-top
 ci-route-cfar_lane: ci-place-cfar_lane
+ci-bench-p2-bad: ci-bench-p2
 ci-macro-clocks-bad: ci-route-cfar_lane
 ci-spare-check-placed: ci-place-cfar_lane ci-place-cfar_angle
 ci-spare-check-bad: ci-route-cfar_lane

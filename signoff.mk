@@ -13,10 +13,11 @@ SIGNOFF_LEVELS = cfar_lane cfar_angle cfar_top cfar_lane_1200 cfar_angle_1200 cf
 SIGNOFF_OWN = flat-timing port-table-check flat-timing-1200 port-table-check-1200 scan-chip xcheck check-floorplan \
   slvt-share top-views-check clock-figures macro-duty spare-check spare-check-bad abstract-check abstract-check-bad \
   proof-lane-control endpoint-slack-cfar_lane endpoint-slack-cfar_angle
+SIGNOFF_RTL_OWN = bench-p2 bench-p2-bad
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 # steps, in the order in which free job slots take them
-SIGNOFF_STEPS = final-cfar_lane final-cfar_angle final-top $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
+SIGNOFF_STEPS = final-cfar_lane final-cfar_angle final-top $(SIGNOFF_LEVELS) $(SIGNOFF_OWN) $(SIGNOFF_RTL_OWN)
 
 # The steps after the layouts take them as those steps left them, so that no two steps
 # running side by side re-stamp the same stage.
@@ -36,6 +37,9 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval signoff_command_$(level) = $$(call sign
 # own checks, each in a make of its own on the built layouts
 $(foreach step,$(SIGNOFF_OWN),$(eval signoff_command_$(step) = $$(MAKE) $$(signoff_built) $(step)))
 
+# own checks on the RTL alone, beside the layouts
+$(foreach step,$(SIGNOFF_RTL_OWN),$(eval signoff_command_$(step) = $$(MAKE) $(step)))
+
 # A prerequisite before the bar must have passed, one after it only sets the order. The
 # sign-off runs go one at a time, and the top's run reads the partitions' runs.
 signoff-final-top: signoff-final-cfar_lane signoff-final-cfar_angle
@@ -54,6 +58,7 @@ signoff-port-table-check: signoff-flat-timing
 signoff-port-table-check-1200: signoff-flat-timing-1200
 signoff_own_chain = $(if $(word 2,$(1)),$(eval signoff-$(word 2,$(1)): | signoff-$(word 1,$(1)))$(call signoff_own_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(call signoff_own_chain,$(SIGNOFF_OWN))
+signoff-bench-p2-bad: | signoff-bench-p2
 
 # With make -n, each step prints its command instead of running it.
 SIGNOFF_TARGETS = $(addprefix signoff-,$(SIGNOFF_STEPS))
@@ -85,4 +90,4 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-signoff-own: $(SIGNOFF_OWN)
+signoff-own: $(SIGNOFF_OWN) $(SIGNOFF_RTL_OWN)

@@ -309,7 +309,12 @@ bank read. The cycle figures behind these are listed in the interface
 specification. The next load begins while ``u_angle`` and the record
 path still drain the tested tile. The previous summary leaves the FIFO long
 before that load ends, so with an always-ready output the interlock never
-waits. The locked goal is 6,400 for P = 4.
+waits. The locked goal is 6,400 for P = 4, judged by the sign-off command's
+bench at the package's size. ``make bench-p2`` runs the same bench with every
+level at two cells per cycle and fails when the workload run's figure is above
+8,400 or missing; ``make signoff`` and ``make ci`` run it. Both measured periods
+have no configuration packet between tiles (the interface specification,
+section Flow control and sequencing, gives what a packet adds).
 
 Lane to angle link
 ==================

@@ -24,7 +24,7 @@ $(VERILATOR) --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-styl
 done; test $$failed -eq 0
 endef
 
-.PHONY: unit unit-lane unit-angle unit-record bench-p2
+.PHONY: unit unit-lane unit-angle unit-record bench-p2 bench-p2-bad
 unit: unit-lane unit-angle unit-record
 
 # each partition at the package's size and at the other one, from a copy of the sizing package
@@ -47,8 +47,30 @@ $(UNIT_DIR)/bench_p2/cfar_sizing.sv: rtl/cfar_sizing.sv
 	@mkdir -p $(@D)
 	$(call sizing_copy,2,$@)
 
+BENCH_P2_WORKLOAD = $(UNIT_DIR)/bench_p2/run__test_workload.log
+
 bench-p2: $(UNIT_DIR)/bench_p2/cfar_sizing.sv
+	@rm -f $(BENCH_P2_WORKLOAD)
 	$(call unit_bench,cfar_tb,$(UNIT_DIR)/bench_p2,$< $(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL))) $(UNIT_MODELS) tb/cfar_tb.sv,--timescale 1ns/1ps,$(BENCH_RUNS))
+	@$(PYTHON) scripts/tile_period_check.py $(BENCH_P2_WORKLOAD)
+
+# Three bad inputs on the workload log that bench-p2 left: a limit one cycle below its
+# figure, the log without its figure line, and a figure that is not a number.
+BENCH_P2_BAD = $(UNIT_DIR)/bench_p2_bad
+
+bench-p2-bad:
+	@rm -rf $(BENCH_P2_BAD) && mkdir -p $(BENCH_P2_BAD)
+	@figure=$$(sed -n 's/^FIGURE tile_cycles \([0-9][0-9]*\)$$/\1/p' $(BENCH_P2_WORKLOAD)); \
+	test -n "$$figure" || { echo "bench-p2-bad: no figure in $(BENCH_P2_WORKLOAD), run make bench-p2 first"; exit 1; }; \
+	out=$$($(PYTHON) scripts/tile_period_check.py --limit $$((figure - 1)) $(BENCH_P2_WORKLOAD)); status=$$?; \
+	echo "$$out"; [ $$status != 0 ] && echo "$$out" | grep -q "^FAIL  tile period at P = 2: $$figure cycles"
+	@grep -v '^FIGURE tile_cycles' $(BENCH_P2_WORKLOAD) > $(BENCH_P2_BAD)/no_figure.log; \
+	out=$$($(PYTHON) scripts/tile_period_check.py $(BENCH_P2_BAD)/no_figure.log); status=$$?; \
+	echo "$$out"; [ $$status != 0 ] && echo "$$out" | grep -q "holds 0 'FIGURE tile_cycles' lines"
+	@sed 's/^FIGURE tile_cycles .*/FIGURE tile_cycles 8,222/' $(BENCH_P2_WORKLOAD) > $(BENCH_P2_BAD)/unparsed.log; \
+	out=$$($(PYTHON) scripts/tile_period_check.py $(BENCH_P2_BAD)/unparsed.log); status=$$?; \
+	echo "$$out"; [ $$status != 0 ] && echo "$$out" | grep -q "^FAIL  unparsed figure line"
+	@echo "bench-p2-bad: 3 of 3 bad inputs failed"
 
 # the top's record FIFO and output buffer under back-pressure, a waiting sink and resets
 RECORD_UNIT_RUNS = "+test=random +seed=1" "+test=random +seed=2" "+test=lazy" "+test=reset +seed=3"
