@@ -706,3 +706,13 @@ cells for 1.3 <spare_cells.rst>`_). No RTL file changes after that fold.
      - n/a
      - 97,361 die
      - adac34e
+   * - `Tile period check at two cells a cycle <tile_period_check.rst>`_
+     - all
+     - final, whole sign-off runs at 937 ps and 833 ps
+     - +12.0 (angle, 833 ps)
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - 97,361 die
+     - beac0d9

@@ -25,7 +25,10 @@ the 833 ps column with the grade's sets and `signoff/cfar_lane_1200.toml`,
 configuration includes the locked limits file of its name. The measured figures
 come from `make signoff` on a clean checkout of commit adac34e
 ([runs/release_2_0.rst](runs/release_2_0.rst)), setup and hold from the
-sign-off command and flat timing from the project's own check. SRAM timing and
+sign-off command and flat timing from the project's own check. `make signoff`
+on a clean checkout of commit beac0d9, which adds the tile period check at two
+cells per cycle, gave the same figures
+([runs/tile_period_check.rst](runs/tile_period_check.rst)). SRAM timing and
 power rest on the kit's typical-only views, so figures that include them are
 estimates.
 
@@ -38,7 +41,7 @@ estimates.
 | power over the top-level workload | lane at most 47 mW, top at most 208 mW | lane at most 49.5 mW, top at most 220.3 mW | lane 45.16 mW, angle 11.72 mW, top 199.48 mW | lane 47.26 mW, angle 13.18 mW, top 210.03 mW |
 | static IR drop | 0.5% a partition, 2.5% top | the same | lane 0.17%, angle 0.12%, top 1.33% | lane 0.18%, angle 0.13%, top 1.39% |
 | tile period, P = 4 | at most 6,400 cycles (6.00 us) | at most 6,400 cycles (5.33 us) | 6,171 cycles | 6,171 cycles |
-| tile period, P = 2 (`make bench-p2`) | at most 8,400 cycles | the same | 8,222 cycles | 8,222 cycles |
+| tile period, P = 2 (`make bench-p2`, own check) | at most 8,400 cycles | the same | 8,222 cycles (beac0d9) | 8,222 cycles (beac0d9) |
 | die area | at most 99,100 um2 | the same | 97,361 um2, release 1.3's outline | the same |
 | cells, locked ceilings | lane 40,000, angle 44,000, top 22,000 | the same | lane 15,755, angle 33,031, top 15,427 with spares, 111,478 placed | the same layout |
 | routing layers | partitions M1 to M6, top signals M7, supply M8 and M9 | the same | met at sign-off | the same |
@@ -56,8 +59,11 @@ grade of 1.2 GHz).
 Release 2.0 is commit adac34e. From a clean checkout of it, `make -j 3
 signoff` gave SIGNOFF PASS on all six configurations (`cfar_lane`, `cfar_angle`, `cfar_top`, `cfar_lane_1200`, `cfar_angle_1200` and `cfar_top_1200`) in 5,972 s, and every own check of both grades
 passed (run record [Release 2.0](runs/release_2_0.rst)). The figures of this
-README come from that run, and the documents were completed in the commits
-after it, which change no source, script or configuration. Releases 1.0 to 1.4
+README come from that run. The commits after it complete the documents and add
+the tile period check at two cells per cycle to `make signoff` and `make ci`.
+They change no RTL, constraint, layout script or sign-off configuration, and
+`make signoff` at beac0d9 gave SIGNOFF PASS on the six configurations with the
+same figures and byte-identical layout pictures. Releases 1.0 to 1.4
 build from their release commits (174a158, ef74e24, d59b99d, 2b9d05c and
 9be6664), and their sections are in the [release notes](doc/release_notes.rst).
 
@@ -89,6 +95,12 @@ Closed:
   project's own, and `make bench-p2` passed 12 of 12 runs at 8,222 cycles a
   tile, all in the same clean checkout.
 - Design review G1 to G9 ([design review](doc/design_review.rst)).
+- The tile period at two cells per cycle is an own check: `make bench-p2` fails
+  when the workload run's figure is above 8,400 cycles or missing, and `make
+  bench-p2-bad` shows it failing on three bad inputs. Both run in `make signoff`
+  and `make ci` (from a fresh clone of beac0d9: `make ci` 36 passed, 0 failed in
+  518 s; `make -j 3 signoff` every step passed in 4,046 s, tile period 8,222
+  cycles).
 
 Open:
 
@@ -125,7 +137,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command: model tests, bench, coverage and mutants of the top and the angle partition, bench and coverage of the lane, the record FIFO's unit bench, placement of every level, routing of the partitions, equivalence of the placed lane, early sign-off of every level in both grades, the spare check on the placed partitions, the enable duty, the grade's budgets against their generator, and the project's own checks with their bad cases; ends with `N passed, N failed` |
+| `make ci` | the test command: model tests, bench, coverage and mutants of the top and the angle partition, bench and coverage of the lane, the record FIFO's unit bench, placement of every level, routing of the partitions, equivalence of the placed lane, early sign-off of every level in both grades, the spare check on the placed partitions, the enable duty, the grade's budgets against their generator, the tile period at two cells per cycle, and the project's own checks with their bad cases; ends with `N passed, N failed` |
 | `make synth` | synthesized netlists of the three levels |
 | `make final` | both partitions to GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, with their spare cells, laid out with the 833 ps sets |
 | `make final-top` | the top to GDS on the finished partitions |
@@ -140,7 +152,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 | `make handoff` | the views for chip integration in `build/handoff`, with the top's LEF and Liberty, the spare lists, stand-alone SDC of both grades and a list of SHA-256 checksums |
 | `make handoff-sdc-check` | each delivered SDC timed against the project's own, the functional mode of each grade and the shift mode at SS, TT and FF |
 | `make signoff` | every level built from the sources, the sign-off command on the six configurations, one run at a time with the partitions first, and beside them the project's own checks of both grades. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
-| `make unit`, `make bench-p2` | partition and record FIFO unit benches, and the top-level bench at two cells per cycle |
+| `make unit`, `make bench-p2`, `make bench-p2-bad` | partition and record FIFO unit benches, the top-level bench at two cells per cycle with its workload's tile period held to 8,400 cycles, and that check on bad inputs |
 | `make xcheck`, `make scan`, `make scan-chip` | four-state reset check, scan shift through every chain |
 | `make proof-lane-control` | proof that the surviving mutant of the lane's `held_centre_q` changes no control output |
 | `make check-floorplan`, `make slvt-share` | floorplan, scan and Vt targets |
@@ -157,4 +169,4 @@ is redone when a checksum of its inputs changes.
 - [Port budgets](doc/port_table.rst), before and after the rebudget, with the flat arrivals
 - [Integration notes](doc/integration.rst)
 - [Release notes](doc/release_notes.rst) of releases 1.0 to 1.4
-- [Runs](runs/index.rst), with the records of the [trial at 833 ps](runs/grade_trial.rst) and the [grade's closure](runs/grade_closure.rst), the release records of [2.0](runs/release_2_0.rst), [1.4](runs/release_1_4.rst), [1.3](runs/release_1_3.rst), [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst) and [1.0](runs/release.rst), and the records of the [overflow ECO](runs/eco_overflow.rst), the [spare cells](runs/spare_cells.rst) and the [power recovery](runs/power_recovery.rst)
+- [Runs](runs/index.rst), with the records of the [trial at 833 ps](runs/grade_trial.rst) and the [grade's closure](runs/grade_closure.rst), the release records of [2.0](runs/release_2_0.rst), [1.4](runs/release_1_4.rst), [1.3](runs/release_1_3.rst), [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst) and [1.0](runs/release.rst), the [tile period check at two cells a cycle](runs/tile_period_check.rst), and the records of the [overflow ECO](runs/eco_overflow.rst), the [spare cells](runs/spare_cells.rst) and the [power recovery](runs/power_recovery.rst)
