@@ -57,19 +57,18 @@ bench-p2: $(UNIT_DIR)/bench_p2/cfar_sizing.sv
 # Three bad inputs on the workload log that bench-p2 left: a limit one cycle below its
 # figure, the log without its figure line, and a figure that is not a number.
 BENCH_P2_BAD = $(UNIT_DIR)/bench_p2_bad
+tile_period_bad = out=$$($(PYTHON) scripts/tile_period_check.py $(1)); status=$$?; \
+  echo "$$out"; [ $$status != 0 ] && echo "$$out" | grep -q $(2)
 
 bench-p2-bad:
 	@rm -rf $(BENCH_P2_BAD) && mkdir -p $(BENCH_P2_BAD)
 	@figure=$$(sed -n 's/^FIGURE tile_cycles \([0-9][0-9]*\)$$/\1/p' $(BENCH_P2_WORKLOAD)); \
 	test -n "$$figure" || { echo "bench-p2-bad: no figure in $(BENCH_P2_WORKLOAD), run make bench-p2 first"; exit 1; }; \
-	out=$$($(PYTHON) scripts/tile_period_check.py --limit $$((figure - 1)) $(BENCH_P2_WORKLOAD)); status=$$?; \
-	echo "$$out"; [ $$status != 0 ] && echo "$$out" | grep -q "^FAIL  tile period at P = 2: $$figure cycles"
+	$(call tile_period_bad,--limit $$((figure - 1)) $(BENCH_P2_WORKLOAD),"^FAIL  tile period at P = 2: $$figure cycles")
 	@grep -v '^FIGURE tile_cycles' $(BENCH_P2_WORKLOAD) > $(BENCH_P2_BAD)/no_figure.log; \
-	out=$$($(PYTHON) scripts/tile_period_check.py $(BENCH_P2_BAD)/no_figure.log); status=$$?; \
-	echo "$$out"; [ $$status != 0 ] && echo "$$out" | grep -q "holds 0 'FIGURE tile_cycles' lines"
+	$(call tile_period_bad,$(BENCH_P2_BAD)/no_figure.log,"holds 0 'FIGURE tile_cycles' lines")
 	@sed 's/^FIGURE tile_cycles .*/FIGURE tile_cycles 8,222/' $(BENCH_P2_WORKLOAD) > $(BENCH_P2_BAD)/unparsed.log; \
-	out=$$($(PYTHON) scripts/tile_period_check.py $(BENCH_P2_BAD)/unparsed.log); status=$$?; \
-	echo "$$out"; [ $$status != 0 ] && echo "$$out" | grep -q "^FAIL  unparsed figure line"
+	$(call tile_period_bad,$(BENCH_P2_BAD)/unparsed.log,"^FAIL  unparsed figure line")
 	@echo "bench-p2-bad: 3 of 3 bad inputs failed"
 
 # the top's record FIFO and output buffer under back-pressure, a waiting sink and resets
