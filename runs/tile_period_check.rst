@@ -46,6 +46,11 @@ folder, one after the other.
      - 4,046 s
      - SIGNOFF PASS on the six configurations, every step passed, ``bench-p2`` and ``bench-p2-bad`` among them
 
+After those runs the three bad inputs' lines of ``bench-p2-bad`` became one
+macro, with the same inputs and expected messages. ``make ci`` from a fresh
+clone of that commit (6675907), with an empty HOME and two jobs, gave 36
+passed, 0 failed in 566 s.
+
 The ``bench-p2`` step of ``make signoff`` passed 12 of 12 runs with a tile
 period of 8,222 cycles, against the limit of 8,400. The sign-off command's
 figures of all six configurations, which ``--record`` writes to
