@@ -60,11 +60,12 @@ Stream formats
 A tile arrives as 4,096 data beats of eight cells each, in plane-major order, so
 every beat belongs to one lane and fills two whole bank words. The cube banks
 have no write mask, which is why a beat never carries parts of two words. Tiles
-are framed on TLAST rather than on a count, so that a lost or extra beat costs
-one tile and is reported in its summary. A configuration packet is one beat
-marked in TUSER and carries the window sizes, the threshold, the row-flag level
-and the flagged-row offset. The legal windows follow from the width of the lane
-link and of the column sums.
+are framed on TLAST rather than on a count, so that a lost or extra beat never
+shifts the cells of later tiles and is reported in a summary; the interface
+specification, section Framing, states which tiles it costs. A configuration
+packet is one beat marked in TUSER and carries the window sizes, the threshold,
+the row-flag level and the flagged-row offset. The legal windows follow from
+the width of the lane link and of the column sums.
 
 The output carries one hit record for each detection and one summary record
 for each tile, in raster order with angle fastest. Records are dropped only when
