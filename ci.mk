@@ -15,10 +15,10 @@ CI_STEPS = place-cfar_lane signoff-cfar_top signoff-cfar_angle place-cfar_angle 
   signoff-cfar_lane xcheck xcheck-bad model flow-checks-bad \
   check-floorplan-bad slvt-share-bad clock-figures-bad clock-figures-angle-bad clock-figures-spare-bad macro-duty macro-clocks-bad \
   spare-check-placed spare-check-bad early-cfar_lane_1200 early-cfar_angle_1200 early-cfar_top_1200 unit-record \
-  grade-budgets-check grade-budgets-check-bad bench-p2 bench-p2-bad
+  grade-budgets-check grade-budgets-check-bad bench-p2 bench-p2-bad lost-tlast lost-tlast-check lost-tlast-bad
 
 # function
-ci_command_model = $(PYTHON) -m pytest -q tests/test_model.py
+ci_command_model = $(PYTHON) -m pytest -q tests/test_model.py tests/test_lost_tlast.py
 ci_command_signoff-cfar_top = $(SIGNOFF) run signoff/cfar_top.toml --only lock,design,bench,coverage,mutants \
   -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_top
 ci_command_signoff-cfar_lane = $(SIGNOFF) run signoff/cfar_lane.toml --only lock,design,bench,coverage \
@@ -31,6 +31,9 @@ ci_command_xcheck-bad = $(MAKE) xcheck-bad
 ci_command_unit-record = $(MAKE) unit-record
 ci_command_bench-p2 = $(MAKE) bench-p2
 ci_command_bench-p2-bad = $(MAKE) bench-p2-bad
+ci_command_lost-tlast = $(MAKE) lost-tlast
+ci_command_lost-tlast-check = $(MAKE) lost-tlast-check
+ci_command_lost-tlast-bad = $(MAKE) lost-tlast-bad
 
 # the grade's budgets and configurations against their generator
 ci_command_grade-budgets-check = $(MAKE) grade-budgets-check
@@ -83,6 +86,7 @@ ci-early-cfar_angle_1200: ci-place-cfar_angle
 ci-early-cfar_top_1200: ci-place-top
 ci-route-cfar_lane: ci-place-cfar_lane
 ci-bench-p2-bad: ci-bench-p2
+ci-lost-tlast-bad: ci-lost-tlast
 ci-macro-clocks-bad: ci-route-cfar_lane
 ci-spare-check-placed: ci-place-cfar_lane ci-place-cfar_angle
 ci-spare-check-bad: ci-route-cfar_lane

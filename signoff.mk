@@ -13,7 +13,7 @@ SIGNOFF_LEVELS = cfar_lane cfar_angle cfar_top cfar_lane_1200 cfar_angle_1200 cf
 SIGNOFF_OWN = flat-timing port-table-check flat-timing-1200 port-table-check-1200 scan-chip xcheck check-floorplan \
   slvt-share top-views-check clock-figures macro-duty spare-check spare-check-bad abstract-check abstract-check-bad \
   proof-lane-control endpoint-slack-cfar_lane endpoint-slack-cfar_angle
-SIGNOFF_RTL_OWN = bench-p2 bench-p2-bad
+SIGNOFF_RTL_OWN = bench-p2 bench-p2-bad lost-tlast lost-tlast-check lost-tlast-bad
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 # steps, in the order in which free job slots take them
@@ -59,6 +59,7 @@ signoff-port-table-check-1200: signoff-flat-timing-1200
 signoff_own_chain = $(if $(word 2,$(1)),$(eval signoff-$(word 2,$(1)): | signoff-$(word 1,$(1)))$(call signoff_own_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(call signoff_own_chain,$(SIGNOFF_OWN))
 signoff-bench-p2-bad: | signoff-bench-p2
+signoff-lost-tlast-bad: | signoff-lost-tlast
 
 # With make -n, each step prints its command instead of running it.
 SIGNOFF_TARGETS = $(addprefix signoff-,$(SIGNOFF_STEPS))

@@ -1202,6 +1202,21 @@ buffer is full. It checks the order and tlast of every record, the stream
 rules, that the output never idles while ready with more than two records
 waiting, and that the sequencer sees each summary's transfer one cycle later.
 
+The bench case ``lost_tlast`` sends nine source tiles, three of which lose the
+beat that carries ``tlast`` (one alone and two in a row, between good tiles),
+and expects six summaries, three of them misframed (Naseberry-CFAR interface,
+section Framing). Its program and expected records come from the reference
+model through ``tests/make_lost_tlast_case.py``. The sign-off command's bench
+takes at most twelve runs and the top's design file has twelve, so the top's
+sign-off configurations run the case as another bench of the same top, which
+counts for coverage and mutants but not for the gate-level runs or at a
+release. ``make lost-tlast`` runs it on the RTL at both sizes, ``make
+lost-tlast-check`` compares it with its generator, and ``make lost-tlast-bad``
+shows the bench failing when the same program is checked against the records
+of the same source tiles sent with every ``tlast`` beat. Model tests of the same
+rule include ten source tiles, every other one losing its ``tlast`` beat, which
+give five misframed summaries and no tested tile.
+
 ECO for release 1.1
 ===================
 

@@ -24,7 +24,7 @@ $(VERILATOR) --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-styl
 done; test $$failed -eq 0
 endef
 
-.PHONY: unit unit-lane unit-angle unit-record bench-p2 bench-p2-bad
+.PHONY: unit unit-lane unit-angle unit-record bench-p2 bench-p2-bad lost-tlast lost-tlast-check lost-tlast-bad
 unit: unit-lane unit-angle unit-record
 
 # each partition at the package's size and at the other one, from a copy of the sizing package
@@ -70,6 +70,39 @@ bench-p2-bad:
 	@sed 's/^FIGURE tile_cycles .*/FIGURE tile_cycles 8,222/' $(BENCH_P2_WORKLOAD) > $(BENCH_P2_BAD)/unparsed.log; \
 	$(call tile_period_bad,$(BENCH_P2_BAD)/unparsed.log,"^FAIL  unparsed figure line")
 	@echo "bench-p2-bad: 3 of 3 bad inputs failed"
+
+# The bench case lost_tlast (source tiles that lose the beat with tlast) on the top-level bench
+# at both sizes, the case against its generator, and a bad case on the package's size: the
+# same program with the expected records of the same source tiles sent with every tlast beat.
+LOST_TLAST_DIR = $(UNIT_DIR)/lost_tlast
+LOST_TLAST_SOURCES = $(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL))) \
+  $(UNIT_MODELS) tb/cfar_tb.sv
+
+$(LOST_TLAST_DIR)/p2/cfar_sizing.sv: rtl/cfar_sizing.sv
+	@mkdir -p $(@D)
+	$(call sizing_copy,2,$@)
+
+lost-tlast: $(LOST_TLAST_DIR)/p2/cfar_sizing.sv
+	$(call unit_bench,cfar_tb,$(LOST_TLAST_DIR)/p$(CELLS_PER_CYCLE),rtl/cfar_sizing.sv $(LOST_TLAST_SOURCES),--timescale 1ns/1ps,"+test=lost_tlast")
+	$(if $(filter 2,$(CELLS_PER_CYCLE)),,$(call unit_bench,cfar_tb,$(LOST_TLAST_DIR)/p2,$< $(LOST_TLAST_SOURCES),--timescale 1ns/1ps,"+test=lost_tlast"))
+
+lost-tlast-check:
+	@rm -rf $(LOST_TLAST_DIR)/fresh && mkdir -p $(LOST_TLAST_DIR)/fresh
+	@$(PYTHON) tests/make_lost_tlast_case.py --out $(LOST_TLAST_DIR)/fresh > /dev/null
+	@diff -r -q tests/cases/lost_tlast $(LOST_TLAST_DIR)/fresh/lost_tlast \
+	  || { echo "lost-tlast-check: tests/cases/lost_tlast differs from its generator"; exit 1; }
+	@echo "lost-tlast-check: tests/cases/lost_tlast equals its generator's output"
+
+LOST_TLAST_SIM = $(LOST_TLAST_DIR)/p$(CELLS_PER_CYCLE)/obj/sim
+lost-tlast-bad:
+	@test -x $(LOST_TLAST_SIM) || { echo "lost-tlast-bad: no $(LOST_TLAST_SIM), run make lost-tlast first"; exit 1; }
+	@rm -rf $(LOST_TLAST_DIR)/bad && mkdir -p $(LOST_TLAST_DIR)/bad
+	@$(PYTHON) tests/make_lost_tlast_case.py --bad $(LOST_TLAST_DIR)/bad/case
+	@case=$$(realpath --relative-to=tests/cases $(LOST_TLAST_DIR)/bad/case); \
+	$(LOST_TLAST_SIM) +test=$$case +period_ns=0.937 > $(LOST_TLAST_DIR)/bad/bad.log 2>&1; \
+	grep -q -E '^BENCH PASS$$' $(LOST_TLAST_DIR)/bad/bad.log || ! grep -q 'BENCH FAIL' $(LOST_TLAST_DIR)/bad/bad.log \
+	  && { echo "lost-tlast-bad: the bad case did not fail, see $(LOST_TLAST_DIR)/bad/bad.log"; exit 1; }; \
+	grep -m 1 'BENCH FAIL' $(LOST_TLAST_DIR)/bad/bad.log; echo "lost-tlast-bad: the bad case failed"
 
 # the top's record FIFO and output buffer under back-pressure, a waiting sink and resets
 RECORD_UNIT_RUNS = "+test=random +seed=1" "+test=random +seed=2" "+test=lazy" "+test=reset +seed=3"

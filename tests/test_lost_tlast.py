@@ -1,0 +1,49 @@
+"""Model tests of a lost tlast beat (the interface specification, section Framing).
+
+A tile that loses the beat with tlast takes the next source tile's first beat as its 4,096th,
+is misframed and drops the rest of that tile up to its tlast: two source tiles, one summary and
+one sequence number, and the cells of later tiles are not shifted.
+"""
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+import cfar_model as model  # noqa: E402
+
+
+def sparse_scene(seed, count=30):
+    rng = random.Random(seed)
+    cells = [0] * model.TILE_CELLS
+    for _ in range(count):
+        cells[rng.randrange(model.TILE_CELLS)] = rng.randrange(1000, 65536)
+    return cells
+
+
+def summaries(output):
+    return [model.decode_summary(data) for data, is_summary in output if is_summary]
+
+
+def hits(output):
+    return [data for data, is_summary in output if not is_summary]
+
+
+def test_lost_tlast_beat_joins_two_source_tiles():
+    lost, joined, good = sparse_scene(52), sparse_scene(53), sparse_scene(54)
+    expected = model.tile_hits(good, model.RESET_CONFIG, 1)
+    assert expected
+    beats = model.tile_beats(lost)[:-1] + model.tile_beats(joined) + model.tile_beats(good)
+    output = model.run_stream(beats)
+    assert [(s["sequence"], s["framing"], s["sent"]) for s in summaries(output)] == [(0, 1, 0), (1, 0, len(expected))]
+    assert hits(output) == expected
+
+
+def test_lost_tlast_beats_in_alternate_tiles():
+    # ten source tiles; the first, third, fifth, seventh and ninth lose their tlast beat
+    beats = []
+    for k in range(10):
+        tile = model.tile_beats(sparse_scene(60 + k))
+        beats += tile[:-1] if k % 2 == 0 else tile
+    output = model.run_stream(beats)
+    assert [(s["sequence"], s["framing"]) for s in summaries(output)] == [(k, 1) for k in range(5)]
+    assert hits(output) == []

@@ -137,7 +137,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command: model tests, bench, coverage and mutants of the top and the angle partition, bench and coverage of the lane, the record FIFO's unit bench, placement of every level, routing of the partitions, equivalence of the placed lane, early sign-off of every level in both grades, the spare check on the placed partitions, the enable duty, the grade's budgets against their generator, the tile period at two cells per cycle, and the project's own checks with their bad cases; ends with `N passed, N failed` |
+| `make ci` | the test command: model tests, bench, coverage and mutants of the top and the angle partition, bench and coverage of the lane, the record FIFO's unit bench, placement of every level, routing of the partitions, equivalence of the placed lane, early sign-off of every level in both grades, the spare check on the placed partitions, the enable duty, the grade's budgets against their generator, the tile period at two cells per cycle, the case of lost `tlast` beats, and the project's own checks with their bad cases; ends with `N passed, N failed` |
 | `make synth` | synthesized netlists of the three levels |
 | `make final` | both partitions to GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, with their spare cells, laid out with the 833 ps sets |
 | `make final-top` | the top to GDS on the finished partitions |
@@ -153,6 +153,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the sign-off command
 | `make handoff-sdc-check` | each delivered SDC timed against the project's own, the functional mode of each grade and the shift mode at SS, TT and FF |
 | `make signoff` | every level built from the sources, the sign-off command on the six configurations, one run at a time with the partitions first, and beside them the project's own checks of both grades. Every step runs even when an earlier one fails, and the run ends with the list of failed steps (logs in `build/signoff/steps`) |
 | `make unit`, `make bench-p2`, `make bench-p2-bad` | partition and record FIFO unit benches, the top-level bench at two cells per cycle with its workload's tile period held to 8,400 cycles, and that check on bad inputs |
+| `make lost-tlast`, `make lost-tlast-check`, `make lost-tlast-bad` | the top-level bench's case of lost `tlast` beats on the RTL at both sizes, the case against its generator `tests/make_lost_tlast_case.py`, and the bench failing on the case's bad expectations |
 | `make xcheck`, `make scan`, `make scan-chip` | four-state reset check, scan shift through every chain |
 | `make proof-lane-control` | proof that the surviving mutant of the lane's `held_centre_q` changes no control output |
 | `make check-floorplan`, `make slvt-share` | floorplan, scan and Vt targets |
