@@ -5,27 +5,10 @@ is misframed and drops the rest of that tile up to its tlast: two source tiles, 
 one sequence number, and the cells of later tiles are not shifted.
 """
 import pathlib
-import random
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
-import cfar_model as model  # noqa: E402
-
-
-def sparse_scene(seed, count=30):
-    rng = random.Random(seed)
-    cells = [0] * model.TILE_CELLS
-    for _ in range(count):
-        cells[rng.randrange(model.TILE_CELLS)] = rng.randrange(1000, 65536)
-    return cells
-
-
-def summaries(output):
-    return [model.decode_summary(data) for data, is_summary in output if is_summary]
-
-
-def hits(output):
-    return [data for data, is_summary in output if not is_summary]
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from test_model import hits, model, sparse_scene, summaries  # noqa: E402
 
 
 def test_lost_tlast_beat_joins_two_source_tiles():
