@@ -18,7 +18,7 @@ CI_STEPS = place-cfar_lane signoff-cfar_top signoff-cfar_angle place-cfar_angle 
   grade-budgets-check grade-budgets-check-bad bench-p2 bench-p2-bad lost-tlast lost-tlast-check lost-tlast-bad
 
 # function
-ci_command_model = $(PYTHON) -m pytest -q tests/test_model.py tests/test_lost_tlast.py
+ci_command_model = $(PYTHON) -m pytest -q tests/test_model.py tests/test_framing_beats.py
 ci_command_signoff-cfar_top = $(SIGNOFF) run signoff/cfar_top.toml --only lock,design,bench,coverage,mutants \
   -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-cfar_top
 ci_command_signoff-cfar_lane = $(SIGNOFF) run signoff/cfar_lane.toml --only lock,design,bench,coverage \

@@ -160,10 +160,13 @@ belong to no tile.
        summary with the framing flag high.
 
 Every tile, good or not, gives one summary record and takes one sequence
-number. A lost beat inside a tile, or an extra beat, costs one tile. A lost beat
-that carries ``tlast`` joins the tile and the next source tile into one
-misframed tile, with one summary and one sequence number. No lost or extra beat
-shifts the cells of later tiles.
+number. A lost or extra beat without ``tlast`` costs one source tile, with one
+summary. A lost beat that carries ``tlast`` joins the tile and the next source
+tile into one misframed tile, with one summary and one sequence number. An extra
+beat that carries ``tlast`` ends a short tile of its own: inside a tile it
+splits that source tile into two short tiles, and after a tile's ``tlast`` it
+costs no source tile. Either way it adds one summary and one sequence number.
+No lost or extra beat shifts the cells of later tiles.
 
 Configuration beats
 -------------------

@@ -1213,9 +1213,11 @@ counts for coverage and mutants but not for the gate-level runs or at a
 release. ``make lost-tlast`` runs it on the RTL at both sizes, ``make
 lost-tlast-check`` compares it with its generator, and ``make lost-tlast-bad``
 shows the bench failing when the same program is checked against the records
-of the same source tiles sent with every ``tlast`` beat. Model tests of the same
-rule include ten source tiles, every other one losing its ``tlast`` beat, which
-give five misframed summaries and no tested tile.
+of the same source tiles sent with every ``tlast`` beat. Model tests of the
+interface's rules for lost and extra beats include ten source tiles, every other
+one losing its ``tlast`` beat, which give five misframed summaries and no tested
+tile, and extra beats with and without ``tlast``, inside a tile and between
+tiles.
 
 ECO for release 1.1
 ===================

@@ -1,0 +1,59 @@
+"""Model tests of lost and extra beats (the interface specification, section Framing).
+
+A tile that loses the beat with tlast takes the next source tile's first beat as its 4,096th,
+is misframed and drops the rest of that tile up to its tlast: two source tiles, one summary and
+one sequence number. An extra beat with tlast ends a short tile of its own and adds one summary.
+An extra beat without tlast costs one source tile. No such beat shifts the cells of later tiles.
+"""
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from test_model import hits, model, sparse_scene, summaries  # noqa: E402
+
+
+def test_lost_tlast_beat_joins_two_source_tiles():
+    lost, joined, good = sparse_scene(52), sparse_scene(53), sparse_scene(54)
+    expected = model.tile_hits(good, model.RESET_CONFIG, 1)
+    assert expected
+    beats = model.tile_beats(lost)[:-1] + model.tile_beats(joined) + model.tile_beats(good)
+    output = model.run_stream(beats)
+    assert [(s["sequence"], s["framing"], s["sent"]) for s in summaries(output)] == [(0, 1, 0), (1, 0, len(expected))]
+    assert hits(output) == expected
+
+
+def test_lost_tlast_beats_in_alternate_tiles():
+    # ten source tiles; the first, third, fifth, seventh and ninth lose their tlast beat
+    beats = []
+    for k in range(10):
+        tile = model.tile_beats(sparse_scene(60 + k))
+        beats += tile[:-1] if k % 2 == 0 else tile
+    output = model.run_stream(beats)
+    assert [(s["sequence"], s["framing"]) for s in summaries(output)] == [(k, 1) for k in range(5)]
+    assert hits(output) == []
+
+
+def test_extra_beat_between_tiles_costs_the_next_tile():
+    first, second, good = (model.tile_beats(sparse_scene(seed)) for seed in (70, 71, 72))
+    output = model.run_stream(first + [second[0]] + second + good)
+    assert [(s["sequence"], s["framing"]) for s in summaries(output)] == [(0, 0), (1, 1), (2, 0)]
+    expected = model.tile_hits(sparse_scene(70), model.RESET_CONFIG, 0)
+    expected += model.tile_hits(sparse_scene(72), model.RESET_CONFIG, 2)
+    assert hits(output) == expected
+
+
+def test_extra_tlast_beat_inside_a_tile_splits_it():
+    split, good = model.tile_beats(sparse_scene(73)), model.tile_beats(sparse_scene(74))
+    beats = split[:3000] + [split[-1]] + split[3000:] + good
+    output = model.run_stream(beats)
+    assert [(s["sequence"], s["framing"]) for s in summaries(output)] == [(0, 1), (1, 1), (2, 0)]
+    assert hits(output) == model.tile_hits(sparse_scene(74), model.RESET_CONFIG, 2)
+
+
+def test_extra_tlast_beat_after_a_tile_costs_no_tile():
+    first, second = model.tile_beats(sparse_scene(75)), model.tile_beats(sparse_scene(76))
+    output = model.run_stream(first + [first[-1]] + second)
+    assert [(s["sequence"], s["framing"]) for s in summaries(output)] == [(0, 0), (1, 1), (2, 0)]
+    expected = model.tile_hits(sparse_scene(75), model.RESET_CONFIG, 0)
+    expected += model.tile_hits(sparse_scene(76), model.RESET_CONFIG, 2)
+    assert expected and hits(output) == expected
