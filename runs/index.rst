@@ -716,3 +716,13 @@ cells for 1.3 <spare_cells.rst>`_). No RTL file changes after that fold.
      - 0
      - 97,361 die
      - beac0d9
+   * - `Lost and extra tlast beats <lost_tlast.rst>`_
+     - all
+     - final, whole sign-off runs at 937 ps and 833 ps
+     - +12.0 (angle, 833 ps)
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - 97,361 die
+     - 83581e6
