@@ -53,6 +53,22 @@ proc spare_pins {inst direction} {
   return $pins
 }
 
+# Inverter masters: the library's INV* and the repairs' CKINV*.
+set spare_inverters {INV* CKINV*}
+
+proc spare_is_inverter {master} {
+  spare_is_used $master $::spare_inverters
+}
+
+# trace_back passes for a signal that may run through buffers and inverters
+proc spare_buffer_passes {} {
+  set passes {BUF* A}
+  foreach pattern $::spare_inverters {
+    lappend passes $pattern A
+  }
+  return $passes
+}
+
 proc spare_input_net {inst pin} {
   set iterm [$inst findITerm $pin]
   expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
@@ -66,9 +82,8 @@ proc spare_output_net {inst} {
 }
 
 # Follows a net back to its source through cells whose master matches one of the
-# patterns, each entered by the named input. Inverters (INV* and the repairs' CKINV*)
-# count as a pass where the patterns name them, and an odd number of them makes the source
-# {inverted ...}.
+# patterns, each entered by the named input. Inverters count as a pass where the
+# patterns name them, and an odd number of them makes the source {inverted ...}.
 # Returns {port NAME}, {cell INST PIN}, {open} for no net or no driver, or {loop}.
 proc spare_trace_back {net passes} {
   set inversions 0
@@ -103,7 +118,7 @@ proc spare_trace_back {net passes} {
     if {$through eq ""} {
       return [spare_source $inversions [list cell $inst [[$driver getMTerm] getName]]]
     }
-    if {[string match INV* $master] || [string match CKINV* $master]} {
+    if {[spare_is_inverter $master]} {
       incr inversions
     }
     set net [spare_input_net $inst $through]
@@ -145,7 +160,7 @@ proc spare_chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" && [spare_is_scan_flop $inst]} {
         lappend chain "[spare_plain [$inst getName]]/SI"
-      } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      } elseif {[spare_is_used [[$inst getMaster] getName] [concat BUF* $::spare_inverters]]} {
         set next [spare_output_net $inst]
         if {$next ne "NULL"} {
           lappend nets $next
@@ -175,13 +190,13 @@ proc spare_flop_faults {inst master clock_port} {
   }
 
   # scan enable from its port through buffers and inverter pairs
-  set source [spare_trace_back [spare_input_net $inst SE] {BUF* A INV* A CKINV* A}]
+  set source [spare_trace_back [spare_input_net $inst SE] [spare_buffer_passes]]
   if {$source ne {port scan_en}} {
     lappend faults [spare_fault flop_chain $name "$name/SE is not on scan_en: [spare_source_text $source]"]
   }
 
   # scan input from a scan_in port or the QN of a scan flop
-  set source [spare_trace_back [spare_input_net $inst SI] {BUF* A INV* A CKINV* A}]
+  set source [spare_trace_back [spare_input_net $inst SI] [spare_buffer_passes]]
   lassign $source type object pin
   set chained [expr {($type eq "port" && [string match scan_in* $object]) \
     || ($type eq "cell" && $pin eq "QN" && [spare_is_scan_flop $object])}]
