@@ -2,6 +2,7 @@ set corners {SS FF}
 source [file join [file dirname [info script]] platform.tcl]
 source [file join $flow_dir timing.tcl]
 source [file join $flow_dir macro_clocks.tcl]
+source [file join $flow_dir spare_tree.tcl]
 
 read_db [file join $results cts.odb]
 foreach lib $::env(BLOCK_LIBS) {

@@ -92,7 +92,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 # routing: global route with repair, detailed route, fill
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb FORCE
 	$(call top_stamp,route,design cts route,$< $(TOP_BLOCK_LIBS) constraints/$(TOP)/$(LAYOUT_SDC).sdc flow/platform.tcl \
-	  flow/timing.tcl flow/macro_clocks.tcl flow/route_top.tcl flow/route_detail.tcl)
+	  flow/timing.tcl flow/macro_clocks.tcl flow/spare_tree.tcl flow/route_top.tcl flow/route_detail.tcl)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route_top,route)
