@@ -726,3 +726,13 @@ cells for 1.3 <spare_cells.rst>`_). No RTL file changes after that fold.
      - 0
      - 97,361 die
      - 83581e6
+   * - `Spare rules and spare tree procedures <flow_cleanup.rst>`_
+     - all
+     - final, whole sign-off runs at 937 ps and 833 ps
+     - +12.0 (angle, 833 ps)
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - 97,361 die
+     - 81309c1

@@ -1,0 +1,53 @@
+=====================================
+Spare rules and spare tree procedures
+=====================================
+
+Two places in the flow scripts repeated or misplaced code:
+
+- ``flow/spare_rules.tcl`` named the inverter masters (``INV*`` and the
+  repairs' ``CKINV*``) in four places: the inversion count of the trace back,
+  the chain loads' pass-through test, and the scan enable and scan input traces.
+  They are now one list, ``spare_inverters``, with ``spare_is_inverter`` and
+  ``spare_buffer_passes`` built on it (commit 09b9b67).
+- The three procedures that size the top's spare flop clock tree after the
+  detailed route stood in ``flow/timing.tcl``, which every stage of every level
+  sources and hashes, though only the top's route stage calls them. They now
+  stand in ``flow/spare_tree.tcl``, which the top's route stage sources and its
+  stamp hashes (commit 81309c1). The code is the same.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Run
+     - Time
+     - Result
+   * - ``make spare-check`` and ``make spare-check-bad`` on the routed layouts
+       of the build folder, with the script before and after 09b9b67
+     - 2 s each
+     - the same output line for line, the same three spare lists byte for
+       byte, 12 of 12 faults found
+   * - ``make -j 3 signoff`` from a fresh clone of 81309c1, every level laid
+       out again from the sources
+     - 4,549 s
+     - SIGNOFF PASS on the six configurations, the lock check compared (0 of
+       53 locked files changed), every step passed
+
+The top's route stage sized the spare tree as before (98 spare flops, excess
+3,674.1 ps2 before and 0.0 after sizing, 27 buffers resized). The sign-off
+command's figures of all six configurations, which ``--record`` writes to
+``runs/signoff.csv``, came out equal to the committed ones (release 2.0's), and
+the final pictures of the three levels are byte-identical to release 2.0's.
+
+.. code-block:: text
+
+   spare tree: 98 spare flops, excess 3674.1 ps2 against SS 353.648 377.9095 and FF 204.2525 217.1
+   spare tree: excess 0.0 ps2 after sizing, clock slew at most 74.0 ps
+   signoff: spare-check        passed in 2 s
+   signoff: spare-check-bad    passed in 0 s
+   signoff: cfar_top           SIGNOFF PASS cfar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: cfar_top_1200      SIGNOFF PASS cfar_top_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: every step passed

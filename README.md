@@ -28,9 +28,11 @@ come from `make signoff` on a clean checkout of commit adac34e
 sign-off command and flat timing from the project's own check. `make signoff`
 on a clean checkout of commit beac0d9, which adds the tile period check at two
 cells per cycle, gave the same figures
-([runs/tile_period_check.rst](runs/tile_period_check.rst)), and so did one of
+([runs/tile_period_check.rst](runs/tile_period_check.rst)), and so did those of
 commit 83581e6, which adds the bench case of lost `tlast` beats
-([runs/lost_tlast.rst](runs/lost_tlast.rst)). SRAM timing and
+([runs/lost_tlast.rst](runs/lost_tlast.rst)), and of commit 81309c1, after
+two clean-ups of the flow scripts
+([runs/flow_cleanup.rst](runs/flow_cleanup.rst)). SRAM timing and
 power rest on the kit's typical-only views, so figures that include them are
 estimates.
 
@@ -63,13 +65,13 @@ signoff` gave SIGNOFF PASS on all six configurations (`cfar_lane`, `cfar_angle`,
 passed (run record [Release 2.0](runs/release_2_0.rst)). The figures of this
 README come from that run. The commits after it complete the documents, add
 the tile period check at two cells per cycle to `make signoff` and `make ci`,
-and add the bench case `lost_tlast`, which the top's two sign-off
-configurations run as an extra bench for coverage and mutants. They change no
-RTL, constraint or layout script. `make signoff` at beac0d9 and at 83581e6 gave
-SIGNOFF PASS on the six configurations with the same figures and byte-identical
-layout pictures; in the run at 83581e6 the command's lock check had nothing to
-compare, and `signoff run --only lock` passed on the six configurations at
-7bbc755. Releases 1.0 to 1.4
+add the bench case `lost_tlast`, which the top's two sign-off configurations
+run as an extra bench for coverage and mutants, and move code within the flow
+scripts without changing it. They change no RTL or constraint. `make signoff`
+at beac0d9, 83581e6 and 81309c1 gave SIGNOFF PASS on the six configurations with
+the same figures and byte-identical layout pictures; in the run at 83581e6 the
+command's lock check had nothing to compare, and in the runs at beac0d9 and
+81309c1 it passed. Releases 1.0 to 1.4
 build from their release commits (174a158, ef74e24, d59b99d, 2b9d05c and
 9be6664), and their sections are in the [release notes](doc/release_notes.rst).
 
@@ -185,4 +187,4 @@ is redone when a checksum of its inputs changes.
 - [Port budgets](doc/port_table.rst), before and after the rebudget, with the flat arrivals
 - [Integration notes](doc/integration.rst)
 - [Release notes](doc/release_notes.rst) of releases 1.0 to 1.4
-- [Runs](runs/index.rst), with the records of the [trial at 833 ps](runs/grade_trial.rst) and the [grade's closure](runs/grade_closure.rst), the release records of [2.0](runs/release_2_0.rst), [1.4](runs/release_1_4.rst), [1.3](runs/release_1_3.rst), [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst) and [1.0](runs/release.rst), the [tile period check at two cells a cycle](runs/tile_period_check.rst), [lost and extra tlast beats](runs/lost_tlast.rst), and the records of the [overflow ECO](runs/eco_overflow.rst), the [spare cells](runs/spare_cells.rst) and the [power recovery](runs/power_recovery.rst)
+- [Runs](runs/index.rst), with the records of the [trial at 833 ps](runs/grade_trial.rst) and the [grade's closure](runs/grade_closure.rst), the release records of [2.0](runs/release_2_0.rst), [1.4](runs/release_1_4.rst), [1.3](runs/release_1_3.rst), [1.2](runs/release_1_2.rst), [1.1](runs/release_1_1.rst) and [1.0](runs/release.rst), the [tile period check at two cells a cycle](runs/tile_period_check.rst), [lost and extra tlast beats](runs/lost_tlast.rst), the [flow clean-ups](runs/flow_cleanup.rst), and the records of the [overflow ECO](runs/eco_overflow.rst), the [spare cells](runs/spare_cells.rst) and the [power recovery](runs/power_recovery.rst)
