@@ -35,6 +35,10 @@ Runs
      - 4,549 s
      - SIGNOFF PASS on the six configurations, the lock check compared (0 of
        53 locked files changed), every step passed
+   * - ``make ci`` from a fresh clone of 5b93f65 (``.ci/run``, empty HOME, two
+       jobs)
+     - 619 s
+     - 39 passed, 0 failed
 
 The top's route stage sized the spare tree as before (98 spare flops, excess
 3,674.1 ps2 before and 0.0 after sizing, 27 buffers resized). The sign-off
