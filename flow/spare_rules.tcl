@@ -53,20 +53,18 @@ proc spare_pins {inst direction} {
   return $pins
 }
 
-# Inverter masters: the library's INV* and the repairs' CKINV*.
+# Inverter masters: the library's INV* and the repairs' CKINV*. A signal may run through
+# them and through buffers, each entered by A (the trace back's passes).
 set spare_inverters {INV* CKINV*}
+set spare_pass_masters [concat BUF* $spare_inverters]
+set spare_buffer_passes {}
+foreach pattern $spare_pass_masters {
+  lappend spare_buffer_passes $pattern A
+}
+unset pattern
 
 proc spare_is_inverter {master} {
   spare_is_used $master $::spare_inverters
-}
-
-# trace_back passes for a signal that may run through buffers and inverters
-proc spare_buffer_passes {} {
-  set passes {BUF* A}
-  foreach pattern $::spare_inverters {
-    lappend passes $pattern A
-  }
-  return $passes
 }
 
 proc spare_input_net {inst pin} {
@@ -160,7 +158,7 @@ proc spare_chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" && [spare_is_scan_flop $inst]} {
         lappend chain "[spare_plain [$inst getName]]/SI"
-      } elseif {[spare_is_used [[$inst getMaster] getName] [concat BUF* $::spare_inverters]]} {
+      } elseif {[spare_is_used [[$inst getMaster] getName] $::spare_pass_masters]} {
         set next [spare_output_net $inst]
         if {$next ne "NULL"} {
           lappend nets $next
@@ -190,13 +188,13 @@ proc spare_flop_faults {inst master clock_port} {
   }
 
   # scan enable from its port through buffers and inverter pairs
-  set source [spare_trace_back [spare_input_net $inst SE] [spare_buffer_passes]]
+  set source [spare_trace_back [spare_input_net $inst SE] $::spare_buffer_passes]
   if {$source ne {port scan_en}} {
     lappend faults [spare_fault flop_chain $name "$name/SE is not on scan_en: [spare_source_text $source]"]
   }
 
   # scan input from a scan_in port or the QN of a scan flop
-  set source [spare_trace_back [spare_input_net $inst SI] [spare_buffer_passes]]
+  set source [spare_trace_back [spare_input_net $inst SI] $::spare_buffer_passes]
   lassign $source type object pin
   set chained [expr {($type eq "port" && [string match scan_in* $object]) \
     || ($type eq "cell" && $pin eq "QN" && [spare_is_scan_flop $object])}]
