@@ -48,10 +48,13 @@ $(UNIT_DIR)/bench_p2/cfar_sizing.sv: rtl/cfar_sizing.sv
 	$(call sizing_copy,2,$@)
 
 BENCH_P2_WORKLOAD = $(UNIT_DIR)/bench_p2/run__test_workload.log
+# the top-level bench's sources without the sizing package, which each build gives itself
+TOP_BENCH_SOURCES = $(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL))) \
+  $(UNIT_MODELS) tb/cfar_tb.sv
 
 bench-p2: $(UNIT_DIR)/bench_p2/cfar_sizing.sv
 	@rm -f $(BENCH_P2_WORKLOAD)
-	$(call unit_bench,cfar_tb,$(UNIT_DIR)/bench_p2,$< $(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL))) $(UNIT_MODELS) tb/cfar_tb.sv,--timescale 1ns/1ps,$(BENCH_RUNS))
+	$(call unit_bench,cfar_tb,$(UNIT_DIR)/bench_p2,$< $(TOP_BENCH_SOURCES),--timescale 1ns/1ps,$(BENCH_RUNS))
 	@$(PYTHON) scripts/tile_period_check.py $(BENCH_P2_WORKLOAD)
 
 # Three bad inputs on the workload log that bench-p2 left: a limit one cycle below its
@@ -75,16 +78,14 @@ bench-p2-bad:
 # at both sizes, the case against its generator, and a bad case on the package's size: the
 # same program with the expected records of the same source tiles sent with every tlast beat.
 LOST_TLAST_DIR = $(UNIT_DIR)/lost_tlast
-LOST_TLAST_SOURCES = $(filter-out rtl/cfar_sizing.sv,$(sort $(cfar_top_RTL) $(cfar_lane_RTL) $(cfar_angle_RTL))) \
-  $(UNIT_MODELS) tb/cfar_tb.sv
 
 $(LOST_TLAST_DIR)/p2/cfar_sizing.sv: rtl/cfar_sizing.sv
 	@mkdir -p $(@D)
 	$(call sizing_copy,2,$@)
 
 lost-tlast: $(LOST_TLAST_DIR)/p2/cfar_sizing.sv
-	$(call unit_bench,cfar_tb,$(LOST_TLAST_DIR)/p$(CELLS_PER_CYCLE),rtl/cfar_sizing.sv $(LOST_TLAST_SOURCES),--timescale 1ns/1ps,"+test=lost_tlast")
-	$(if $(filter 2,$(CELLS_PER_CYCLE)),,$(call unit_bench,cfar_tb,$(LOST_TLAST_DIR)/p2,$< $(LOST_TLAST_SOURCES),--timescale 1ns/1ps,"+test=lost_tlast"))
+	$(call unit_bench,cfar_tb,$(LOST_TLAST_DIR)/p$(CELLS_PER_CYCLE),rtl/cfar_sizing.sv $(TOP_BENCH_SOURCES),--timescale 1ns/1ps,"+test=lost_tlast")
+	$(if $(filter 2,$(CELLS_PER_CYCLE)),,$(call unit_bench,cfar_tb,$(LOST_TLAST_DIR)/p2,$< $(TOP_BENCH_SOURCES),--timescale 1ns/1ps,"+test=lost_tlast"))
 
 lost-tlast-check:
 	@rm -rf $(LOST_TLAST_DIR)/fresh && mkdir -p $(LOST_TLAST_DIR)/fresh

@@ -34,26 +34,26 @@ def test_lost_tlast_beats_in_alternate_tiles():
 
 
 def test_extra_beat_between_tiles_costs_the_next_tile():
-    first, second, good = (model.tile_beats(sparse_scene(seed)) for seed in (70, 71, 72))
-    output = model.run_stream(first + [second[0]] + second + good)
+    first, second, good = (sparse_scene(seed) for seed in (70, 71, 72))
+    extra = model.tile_beats(second)[0]
+    output = model.run_stream(model.tile_beats(first) + [extra] + model.tile_beats(second) + model.tile_beats(good))
     assert [(s["sequence"], s["framing"]) for s in summaries(output)] == [(0, 0), (1, 1), (2, 0)]
-    expected = model.tile_hits(sparse_scene(70), model.RESET_CONFIG, 0)
-    expected += model.tile_hits(sparse_scene(72), model.RESET_CONFIG, 2)
+    expected = model.tile_hits(first, model.RESET_CONFIG, 0) + model.tile_hits(good, model.RESET_CONFIG, 2)
     assert hits(output) == expected
 
 
 def test_extra_tlast_beat_inside_a_tile_splits_it():
-    split, good = model.tile_beats(sparse_scene(73)), model.tile_beats(sparse_scene(74))
-    beats = split[:3000] + [split[-1]] + split[3000:] + good
+    split, good = model.tile_beats(sparse_scene(73)), sparse_scene(74)
+    beats = split[:3000] + [split[-1]] + split[3000:] + model.tile_beats(good)
     output = model.run_stream(beats)
     assert [(s["sequence"], s["framing"]) for s in summaries(output)] == [(0, 1), (1, 1), (2, 0)]
-    assert hits(output) == model.tile_hits(sparse_scene(74), model.RESET_CONFIG, 2)
+    assert hits(output) == model.tile_hits(good, model.RESET_CONFIG, 2)
 
 
 def test_extra_tlast_beat_after_a_tile_costs_no_tile():
-    first, second = model.tile_beats(sparse_scene(75)), model.tile_beats(sparse_scene(76))
-    output = model.run_stream(first + [first[-1]] + second)
+    first, second = sparse_scene(75), sparse_scene(76)
+    beats = model.tile_beats(first)
+    output = model.run_stream(beats + [beats[-1]] + model.tile_beats(second))
     assert [(s["sequence"], s["framing"]) for s in summaries(output)] == [(0, 0), (1, 1), (2, 0)]
-    expected = model.tile_hits(sparse_scene(75), model.RESET_CONFIG, 0)
-    expected += model.tile_hits(sparse_scene(76), model.RESET_CONFIG, 2)
+    expected = model.tile_hits(first, model.RESET_CONFIG, 0) + model.tile_hits(second, model.RESET_CONFIG, 2)
     assert expected and hits(output) == expected
