@@ -40,6 +40,17 @@ Runs
      - 619 s
      - 39 passed, 0 failed
 
+A reading of the whole change after these runs mended three repeats, with no
+whole sign-off run after them: the pass-through masters of the spare rules and
+the trace back's passes became one list each, set once (eb568d3); the top-level
+bench's source list became one variable for ``bench-p2`` and ``lost-tlast``,
+and the extra-beat model tests build each scene once (4d7bfe4). Run after them:
+``make spare-check`` and ``make spare-check-bad`` gave the same output and the
+same spare lists as before 09b9b67, ``bench-p2`` 8,222 cycles, ``lost-tlast``
+passed at both sizes, ``lost-tlast-bad`` and ``bench-p2-bad`` failed as they
+must, 54 model tests passed, and ``make ci`` from a fresh clone of 4d7bfe4 (empty
+HOME, two jobs) gave 39 passed, 0 failed in 590 s.
+
 The top's route stage sized the spare tree as before (98 spare flops, excess
 3,674.1 ps2 before and 0.0 after sizing, 27 buffers resized). The sign-off
 command's figures of all six configurations, which ``--record`` writes to
