@@ -163,9 +163,11 @@ Every tile, good or not, gives one summary record and takes one sequence
 number. A lost or extra beat without ``tlast`` costs one source tile, with one
 summary. A lost beat that carries ``tlast`` joins the tile and the next source
 tile into one misframed tile, with one summary and one sequence number. An extra
-beat that carries ``tlast`` ends a short tile of its own: inside a tile it
-splits that source tile into two short tiles, and after a tile's ``tlast`` it
-costs no source tile. Either way it adds one summary and one sequence number.
+beat that carries ``tlast`` ends a tile. Inside a source tile it splits that
+tile in two, and both parts are short unless the extra beat is the 4,096th data
+beat, which ends a good tile that is tested with the extra beat's cells. After a
+tile's ``tlast`` it is a short tile of one beat and costs no source tile. Either
+way it adds one summary and one sequence number.
 No lost or extra beat shifts the cells of later tiles.
 
 Configuration beats

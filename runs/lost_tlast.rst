@@ -23,9 +23,18 @@ rule for every kind of beat (summaries as sequence, framing flag, hits sent):
    lost tlast                    [(0, 1, 0)]
 
 So the interface's sentence "an extra beat costs one tile" was not exact
-either: an extra beat with ``tlast`` makes a short tile of its own, which costs
-no source tile after a tile's ``tlast`` and splits the source tile inside one,
-and either way adds one summary.
+either: an extra beat with ``tlast`` ends a tile, which costs no source tile
+after a tile's ``tlast`` and splits the source tile inside one, and either way
+adds one summary.
+
+None of the six streams put the extra beat between a source tile's 4,095th and
+4,096th data beats. There the extra beat is the 4,096th data beat of its tile
+and carries ``tlast``, so by the interface's table that tile is good and tested
+with the extra beat's cells, and only the source tile's last beat is a short
+tile. The reference model, run once at 650cb96 on such a stream (the first
+4,095 beats of a source tile, an extra beat with ``tlast``, the tile's last
+beat, a good tile; not a committed test), gives summaries [(0, 0, 19), (1, 1,
+0), (2, 0, 24)]. The interface's section Framing states this case.
 
 Changes
 =======
@@ -35,8 +44,9 @@ Changes
   interface's section Framing states which tiles it costs (commit 9056879).
 - Interface specification, section Framing: a lost or extra beat without
   ``tlast`` costs one source tile with one summary, a lost ``tlast`` beat joins
-  two source tiles into one misframed tile, an extra ``tlast`` beat ends a short
-  tile of its own and adds one summary (commit 7bbc755).
+  two source tiles into one misframed tile, an extra ``tlast`` beat ends a tile
+  and adds one summary (commit 7bbc755; the case of the 4,096th data beat
+  stated later, as above).
 - The bench case ``lost_tlast`` (commit 0913e0f), written by
   ``tests/make_lost_tlast_case.py`` with the program builder of the bench's case
   generator, which is not changed: nine source tiles, three of which lose their
@@ -57,9 +67,8 @@ Changes
   tile splits it, and after a tile costs none. ``make ci`` runs them with the
   model tests.
 
-The extra ``tlast`` cases have no RTL run of their own. Their streams are short
-tiles, which the top cannot tell from any other short tile, and the bench's
-``framing`` case sends short tiles of 100 beats and of one beat.
+The extra ``tlast`` cases have model tests only, no RTL run of their own. No
+model test puts the extra beat at a tile's 4,096th data beat.
 
 Bad inputs
 ==========

@@ -1,10 +1,4 @@
-"""Model tests of lost and extra beats (the interface specification, section Framing).
-
-A tile that loses the beat with tlast takes the next source tile's first beat as its 4,096th,
-is misframed and drops the rest of that tile up to its tlast: two source tiles, one summary and
-one sequence number. An extra beat with tlast ends a short tile of its own and adds one summary.
-An extra beat without tlast costs one source tile. No such beat shifts the cells of later tiles.
-"""
+"""Model tests of lost and extra beats against the rules of the interface specification, section Framing."""
 import pathlib
 import sys
 

@@ -112,15 +112,13 @@ Closed:
   and `make ci` (from a fresh clone of beac0d9: `make ci` 36 passed, 0 failed in
   518 s; `make -j 3 signoff` every step passed in 4,046 s, tile period 8,222
   cycles).
-- Lost and extra beats: the specification and the interface state which tiles
-  each costs (a lost `tlast` beat joins two source tiles into one misframed
-  tile, an extra `tlast` beat adds a short tile). The bench case `lost_tlast`
-  runs in the top's sign-off coverage and mutants and in `make lost-tlast` at
-  both sizes, with `make lost-tlast-check` and `make lost-tlast-bad`, and model
-  tests cover every kind of beat. From fresh clones of 83581e6: `make ci` 39
-  passed, 0 failed in 574 s; `make -j 3 signoff` every step passed in 4,370 s.
-  The extra `tlast` cases have no RTL run of their own; their streams are short
-  tiles, which the bench's `framing` case sends.
+- Lost and extra beats: the interface specification, section Framing, states
+  which tiles each costs. The bench case `lost_tlast` runs in the top's sign-off
+  coverage and mutants and in `make lost-tlast` at both sizes, with `make
+  lost-tlast-check` and `make lost-tlast-bad`, and model tests cover lost and
+  extra beats with and without `tlast`. From fresh clones of 83581e6: `make ci`
+  39 passed, 0 failed in 577 s; `make -j 3 signoff` every step passed in 4,370
+  s.
 
 Open:
 
@@ -146,6 +144,9 @@ Open:
   read reopens a full FIFO a cycle late and loses no record).
 - No shift-mode timing view of the top was written, and no chip-level tool has
   read the top's LEF.
+- The extra `tlast` beat cases have model tests only, no RTL run of their own,
+  and no committed test puts an extra beat at a tile's 4,096th data beat (one
+  model run of it is in the record of [lost and extra tlast beats](runs/lost_tlast.rst)).
 
 ## Building
 
