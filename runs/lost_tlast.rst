@@ -123,6 +123,10 @@ Runs
        checkout at 7bbc755
      - 0 s each
      - lock passed on each: 0 of 53 locked files missing or changed
+   * - ``make ci`` from a fresh clone of 89afbf2 (the Framing paragraph's case
+       of the 4,096th data beat; documents and the model tests' docstring only)
+     - 575 s
+     - 39 passed, 0 failed
 
 The coverage and mutants checks of ``cfar_top`` and ``cfar_top_1200`` ran the
 extra bench: top coverage 874 of 876 lines and 286 of 287 branches, mutants 30
