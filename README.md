@@ -72,9 +72,11 @@ at beac0d9, 83581e6 and 81309c1 gave SIGNOFF PASS on the six configurations with
 the same figures and byte-identical layout pictures; in the run at 83581e6 the
 command's lock check had nothing to compare, and in the runs at beac0d9 and
 81309c1 it passed. The commits after 81309c1 change only the spare check's
-rules, the bench targets' source list and model tests, with no whole sign-off
-run after them; `make ci` from a fresh clone of 4d7bfe4 passed 39 of 39
-([runs/flow_cleanup.rst](runs/flow_cleanup.rst)). Releases 1.0 to 1.4
+rules, the bench targets' source list, model tests and documents, with no whole
+sign-off run after them; `make ci` from a fresh clone of 4d7bfe4 passed 39 of 39
+([runs/flow_cleanup.rst](runs/flow_cleanup.rst)), and from a fresh clone of
+89afbf2, after the interface's Framing section was corrected, 39 of 39
+([runs/lost_tlast.rst](runs/lost_tlast.rst)). Releases 1.0 to 1.4
 build from their release commits (174a158, ef74e24, d59b99d, 2b9d05c and
 9be6664), and their sections are in the [release notes](doc/release_notes.rst).
 
